@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later on the same inputs. Each row is a
+failing case that they worked through, with the fix that the specification now
+carries and the test or run that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Threshold and seed writes while stopped are lost, because the tile's
+       root clock gate is closed when ``run`` is low. The next sweep then
+       uses old thresholds or an all-zero generator.
+     - serious
+     - The root gate also opens for ``cfg_wake``, sent one cycle ahead of
+       ``cfg_valid``, and for the registered write. Each threshold word and
+       each generator word has its own gate on its decoded write.
+     - ``idle``: all 14 threshold and 244 seed words written while
+       stopped, then a sweep checked against the model
+   * - R2
+     - The register port acknowledges during a compute reset, or performs a
+       write while its ``clk_reg`` side is held in reset.
+     - serious
+     - Each side's handshake flops are cleared by its own reset and by a
+       synchronized copy of the other's. Read data is captured into a
+       ``clk_reg`` register. Minimum lengths are 16 ``clk`` and 6 ``clk_reg``
+       cycles.
+     - ``reset_core`` (``rst_n`` in every cycle of a read), ``reset_reg``
+       (``rst_reg_n`` in every cycle of a write), ``reset_both``
+   * - R3
+     - A center column of 1,000 um leaves about 500 Metal2 and Metal4 tracks
+       for about 600 wires past each spin row.
+     - serious
+     - Column widened to about 1,160 um with two pin channels and two side
+       corridors.
+     - top global route and congestion map before detailed routing
+   * - R4
+     - Turned spin banks have horizontal Metal4 supply stripes, parallel to
+       every Metal5 strap, so no via reaches them.
+     - serious
+     - Vertical TopMetal1 straps over the turned banks, with via stacks
+       through Metal5 pads onto each stripe.
+     - sign-off grid and macros checks, top IR drop
+   * - R5
+     - The banks' input hold is 1.0 to 1.16 ns at slow for realistic clock
+       slews, not the 0.85 ns of a sharp edge.
+     - minor
+     - Bank clock pins are clocked ahead of their capture registers by a
+       skew sized from the slew measured at the bank pins, with delay cells
+       where needed.
+     - hold at slow and fast in the top's sign-off timing and flat timing
+   * - R6
+     - A threshold or seed write during a sweep would land at a cycle that
+       depends on the synchronizer, so the sweep could not match the model.
+     - minor
+     - Such writes are discarded while BUSY is high (see S1).
+     - ``cfg_busy``
+   * - R7
+     - A reset in mid-write could change the bank address register inside
+       the bank's hold window while the write goes ahead.
+     - minor
+     - Address and data registers at the bank pins have no reset, and the
+       enables fall only at a clock edge (see S2).
+     - ``reset_core``: reset in mid-sweep, then every row dumped and checked
+   * - R8
+     - The plan's drain at each color switch protects nothing, and several
+       counts were off.
+     - minor
+     - No drain. The nearest read after a write-back is 59 cycles; a sweep
+       is 1,088 cycles at 16 lanes and 2,112 at 8.
+     - RTL assertions on the read-after-write distance and the 13-cycle
+       bound; ``workload`` prints ``sweep_cycles``
+   * - R9
+     - The die was 1.22:1, not near square.
+     - minor
+     - The wider column gives about 1.13:1.
+     - floorplan script and floorplan check
+   * - S1
+     - Holding a threshold or seed write until the engine stops blocks the
+       register port. During an endless or very long run the host can then
+       neither write STOP nor read STATUS, and the write waits forever.
+     - serious
+     - Such writes are acknowledged at once, discarded and flagged in
+       STATUS.ERR_CFG. STOP and STATUS stay reachable, and the tables still
+       never change inside a run.
+     - ``cfg_busy``: endless run, writes while busy, then STOP
+   * - S2
+     - An asynchronously asserted reset clears the valid bits that enable
+       the bank-pin clock gate near a clock edge. The gate can give a runt
+       pulse that loads only some address flops while the write enable is
+       still set, so an unrelated row is written.
+     - serious
+     - Both resets are asserted and released synchronously. The
+       synchronizer output changes only just after a clock edge, and
+       recovery and removal on it are timed.
+     - ``reset_core`` and ``reset_both`` (function); recovery and removal
+       in sign-off timing (timing)

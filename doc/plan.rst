@@ -1,0 +1,324 @@
+Skowhegan-MCE plan
+==================
+
+Skowhegan-MCE is the Monte Carlo engine of the statistical-physics node ASIC.
+It runs heat-bath sweeps of a 32x32x32 Ising spin glass with periodic
+boundaries and +/-1 couplings, two replicas interleaved cycle by cycle, at
+117.6 MHz (8.5 ns) on IHP SG13G2. It is hardened in two levels: ``mce_tile``,
+the update tile, placed four times, and ``mce_top``, which holds the 14 SRAM
+banks, the feeders, the neighbor network, control and the four tiles. The
+ports and registers are in the interface document.
+
+Lattice and banks
+-----------------
+
+A site is (x, y, z), each 0 to 31, and its color is (x + y + z) mod 2. A spin
+is one bit (1 = +1) and a coupling is one bit (1 = -1).
+
+Spin bank b (``u_spin_bank0`` to ``u_spin_bank7``, two-port 512x16) holds the
+planes z with z mod 8 = b. A spin word holds the 16 sites of one color in one
+row (y, z) of one replica.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - spin bank
+     - bond bank
+   * - bank
+     - z mod 8
+     - direction d: x+, x-, y+, y-, z+, z- (0 to 5)
+   * - address
+     - {replica, color, z[4:3], y}
+     - {color, g, y}, g = z[4:2]
+   * - bit
+     - i, the site with x = 2i + ((color + y + z) mod 2)
+     - 16 t + i, where t = z[1:0] and x as for spins
+
+Bond bank d holds, for every site, its coupling to the neighbor in direction
+d. Each coupling is therefore stored twice, once from each end, and the host
+loads both copies. The engine uses the copy stored with the site that it
+updates.
+
+Update rule
+-----------
+
+A site of color c has its six neighbors in words of color 1 - c. With
+p = (c + y + z) mod 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - word
+     - bit for lane i
+   * - x+
+     - row (y, z)
+     - i if p = 0, else (i + 1) mod 16
+   * - x-
+     - row (y, z)
+     - (i - 1) mod 16 if p = 0, else i
+   * - y+, y-
+     - row ((y +/- 1) mod 32, z)
+     - i
+   * - z+, z-
+     - row (y, (z +/- 1) mod 32)
+     - i
+
+For each direction the term is satisfied when spin XOR bond is 1, which is a
+product J s of +1. The count k of satisfied terms (0 to 6) gives the local
+field h = 2k - 6. The site's replica r selects threshold T[r][k], and the new
+spin is 1 exactly when the site's random word is below T[r][k], compared as
+unsigned 32-bit numbers. T = 0 always gives -1 and T = 0xFFFFFFFF gives +1
+except for the random word 0xFFFFFFFF.
+
+Generator
+---------
+
+Each tile has a lagged-Fibonacci generator of 32-bit words,
+
+    x[n] = (x[n-24] + x[n-55]) mod 2^32 XOR x[n-61].
+
+Its state is the 61 newest words, held as SEED words 0 (oldest, x[n-61]) to 60
+(newest, x[n-1]). Each update of the tile makes LANES new words at once, since
+every tap lies at least 24 words back: lane i gets x[n+i], for i = 0 to
+LANES - 1, and the state then moves on by LANES words. The generator moves only
+on updates, never on idle cycles, pre-read cycles or configuration writes.
+
+Seeding writes state word j of tile t directly (SEED register 0x100 + 64t + j).
+With words 0 to 60 written as s[0] to s[60], the first update of the tile
+compares lane i with x[61 + i] computed from x[0..60] = s[0..60]. A seed in
+which every word is even gives only even words, so at least one word should be
+odd. START does not reseed: a run carries on from the state the previous run
+left.
+
+Sweep order and schedule
+------------------------
+
+A sweep updates color 0 and then color 1. Within a color it takes groups g = 0
+to 7; within a group, rows y = 0 to 31 of the planes z = 4g + t, one plane for
+each tile t; and at each row, replica 0 and then replica 1 on consecutive
+cycles. This order sets the sequence of updates of each tile and so the random
+word that each site gets. The reference model follows it.
+
+The sequencer issues one slot per cycle. A group starts with four pre-read
+slots and then has 64 update slots (at 16 lanes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle in group
+     - slot
+     - spin reads (replica r, color 1 - c)
+   * - 0, 1
+     - pre-read r = 0, 1
+     - row 31 of planes 4g to 4g + 3
+   * - 2, 3
+     - pre-read r = 0, 1
+     - row 0 of planes 4g to 4g + 3
+   * - 4 + 2y + r
+     - update (y, r)
+     - row (y + 1) mod 32 of planes 4g to 4g + 3, and row y of planes
+       (4g - 1) mod 32 and (4g + 4) mod 32
+
+Plane 4g + t lives in bank 4 (g mod 2) + t, plane 4g - 1 in bank 7 or 3 and
+plane 4g + 4 in bank 4 or 0, so the six reads of an update always hit six
+different banks. The bond words of row y (address {c, g, y} in all six bond
+banks) are read once, in the cycle before update (y, 0), and serve both
+replicas.
+
+The row windows keep, for each replica and each of the four planes, the two
+rows read before the current one (rows y - 1 and y at update y), 256 flops in
+all. An update therefore reads only its new row and the two edge planes.
+
+At 8 lanes each update slot takes two cycles, half 0 (bits 7:0) and half 1
+(bits 15:8), so the order at a row is (r 0, half 0), (r 0, half 1), (r 1, half
+0), (r 1, half 1). Reads happen in half 0 and the windows move after half 1.
+Each half writes back its eight bits under the bank's bit mask.
+
+Sweep length
+
+=========  ==========================  ============  =====
+lanes      update cycles               group starts  total
+=========  ==========================  ============  =====
+16         2 colors x 8 x 32 x 2        16 x 4        1,088
+8          2 colors x 8 x 32 x 4        16 x 4        2,112
+=========  ==========================  ============  =====
+
+The bounds are 1,152 and 2,304 cycles. Sweeps follow each other with no gap,
+and a run ends with the drain of the pipeline (10 cycles).
+
+Pipeline
+--------
+
+Edges are counted from the edge at which a slot's bank address is registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - where
+   * - -1
+     - slot registered in the sequencer; bond address registered
+     - north of the band, bond pins
+   * - 0
+     - bank address and enables registered
+     - beside the bank pins
+   * - 1
+     - bank clocks the read
+     - bank
+   * - 2
+     - read data registered (6.4 ns access at slow)
+     - beside the bank
+   * - 3
+     - haul register
+     - network band
+   * - 4
+     - row windows, x rotation, plane selection; operand registers of each tile
+     - network band, at the tile's end
+   * - 5
+     - operands registered
+     - tile, at its pin edge
+   * - 6
+     - satisfied-term count k registered
+     - tile
+   * - 7
+     - threshold T[r][k] selected and compared; new spins registered
+     - tile
+   * - 8
+     - result registered
+     - network band
+   * - 9
+     - write address, data and enable registered
+     - beside the bank's port B
+   * - 10
+     - bank clocks the write
+     - bank
+
+A bank read at edge 1 is written back at edge 10, nine cycles against the
+bound of 13, so one more haul stage each way still fits. The bond words take a
+second haul register (edges 0 to 3 for their read, capture and two hauls), so
+they reach the operand registers at edge 4 with the spin words.
+
+Read-after-write distance. Within a color every read is of the other color,
+so reads and write-backs never meet on one address. The first reads of a color
+that touch rows written in the previous color are those of plane 31 (bank 7)
+by group 0, whose row y is read at update (y, r) of group 0. That row was
+written at update (y, r) of group 7 of the previous color, 68 cycles earlier
+by issue, so 68 - 9 = 59 cycles after its write-back. Every other pair is
+further apart, so no drain is needed at a color switch or between sweeps. An
+assertion in the RTL checks that no read address meets a write-back pending in
+the same bank, and that every write-back lands at most 13 cycles after its
+read.
+
+Control
+-------
+
+START (with SWEEPS = N) begins a run of N sweeps, or an endless one for N = 0.
+STOP ends the run at the end of the current sweep. BUSY is high from START
+until the last write-back of the run, and the tiles' ``run`` input follows it.
+SWEEP_COUNT counts sweeps whose last update has been issued. DONE rises when
+BUSY falls. The outcome of every collision is in the interface document.
+
+Threshold writes go to all four tiles at once, seed writes to one. Both are
+discarded while BUSY is high, so a table never changes inside a run.
+
+Clocking and power
+------------------
+
+``clk`` enters at the north edge and runs as a trunk down the center column to
+the band. Every group of registers sits behind a clock gate (``mce_clock_gate``,
+sg13g2_slgcp_1) enabled by the valid bit of the stage that feeds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enabled by
+   * - tile root
+     - ``run``, ``cfg_wake`` or a configuration write in the tile
+   * - tile threshold word (14)
+     - its decoded configuration write
+   * - tile generator word (61)
+     - an update, or its decoded seed write
+   * - top pipeline stages
+     - the valid bit of the stage before
+   * - bank-pin registers
+     - a slot or a host access
+   * - host path
+     - an active transfer
+
+With the engine stopped only the trunk, the control state, the register file,
+the synchronizers and the register port are clocked, plus a few cycles for
+each configuration write. That is what keeps standard-cell power at idle under
+15% of full load, measured on the testbench's idle and sustained runs.
+
+The banks' clock pins are clocked ahead of their capture registers. The
+useful skew helps the 6.4 ns read path and covers the banks' input hold, which
+is 1.0 to 1.16 ns at slow for clock slews of 0.19 to 0.35 ns, so the skew
+(about 0.7 to 0.9 ns) and any delay cells on address and data are sized from
+the slew measured at the bank clock pins.
+
+Scan
+----
+
+Full scan replaces every flop by a scan flop. Chains stay within one clock
+domain and hold at most about 1,000 flops: three in each tile, seven in the
+top's ``clk`` domain and one in its ``clk_reg`` domain, 20 in all. Under
+``test_mode`` every clock gate is transparent and both reset synchronizers are
+bypassed. The bank enables are held off while ``scan_en`` is high.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``mce_top``
+     - the top level
+   * - ``mce_sequencer``
+     - slot order, sweep and run control, bank read addresses
+   * - ``mce_feeder``
+     - bank-pin registers, capture and haul, host access to the banks
+   * - ``mce_network``
+     - row windows, alignment, operand registers, result and write-back path
+   * - ``mce_control``
+     - register file, START and STOP, status, configuration writes to the tiles
+   * - ``mce_regport``
+     - the ``clk_reg`` side of the register port and its crossing
+   * - ``mce_host``
+     - host stream transfers
+   * - ``mce_tile``
+     - update tile: lanes, threshold tables, generator
+   * - ``mce_spin_bank``, ``mce_bond_bank``
+     - bank wrappers (DLY tied high, BIST tied off)
+   * - ``mce_clock_gate``, ``mce_sync``, ``mce_reset_sync``
+     - cell wrappers
+
+Floorplan
+---------
+
+This is the first floorplan; the sizes are recomputed from the first
+synthesis and fixed at RTL freeze.
+
+The spin bank is 402.61 x 219.77 um and the bond bank 784.48 x 191.34 um,
+each with all signal pins on one long edge. The center column holds, north to
+south, the north strip with the ports, control and register port; bond banks 0
+to 2; spin banks 0 to 3, turned 90 degrees in one row; the network band; spin
+banks 4 to 7; and bond banks 3 to 5. Four turned spin banks take 879 um, two
+pin channels of about 50 um and two side corridors of about 90 um bring the
+column to about 1,160 um. About 600 wires pass each spin row, which the
+corridors carry at about 60% of their Metal2 and Metal4 tracks.
+
+A tile of about 0.6 mm2 at 58% utilization (about 500 x 1,200 um) stands on
+each side of the column, two to a side, the east pair mirrored, with their
+operand and result pins on the edge that faces the band. The die is then about
+2.21 x 2.5 mm (1.13:1), with channels between tiles of at most 30 um. Tiles
+route on Metal1 to Metal5 with supply pins on Metal5. The top routes on Metal1
+to TopMetal2 and carries its grid over the banks on Metal5 and TopMetal1. The
+turned spin banks have their supply stripes horizontal, so vertical TopMetal1
+straps join them through via stacks onto Metal5 pads. The static IR-drop limit
+of 3% is shared, 1.5% to the tile and 1.5% to the top.

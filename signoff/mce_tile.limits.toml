@@ -1,0 +1,22 @@
+# Update tile, hardened and placed four times
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 33000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.5
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
