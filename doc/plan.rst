@@ -237,7 +237,8 @@ sg13g2_slgcp_1) enabled by the valid bit of the stage that feeds it.
    * - gate
      - enabled by
    * - tile root
-     - ``run``, ``cfg_wake`` or a configuration write in the tile
+     - ``run``, ``cfg_wake`` registered on the free clock, or the registered
+       configuration write
    * - tile threshold word (14)
      - its decoded configuration write
    * - tile generator word (61)

@@ -1,0 +1,61 @@
+// Lagged-Fibonacci generator x[n] = (x[n-24] + x[n-55]) xor x[n-61] on 32-bit
+// words. Every tap is at least 24 words back, so one advance makes LANES new
+// words from the current state and shifts the state by LANES. State word 0 is
+// the oldest and word 60 the newest, and the LANES newest go to the lanes.
+// Each word has its own clock gate, opened by an advance or by its seed write.
+module mce_lfg
+  import mce_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   test_mode,
+  input  logic                   advance,
+  input  logic                   seed_valid,
+  input  logic [5:0]             seed_index,
+  input  logic [31:0]            seed_data,
+  output logic [LANES-1:0][31:0] lane_word
+);
+
+  localparam int FRESH_BASE = LFG_WORDS - LANES;
+
+  logic [LFG_WORDS-1:0][31:0] state;
+  logic [LANES-1:0][31:0] fresh;
+
+  // new words, all from the current state
+  for (genvar i = 0; i < LANES; i++) begin : g_fresh
+    assign fresh[i] = (state[LFG_WORDS - LFG_TAP_A + i] + state[LFG_WORDS - LFG_TAP_B + i]) ^ state[i];
+  end
+
+  // state words
+  for (genvar j = 0; j < LFG_WORDS; j++) begin : g_word
+    logic [31:0] shifted;
+    logic seed_write;
+    logic word_clk;
+    logic [31:0] word;
+
+    if (j < FRESH_BASE) begin : g_shift
+      assign shifted = state[j + LANES];
+    end else begin : g_new
+      assign shifted = fresh[j - FRESH_BASE];
+    end
+
+    assign seed_write = seed_valid && seed_index == 6'(j);
+
+    mce_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (advance || seed_write),
+      .test_enable(test_mode),
+      .gclk       (word_clk)
+    );
+
+    always_ff @(posedge word_clk)
+      word <= seed_write ? seed_data : shifted;
+
+    assign state[j] = word;
+  end
+
+  // lane words
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    assign lane_word[i] = state[FRESH_BASE + i];
+  end
+
+endmodule
