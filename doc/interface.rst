@@ -126,10 +126,10 @@ holds all four until it sees ``reg_ack`` high. It then lowers ``reg_req`` and
 must not raise it again until ``reg_ack`` is low. ``reg_rdata`` is valid while
 ``reg_ack`` is high and is 0 after a write.
 
-One access takes about three ``clk_reg`` cycles plus three ``clk`` cycles from
-the rise of ``reg_req`` to the rise of ``reg_ack``, because the request and the
-acknowledge each cross through a two-flop synchronizer. The master may sample
-``reg_ack`` at any ``clk_reg`` edge.
+One access takes about six ``clk_reg`` cycles (120 ns) from the rise of
+``reg_req`` to the rise of ``reg_ack``: the port registers, the request's
+two-flop synchronizer into ``clk``, the access itself, and the acknowledge's
+synchronizer back. The master may sample ``reg_ack`` at any ``clk_reg`` edge.
 
 Register map
 ~~~~~~~~~~~~
@@ -384,5 +384,13 @@ Collisions
    * - ``rst_reg_n`` in any cycle of a write
      - the write is performed or not; the register port is then idle
    * - ``rst_n`` in any cycle of a host beat
-     - the transfer ends; beats that had moved before the reset were written
-       (load) or sent (dump)
+     - the transfer ends when the reset takes effect, at the second or third
+       ``clk`` edge after ``rst_n`` falls. A load beat that moves in those
+       cycles may or may not be written. Earlier beats were written (load) or
+       sent (dump).
+   * - THRESHOLD or SEED write during a host transfer
+     - performed, since the engine is stopped
+   * - HOST_CMD with HOST_COUNT = 0
+     - XFER is high for one cycle and no beat moves
+   * - START and STOP in one write while BUSY or XFER
+     - START is refused with ERR_START; STOP acts if BUSY
