@@ -135,7 +135,7 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. An address not listed reads 0 and ignores
-writes. Fields not listed read 0.
+writes. Fields not listed read 0, and so do the write-only registers.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ writes. Fields not listed read 0.
    * - 0x001
      - SWEEPS
      - RW
-     - sweeps to run after START; 0 runs until STOP
+     - bits 31:0, sweeps to run after START; 0 runs until STOP
    * - 0x002
      - STATUS
      - R, W1C
@@ -162,7 +162,8 @@ writes. Fields not listed read 0.
    * - 0x003
      - SWEEP_COUNT
      - R
-     - sweeps completed since the last START
+     - sweeps whose last update has issued since the last START, which
+       is the number completed once BUSY is low
    * - 0x004
      - HOST_BASE
      - RW

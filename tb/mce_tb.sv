@@ -1,0 +1,1258 @@
+// Self-checking top-level testbench of mce_top
+module mce_tb;
+  import mce_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // register map
+  localparam bit [9:0] ADDR_CTRL = 10'h000;
+  localparam bit [9:0] ADDR_SWEEPS = 10'h001;
+  localparam bit [9:0] ADDR_STATUS = 10'h002;
+  localparam bit [9:0] ADDR_SWEEP_COUNT = 10'h003;
+  localparam bit [9:0] ADDR_HOST_BASE = 10'h004;
+  localparam bit [9:0] ADDR_HOST_COUNT = 10'h005;
+  localparam bit [9:0] ADDR_HOST_CMD = 10'h006;
+  localparam bit [9:0] ADDR_CONFIG = 10'h007;
+  localparam bit [9:0] ADDR_THRESHOLD = 10'h010;
+  localparam bit [9:0] ADDR_SEED = 10'h100;
+
+  localparam bit [31:0] CTRL_START = 32'h1;
+  localparam bit [31:0] CTRL_STOP = 32'h2;
+  localparam bit [31:0] STATUS_BUSY = 32'h001;
+  localparam bit [31:0] STATUS_DONE = 32'h002;
+  localparam bit [31:0] STATUS_XFER = 32'h004;
+  localparam bit [31:0] STATUS_ERR_CFG = 32'h100;
+  localparam bit [31:0] STATUS_ERR_START = 32'h200;
+  localparam bit [31:0] STATUS_ERR_XFER = 32'h400;
+
+  localparam real REG_PERIOD_NS = 20.0;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int REG_RESET_CYCLES = 6;
+
+  // Slot issue relative to the first cycle of stat_busy, and slot to
+  // write-back, as bounds. The pipeline table gives 11 cycles from slot to
+  // write-back and the read to write-back limit allows up to 15.
+  localparam int SLOT_OFFSET_MIN = -2;
+  localparam int SLOT_OFFSET_MAX = 4;
+  localparam int WRITE_BACK_MIN = 9;
+  localparam int WRITE_BACK_MAX = 15;
+
+  // register access slower than this is not prompt
+  localparam int PROMPT_ACK_CYCLES = 12;
+
+  // ports
+  logic clk = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic host_in_valid = 1'b0;
+  logic [63:0] host_in_data = '0;
+  logic host_in_ready;
+  logic host_out_valid;
+  logic [63:0] host_out_data;
+  logic host_out_ready = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [9:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic stat_busy;
+  logic stat_done;
+  logic stat_error;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  mce_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .host_in_valid(host_in_valid),
+    .host_in_data(host_in_data),
+    .host_in_ready(host_in_ready),
+    .host_out_valid(host_out_valid),
+    .host_out_data(host_out_data),
+    .host_out_ready(host_out_ready),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .stat_busy(stat_busy),
+    .stat_done(stat_done),
+    .stat_error(stat_error),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  mce_model model = new;
+
+  // run settings
+  string test_name = "workload";
+  int run_seed = 1;
+  real period_ns = 8.5;
+  real reg_phase_ns = 3.7;
+  int lanes = 16;
+  int halves = 1;
+  int sweep_length = 1088;
+  int failures = 0;
+  bit monitors_on = 1'b0;
+
+  function automatic void fail(input string reason);
+    failures++;
+    $display("BENCH FAIL %s (%s, %0.1f ns)", reason, test_name, $realtime);
+    $error("%s", reason);
+  endfunction
+
+  // cycle count and stat_busy
+  longint cycle = 0;
+  longint busy_cycles = 0;
+  longint busy_rise_cycle = 0;
+  realtime busy_rise_time = 0;
+  realtime busy_fall_time = 0;
+  int busy_rises = 0;
+  int busy_falls = 0;
+  logic busy_last = 1'b0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    if (stat_busy) busy_cycles++;
+    if (stat_busy && !busy_last) begin
+      busy_rises++;
+      busy_rise_cycle = cycle;
+      busy_rise_time = $realtime;
+    end
+    if (!stat_busy && busy_last) begin
+      busy_falls++;
+      busy_fall_time = $realtime;
+    end
+    busy_last = stat_busy;
+  end
+
+  // ports held quiet in reset
+  int core_reset_edges = 0;
+  int reg_reset_edges = 0;
+  realtime core_reset_fall_time = 0;
+
+  always @(negedge rst_n) core_reset_fall_time = $realtime;
+  always @(posedge clk) core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+  always @(posedge clk_reg) reg_reset_edges <= rst_reg_n ? 0 : reg_reset_edges + 1;
+
+  always @(negedge clk) begin
+    if (core_reset_edges >= 4) begin
+      if (host_in_ready) fail("host_in_ready high in compute reset");
+      if (host_out_valid) fail("host_out_valid high in compute reset");
+      if (stat_busy || stat_done || stat_error) fail("stat outputs high in compute reset");
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (reg_ack && reg_reset_edges >= 4) fail("reg_ack high in register reset");
+    if (reg_ack && !rst_n && $realtime - core_reset_fall_time > 4 * period_ns + 4 * REG_PERIOD_NS)
+      fail("reg_ack high in compute reset");
+  end
+
+  // Four-phase handshake as seen at clk_reg edges. A master in register
+  // reset drops its request at once, while the port may still finish the
+  // access until its synchronizer acts, so those edges are not judged.
+  logic ack_last = 1'b0;
+  logic req_last = 1'b0;
+  logic reg_reset_last = 1'b0;
+
+  always @(posedge clk_reg) begin
+    if (monitors_on && reg_ack && !ack_last && !req_last && rst_reg_n && !reg_reset_last)
+      fail("reg_ack rose with no request");
+    ack_last = reg_ack;
+    req_last = reg_req;
+    reg_reset_last = !rst_reg_n;
+  end
+
+  // host streams: a dump beat holds until taken, no beats outside a transfer
+  bit load_window = 1'b0;
+  bit dump_window = 1'b0;
+  logic out_valid_last = 1'b0;
+  logic out_ready_last = 1'b0;
+  logic [63:0] out_data_last = '0;
+
+  always @(posedge clk) begin
+    if (monitors_on && rst_n && core_reset_edges == 0 && out_valid_last && !out_ready_last) begin
+      if (!host_out_valid) fail("host_out_valid fell before its beat moved");
+      else if (host_out_data != out_data_last) fail("host_out_data changed before its beat moved");
+    end
+    if (monitors_on && !load_window && host_in_ready) fail("host_in_ready high with no load active");
+    if (monitors_on && !dump_window && host_out_valid) fail("host_out_valid high with no dump active");
+    if (monitors_on && stat_busy && (host_in_ready || host_out_valid)) fail("host stream active while busy");
+    out_valid_last = host_out_valid;
+    out_ready_last = host_out_ready;
+    out_data_last = host_out_data;
+  end
+
+  // Register port master. One process drives the port, so its code is built
+  // once, and callers post a request and wait until it is served.
+  bit reg_master_abort = 1'b0;
+  int reg_latency = 0;
+  realtime reg_ack_time = 0;
+  event reg_request;
+  bit reg_pending = 1'b0;
+  bit request_write;
+  bit [9:0] request_address;
+  bit [31:0] request_data;
+  bit [31:0] request_result;
+  bit request_acked;
+
+  task automatic reg_access(input bit write, input bit [9:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit acked);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    reg_pending = 1'b1;
+    wait (!reg_pending);
+    read_data = request_result;
+    acked = request_acked;
+  endtask
+
+  initial forever begin
+    wait (reg_pending);
+    serve_register_access(request_write, request_address, request_data, request_result, request_acked);
+    reg_pending = 1'b0;
+  end
+
+  task automatic serve_register_access(input bit write, input bit [9:0] address, input bit [31:0] data,
+                                       output bit [31:0] read_data, output bit acked);
+    int waited = 0;
+    acked = 1'b0;
+    read_data = '0;
+    @(negedge clk_reg);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    ->reg_request;
+    forever begin
+      @(negedge clk_reg);
+      if (reg_master_abort) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack) break;
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("no reg_ack for %s of 0x%03h", write ? "write" : "read", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    acked = 1'b1;
+    reg_latency = waited + 1;
+    reg_ack_time = $realtime;
+    reg_req = 1'b0;
+    if (write && read_data != 0) fail($sformatf("reg_rdata 0x%0h after a write to 0x%03h", read_data, address));
+    waited = 0;
+    while (reg_ack) begin
+      @(negedge clk_reg);
+      if (reg_master_abort) return;
+      waited++;
+      if (waited > 400) begin
+        fail("reg_ack stuck high");
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write(input bit [9:0] address, input bit [31:0] data);
+    bit [31:0] ignored;
+    bit acked;
+    reg_access(1'b1, address, data, ignored, acked);
+    if (!acked) fail($sformatf("write to 0x%03h not acknowledged", address));
+  endtask
+
+  task automatic reg_read(input bit [9:0] address, output bit [31:0] data);
+    bit acked;
+    reg_access(1'b0, address, '0, data, acked);
+    if (!acked) fail($sformatf("read of 0x%03h not acknowledged", address));
+  endtask
+
+  task automatic reg_expect(input bit [9:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if (data != expected) fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  function automatic bit [9:0] threshold_address(input int replica, input int k);
+    return ADDR_THRESHOLD + 10'(8 * replica + k);
+  endfunction
+
+  function automatic bit [9:0] seed_address(input int tile, input int word);
+    return ADDR_SEED + 10'(64 * tile + word);
+  endfunction
+
+  // resets
+  task automatic power_on_reset(input bit minimum);
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    fork
+      begin
+        #(period_ns * (minimum ? CORE_RESET_CYCLES : CORE_RESET_CYCLES + 8));
+        rst_n = 1'b1;
+      end
+      begin
+        #(reg_phase_ns + REG_PERIOD_NS * (minimum ? REG_RESET_CYCLES : REG_RESET_CYCLES + 4));
+        rst_reg_n = 1'b1;
+      end
+    join
+
+    // forget what the outputs did before the reset acted
+    busy_rises = 0;
+    busy_falls = 0;
+    busy_cycles = 0;
+    monitors_on = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    #(period_ns * CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(input bit drop_request);
+    rst_reg_n = 1'b0;
+    if (drop_request) begin
+      reg_master_abort = 1'b1;
+      reg_req = 1'b0;
+    end
+    #(REG_PERIOD_NS * REG_RESET_CYCLES);
+    rst_reg_n = 1'b1;
+  endtask
+
+  // Both resets start together and each lasts its own minimum.
+  task automatic both_reset_pulse();
+    reg_master_abort = 1'b1;
+    reg_req = 1'b0;
+    fork
+      core_reset_pulse();
+      reg_reset_pulse(1'b1);
+    join
+  endtask
+
+  task automatic read_config();
+    bit [31:0] config_word;
+    reg_read(ADDR_CONFIG, config_word);
+    lanes = config_word[7:0];
+    if (config_word[15:8] != 4) fail($sformatf("CONFIG gives %0d tiles", config_word[15:8]));
+    if (config_word[31:16] != 0) fail($sformatf("CONFIG upper bits 0x%0h", config_word[31:16]));
+    if (lanes != 8 && lanes != 16) begin
+      fail($sformatf("CONFIG gives %0d lanes", lanes));
+      lanes = 16;
+    end
+    halves = ROW_BITS / lanes;
+    sweep_length = model.sweep_cycles(lanes);
+    $display("config: %0d lanes, sweep of %0d cycles, clk %0.2f ns, clk_reg phase %0.2f ns", lanes, sweep_length,
+             period_ns, reg_phase_ns);
+  endtask
+
+  task automatic check_cleared(input string what);
+    reg_expect(ADDR_CTRL, 0, {what, ": CTRL"});
+    reg_expect(ADDR_SWEEPS, 0, {what, ": SWEEPS"});
+    reg_expect(ADDR_STATUS, 0, {what, ": STATUS"});
+    reg_expect(ADDR_SWEEP_COUNT, 0, {what, ": SWEEP_COUNT"});
+    reg_expect(ADDR_HOST_BASE, 0, {what, ": HOST_BASE"});
+    reg_expect(ADDR_HOST_COUNT, 0, {what, ": HOST_COUNT"});
+    reg_expect(ADDR_HOST_CMD, 0, {what, ": HOST_CMD"});
+    reg_expect(ADDR_CONFIG, {16'h0, 8'd4, 8'(lanes)}, {what, ": CONFIG"});
+    @(negedge clk);
+    if (stat_busy || stat_done || stat_error) fail({what, ": stat outputs not cleared"});
+    if (host_in_ready || host_out_valid) fail({what, ": host stream not idle"});
+  endtask
+
+  task automatic check_status(input bit [31:0] expected, input string what);
+    bit [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status != expected) fail($sformatf("%s: STATUS 0x%03h, expected 0x%03h", what, status, expected));
+    @(negedge clk);
+    if (stat_done != expected[1]) fail($sformatf("%s: stat_done %0d", what, stat_done));
+    if (stat_error != |expected[10:8]) fail($sformatf("%s: stat_error %0d", what, stat_error));
+  endtask
+
+  // tables
+  task automatic write_thresholds();
+    for (int index = 0; index < 14; index++)
+      reg_write(threshold_address(index / 7, index % 7), model.threshold[index / 7][index % 7]);
+  endtask
+
+  task automatic write_seeds();
+    for (int index = 0; index < TILES * STATE_WORDS; index++)
+      reg_write(seed_address(index / STATE_WORDS, index % STATE_WORDS),
+                model.seed_word(index / STATE_WORDS, index % STATE_WORDS));
+  endtask
+
+  // host transfers
+  bit host_abort = 1'b0;
+  int beats_moved = 0;
+  bit [63:0] received [BOND_BEATS];
+  bit [63:0] sent [BOND_BEATS];
+  longint moved_edge [BOND_BEATS];
+
+  task automatic host_command(input bit dump, input bit bonds, input int base, input int count);
+    beats_moved = 0;
+    reg_write(ADDR_HOST_BASE, base);
+    reg_write(ADDR_HOST_COUNT, count);
+    if (dump) dump_window = 1'b1;
+    else load_window = 1'b1;
+    reg_write(ADDR_HOST_CMD, {30'h0, bonds, dump});
+  endtask
+
+  bit send_pending = 1'b0;
+  bit receive_pending = 1'b0;
+  bit transfer_bonds;
+  bit transfer_flag;
+  int transfer_base;
+  int transfer_count;
+  int transfer_percent;
+
+  task automatic host_send(input bit bonds, input int base, input int count, input int gap_percent,
+                           input bit fresh);
+    transfer_bonds = bonds;
+    transfer_base = base;
+    transfer_count = count;
+    transfer_percent = gap_percent;
+    transfer_flag = fresh;
+    send_pending = 1'b1;
+    wait (!send_pending);
+  endtask
+
+  task automatic host_receive(input bit bonds, input int base, input int count, input int ready_percent,
+                              input bit compare);
+    transfer_bonds = bonds;
+    transfer_base = base;
+    transfer_count = count;
+    transfer_percent = ready_percent;
+    transfer_flag = compare;
+    receive_pending = 1'b1;
+    wait (!receive_pending);
+  endtask
+
+  initial forever begin
+    wait (send_pending || receive_pending);
+    if (send_pending) begin
+      serve_load(transfer_bonds, transfer_base, transfer_count, transfer_percent, transfer_flag);
+      send_pending = 1'b0;
+    end else begin
+      serve_dump(transfer_bonds, transfer_base, transfer_count, transfer_percent, transfer_flag);
+      receive_pending = 1'b0;
+    end
+  end
+
+  // Offers count beats with random gaps. Fresh data goes into the model as
+  // each beat moves; otherwise the model's own beats are sent.
+  task automatic serve_load(input bit bonds, input int base, input int count, input int gap_percent,
+                            input bit fresh);
+    int index = 0;
+    int stalled = 0;
+    bit taken = 1'b0;
+    beats_moved = 0;
+    for (int i = 0; i < count; i++) begin
+      int beat = (base + i) % model.space_beats(bonds);
+      sent[i] = fresh ? model.random64() : model.space_beat(bonds, beat);
+      moved_edge[i] = -1;
+    end
+    while (index < count) begin
+      @(negedge clk);
+      if (taken) begin
+        host_in_valid = 1'b0;
+        taken = 1'b0;
+      end
+      if (host_abort) break;
+      if (index < count && !host_in_valid && model.random_below(100) >= gap_percent) begin
+        host_in_valid = 1'b1;
+        host_in_data = sent[index];
+      end
+      if (host_in_valid && host_in_ready) begin
+        if (fresh) model.load_space_beat(bonds, (base + index) % model.space_beats(bonds), sent[index]);
+        moved_edge[index] = cycle + 1;
+        index++;
+        beats_moved = index;
+        taken = 1'b1;
+        stalled = 0;
+      end else if (++stalled > 2000) begin
+        fail($sformatf("load beat %0d of %0d not accepted", index, count));
+        break;
+      end
+    end
+
+    // one more beat must not be taken
+    @(negedge clk);
+    host_in_valid = 1'b0;
+    load_window = 1'b0;
+    if (!host_abort && index == count) begin
+      host_in_valid = 1'b1;
+      host_in_data = model.random64();
+      repeat (6) begin
+        if (host_in_ready) fail("load took a beat beyond HOST_COUNT");
+        @(negedge clk);
+      end
+      host_in_valid = 1'b0;
+    end
+  endtask
+
+  task automatic serve_dump(input bit bonds, input int base, input int count, input int ready_percent,
+                            input bit compare);
+    int index = 0;
+    int stalled = 0;
+    int mismatches = 0;
+    beats_moved = 0;
+    while (index < count) begin
+      @(negedge clk);
+      if (host_abort) break;
+      host_out_ready = model.random_below(100) < ready_percent;
+      if (host_out_valid && host_out_ready) begin
+        received[index] = host_out_data;
+        if (compare && host_out_data != model.space_beat(bonds, (base + index) % model.space_beats(bonds))) begin
+          mismatches++;
+          if (mismatches <= 6)
+            $display("  %s beat %0d: got %016h, expected %016h", bonds ? "bond" : "spin",
+                     (base + index) % model.space_beats(bonds), host_out_data,
+                     model.space_beat(bonds, (base + index) % model.space_beats(bonds)));
+        end
+        index++;
+        beats_moved = index;
+        stalled = 0;
+      end else if (++stalled > 2000) begin
+        fail($sformatf("dump beat %0d of %0d not offered", index, count));
+        break;
+      end
+    end
+
+    // no beat beyond the count
+    @(negedge clk);
+    host_out_ready = 1'b1;
+    dump_window = 1'b0;
+    if (!host_abort && index == count) begin
+      repeat (6) begin
+        if (host_out_valid) fail("dump offered a beat beyond HOST_COUNT");
+        @(negedge clk);
+      end
+    end
+    host_out_ready = 1'b0;
+    if (mismatches > 0)
+      fail($sformatf("%0d of %0d %s beats differ from the model", mismatches, count, bonds ? "bond" : "spin"));
+  endtask
+
+  task automatic load(input bit bonds, input int base, input int count, input int gap_percent, input bit fresh);
+    host_command(1'b0, bonds, base, count);
+    host_send(bonds, base, count, gap_percent, fresh);
+  endtask
+
+  task automatic dump(input bit bonds, input int base, input int count, input int ready_percent,
+                      input bit compare);
+    host_command(1'b1, bonds, base, count);
+    host_receive(bonds, base, count, ready_percent, compare);
+  endtask
+
+  task automatic check_spins(input string what, input int ready_percent = 100);
+    int failures_before = failures;
+    dump(1'b0, 0, SPIN_BEATS, ready_percent, 1'b1);
+    if (failures == failures_before) $display("%s: all 65536 spins match the model", what);
+    else fail({what, ": spins differ from the model"});
+  endtask
+
+  // problem instance and loading
+  task automatic prepare_problem(input real beta_0, input real beta_1);
+    model.random_couplings();
+    model.random_spins();
+    model.random_generators();
+    model.heat_bath_table(0, beta_0);
+    model.heat_bath_table(1, beta_1);
+  endtask
+
+  task automatic load_everything(input int gap_percent);
+    write_thresholds();
+    write_seeds();
+    load(1'b0, 0, SPIN_BEATS, gap_percent, 1'b0);
+    load(1'b1, 0, BOND_BANKS * BANK_WORDS, gap_percent, 1'b0);
+  endtask
+
+  // runs
+  int busy_falls_at_start = 0;
+  int busy_rises_at_start = 0;
+
+  task automatic start_run(input int sweeps, input bit [31:0] command = CTRL_START);
+    reg_write(ADDR_SWEEPS, sweeps);
+    busy_cycles = 0;
+    busy_falls_at_start = busy_falls;
+    busy_rises_at_start = busy_rises;
+    reg_write(ADDR_CTRL, command);
+  endtask
+
+  task automatic wait_run_end(input int limit_cycles);
+    longint deadline = cycle + limit_cycles;
+    while (busy_falls == busy_falls_at_start) begin
+      @(negedge clk);
+      if (cycle > deadline) begin
+        fail($sformatf("run did not end within %0d cycles", limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_busy_cycles(input longint count);
+    longint deadline = cycle + count + 4 * sweep_length;
+    while (busy_cycles < count) begin
+      @(negedge clk);
+      if (cycle > deadline) begin
+        fail("engine not busy");
+        return;
+      end
+    end
+  endtask
+
+  task automatic finish_run(input int sweeps, input bit [31:0] status, input string what);
+    check_status(status, what);
+    reg_expect(ADDR_SWEEP_COUNT, sweeps, {what, ": SWEEP_COUNT"});
+    reg_expect(ADDR_CTRL, 0, {what, ": CTRL after the run"});
+    repeat (sweeps) model.sweep(lanes);
+  endtask
+
+  task automatic checked_run(input int sweeps, input string what);
+    start_run(sweeps);
+    wait_run_end(sweeps * sweep_length * 3 + 2000);
+    finish_run(sweeps, STATUS_DONE, what);
+    check_spins(what);
+  endtask
+
+  // After a compute reset in mid-sweep every row segment holds its word from
+  // before the sweep or after it: new if its write-back surely landed before
+  // the reset took effect, old if its write-back was surely still to come.
+  spin_image_t image_before;
+  spin_image_t image_after;
+
+  task automatic check_interrupted_sweep(input longint first_busy, input longint fall_edge, input string what);
+    int newer = 0;
+    int older = 0;
+    int either = 0;
+    int bad = 0;
+    for (int beat = 0; beat < SPIN_BEATS; beat++) begin
+      int address = beat % BANK_WORDS;
+      for (int q = 0; q < 4; q++) begin
+        int bank = 4 * (beat / BANK_WORDS) + q;
+        int replica = (address >> 8) & 1;
+        int color = (address >> 7) & 1;
+        int z = 8 * ((address >> 5) & 3) + bank;
+        int y = address & 31;
+        bit [15:0] got = received[beat][16 * q +: 16];
+        for (int half = 0; half < halves; half++) begin
+          bit [15:0] mask = 16'((32'h1 << lanes) - 1) << (half * lanes);
+          longint slot = first_busy + model.slot_cycle(lanes, color, z / 4, y, replica, half);
+          bit must_be_new = slot + SLOT_OFFSET_MAX + WRITE_BACK_MAX <= fall_edge + 2;
+          bit must_be_old = slot + SLOT_OFFSET_MIN + WRITE_BACK_MIN > fall_edge + 3;
+          bit is_old = (got & mask) == (image_before[bank][address] & mask);
+          bit is_new = (got & mask) == (image_after[bank][address] & mask);
+          if (!(is_old || is_new) || (must_be_new && !is_new) || (must_be_old && !is_old)) begin
+            bad++;
+            if (bad <= 6)
+              $display("  bank %0d address %0d bits %0d+: got %04h, before %04h, after %04h, slot edge %0d, reset after edge %0d",
+                       bank, address, half * lanes, got & mask, image_before[bank][address] & mask,
+                       image_after[bank][address] & mask, slot, fall_edge);
+          end
+          if (must_be_new) newer++;
+          else if (must_be_old) older++;
+          else either++;
+        end
+        model.spin_bank[bank][address] = got;
+      end
+    end
+    $display("%s: %0d row segments updated, %0d untouched, %0d near the reset", what, newer, older, either);
+    if (bad > 0) fail($sformatf("%s: %0d row segments hold neither the allowed old nor new word", what, bad));
+  endtask
+
+  // Fires the compute reset at a random point of the current sweep and
+  // checks the banks afterwards.
+  task automatic reset_in_sweep(input bit both, input string what);
+    longint first_busy;
+    longint fall_edge;
+    int delay;
+    generator_state_t generator_saved;
+    int head_saved [TILES];
+
+    image_before = model.spin_bank;
+    generator_saved = model.generator;
+    head_saved = model.generator_head;
+    model.sweep(lanes);
+    image_after = model.spin_bank;
+    model.spin_bank = image_before;
+    model.generator = generator_saved;
+    model.generator_head = head_saved;
+
+    start_run(1);
+    while (busy_rises == busy_rises_at_start) @(negedge clk);
+    first_busy = busy_rise_cycle;
+    delay = 40 + model.random_below(sweep_length - 80);
+    while (cycle < first_busy + delay) @(negedge clk);
+    #(period_ns * model.random_below(100) / 100.0);
+    fall_edge = cycle;
+    $display("%s: reset %0d cycles into the sweep", what, fall_edge - first_busy);
+    if (both) both_reset_pulse();
+    else core_reset_pulse();
+    reg_master_abort = 1'b0;
+
+    // an access in the first cycle after the reset
+    check_cleared({what, ": after reset"});
+    dump(1'b0, 0, SPIN_BEATS, 100, 1'b0);
+    check_interrupted_sweep(first_busy, fall_edge, what);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // workload: sustained sweeps, throughput and power window
+  task automatic test_workload();
+    int sweeps = 4;
+    int per_sweep;
+    power_on_reset(1'b0);
+    read_config();
+    check_cleared("after power-on");
+    prepare_problem(0.45, 0.9);
+    load_everything(0);
+
+    start_run(sweeps);
+    wait_run_end(sweeps * sweep_length * 3 + 2000);
+    per_sweep = int'(busy_cycles / sweeps);
+    $display("FIGURE sustained_begin_ns %0d", longint'(busy_rise_time));
+    $display("FIGURE sustained_end_ns %0d", longint'(busy_fall_time));
+    $display("FIGURE sweep_cycles %0d", per_sweep);
+    $display("workload: %0d busy cycles for %0d sweeps", busy_cycles, sweeps);
+    if (per_sweep > ((lanes == 16) ? 1152 : 2304)) fail($sformatf("sweep takes %0d cycles", per_sweep));
+    if (busy_rises != 1 || busy_falls != 1) fail("stat_busy did not stay high through the sweeps");
+    finish_run(sweeps, STATUS_DONE, "workload");
+    check_spins("workload");
+  endtask
+
+  // idle: configuration writes while stopped must land
+  task automatic test_idle();
+    longint idle_start;
+    power_on_reset(1'b0);
+    read_config();
+    prepare_problem(0.3, 0.7);
+    load_everything(0);
+    checked_run(1, "idle, first tables");
+
+    model.random_generators();
+    model.heat_bath_table(0, 1.1);
+    model.heat_bath_table(1, 0.15);
+    write_thresholds();
+    write_seeds();
+
+    // swap the temperatures and back, as a host does between runs
+    idle_start = cycle;
+    $display("FIGURE idle_begin_ns %0d", longint'($realtime));
+    repeat (500) @(negedge clk);
+    model.heat_bath_table(0, 0.15);
+    model.heat_bath_table(1, 1.1);
+    write_thresholds();
+    repeat (700) @(negedge clk);
+    model.heat_bath_table(0, 0.6);
+    model.heat_bath_table(1, 0.25);
+    write_thresholds();
+    repeat (500) @(negedge clk);
+    while (cycle - idle_start < 2200) @(negedge clk);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    $display("idle: %0d cycles stopped", cycle - idle_start);
+    if (busy_rises != 1) fail("engine ran while idle");
+
+    checked_run(1, "idle, rewritten tables");
+  endtask
+
+  // reset_core: rst_n alone in mid-sweep and in each cycle of a read
+  task automatic test_reset_core();
+    bit [31:0] read_data;
+    bit acked;
+    int offsets = 15;
+    int answered_before = 0;
+    int repeated_after = 0;
+    power_on_reset(1'b0);
+    read_config();
+    prepare_problem(0.5, 0.2);
+    load_everything(0);
+
+    reset_in_sweep(1'b0, "compute reset in sweep");
+    model.random_generators();
+    write_seeds();
+    checked_run(1, "sweep after compute reset");
+
+    for (int offset = 0; offset < offsets; offset++) begin
+      bit [31:0] before_value = model.random32() | 32'h1;
+      bit [31:0] after_value = model.random32() | 32'h1;
+      realtime fall_time = 1.0e9;
+      realtime release_time = 1.0e9;
+      bit released = 1'b0;
+      reg_write(ADDR_SWEEPS, before_value);
+      fork
+        begin
+          reg_access(1'b0, ADDR_SWEEPS, '0, read_data, acked);
+          if (!acked)
+            fail("read across compute reset not acknowledged");
+          else if (reg_ack_time < fall_time && read_data != before_value)
+            fail($sformatf("read before compute reset gives 0x%0h", read_data));
+          else if (released && reg_ack_time > release_time && read_data != 0)
+            fail($sformatf("read repeated after compute reset gives 0x%0h, expected 0", read_data));
+          else if (read_data != before_value && read_data != 0)
+            fail($sformatf("read across compute reset gives 0x%0h", read_data));
+          if (acked && reg_ack_time < fall_time) answered_before++;
+          if (acked && released && reg_ack_time > release_time) repeated_after++;
+          wait (released);
+          reg_write(ADDR_SWEEPS, after_value);
+        end
+        begin
+          @(reg_request);
+          #(REG_PERIOD_NS * offset + 0.37 + (offset * 7.3) - 20.0 * $floor((offset * 7.3) / 20.0));
+          fall_time = $realtime;
+          core_reset_pulse();
+          release_time = $realtime;
+          released = 1'b1;
+        end
+      join
+      reg_expect(ADDR_SWEEPS, after_value, $sformatf("access after compute reset at offset %0d", offset));
+      reg_expect(ADDR_STATUS, 0, "STATUS after compute reset");
+    end
+
+    $display("reads across compute reset: %0d answered before it, %0d repeated after it, of %0d", answered_before,
+             repeated_after, offsets);
+    checked_run(1, "sweep after reads across compute resets");
+  endtask
+
+  // reset_reg: rst_reg_n alone in each cycle of a write during a run
+  task automatic test_reset_reg();
+    bit [31:0] value [3];
+    bit [31:0] field_mask [3];
+    bit [9:0] field_address [3];
+    int offsets = 14;
+    int landed = 0;
+    int lost = 0;
+    field_address = '{ADDR_HOST_BASE, ADDR_HOST_COUNT, ADDR_SWEEPS};
+    field_mask = '{32'hfff, 32'h1fff, 32'hffff_ffff};
+    value = '{0, BOND_BANKS * BANK_WORDS, 3};
+    power_on_reset(1'b0);
+    read_config();
+    prepare_problem(0.8, 0.35);
+    load_everything(0);
+
+    start_run(3);
+    for (int offset = 0; offset < offsets; offset++) begin
+      int target = offset % 3;
+      bit drop = offset % 2 == 0;
+      bit [31:0] new_value = model.random32() & field_mask[target];
+      bit [31:0] read_data;
+      bit acked = 1'b0;
+      realtime fall_time = 1.0e9;
+      if (new_value == value[target]) new_value ^= 1;
+      fork
+        begin
+          bit [31:0] ignored;
+          reg_access(1'b1, field_address[target], new_value, ignored, acked);
+        end
+        begin
+          @(reg_request);
+          #(REG_PERIOD_NS * offset + 1.1 + (offset * 5.9) - 20.0 * $floor((offset * 5.9) / 20.0));
+          fall_time = $realtime;
+          reg_reset_pulse(drop);
+        end
+      join
+      reg_master_abort = 1'b0;
+
+      // an access in the first clk_reg cycle after the reset
+      reg_read(field_address[target], read_data);
+      if (read_data != value[target] && read_data != new_value)
+        fail($sformatf("register 0x%03h holds 0x%0h after a write across reset, neither 0x%0h nor 0x%0h",
+                       field_address[target], read_data, value[target], new_value));
+      else if ((!drop || (acked && reg_ack_time < fall_time)) && read_data != new_value)
+        fail($sformatf("completed write to 0x%03h lost across register reset", field_address[target]));
+      value[target] = read_data;
+      if (read_data == new_value) landed++;
+      else lost++;
+      if (!stat_busy || busy_falls != 0) fail("engine stopped by the register reset");
+    end
+
+    $display("writes across register reset: %0d landed, %0d dropped, of %0d", landed, lost, offsets);
+    wait_run_end(3 * sweep_length * 3 + 2000);
+    if (busy_rises != 1 || busy_falls != 1) fail("stat_busy did not stay high through the run");
+    finish_run(3, STATUS_DONE, "run across register resets");
+    check_spins("run across register resets");
+  endtask
+
+  // reset_both: both resets from an unknown start, in mid-sweep and mid-transfer
+  task automatic test_reset_both();
+    int stop_at;
+    longint fall_edge;
+    bit [31:0] status;
+    power_on_reset(1'b1);
+    reg_expect(ADDR_STATUS, 0, "first access after power-on reset");
+    read_config();
+    check_cleared("after power-on");
+    prepare_problem(0.6, 0.4);
+    load_everything(0);
+
+    reset_in_sweep(1'b1, "both resets in sweep");
+
+    // mid-load: fresh spins, reset after a random number of beats
+    image_before = model.spin_bank;
+    stop_at = 100 + model.random_below(800);
+    fork
+      load(1'b0, 0, SPIN_BEATS, 20, 1'b1);
+      begin
+        wait (load_window && beats_moved >= stop_at);
+        @(negedge clk);
+        #(period_ns * model.random_below(100) / 100.0);
+        fall_edge = cycle;
+        both_reset_pulse();
+        reg_master_abort = 1'b0;
+        load_window = 1'b0;
+        repeat (4) @(negedge clk);
+        host_abort = 1'b1;
+      end
+    join
+    host_abort = 1'b0;
+    reg_read(ADDR_STATUS, status);
+    if (status != 0) fail($sformatf("STATUS 0x%0h after reset in a load", status));
+    model.spin_bank = image_before;
+    dump(1'b0, 0, SPIN_BEATS, 100, 1'b0);
+    begin
+      int bad = 0;
+      int written = 0;
+      for (int beat = 0; beat < SPIN_BEATS; beat++) begin
+        bit moved = moved_edge[beat] >= 0;
+        bit surely = moved && moved_edge[beat] <= fall_edge;
+        if (surely) written++;
+        if ((surely && received[beat] != sent[beat]) || (!moved && received[beat] != model.spin_beat(beat))
+            || (moved && received[beat] != sent[beat] && received[beat] != model.spin_beat(beat))) begin
+          bad++;
+          if (bad <= 6)
+            $display("  spin beat %0d: got %016h, sent %016h, before %016h, moved at edge %0d, reset after edge %0d",
+                     beat, received[beat], sent[beat], model.spin_beat(beat), moved_edge[beat], fall_edge);
+        end
+      end
+      $display("reset in a load: %0d beats moved before the reset", written);
+      if (bad > 0) fail($sformatf("%0d spin beats wrong after reset in a load", bad));
+      for (int beat = 0; beat < SPIN_BEATS; beat++) model.load_spin_beat(beat, received[beat]);
+    end
+
+    // mid-dump
+    stop_at = 50 + model.random_below(1000);
+    fork
+      dump(1'b1, 0, BOND_BEATS, 70, 1'b1);
+      begin
+        wait (dump_window && beats_moved >= stop_at);
+        #(period_ns * model.random_below(100) / 100.0);
+        both_reset_pulse();
+        reg_master_abort = 1'b0;
+        dump_window = 1'b0;
+        repeat (4) @(negedge clk);
+        host_abort = 1'b1;
+      end
+    join
+    host_abort = 1'b0;
+    check_cleared("after reset in a dump");
+
+    model.random_generators();
+    write_seeds();
+    checked_run(1, "sweep after both resets");
+  endtask
+
+  // cfg_busy: configuration writes during an endless run are refused at once
+  task automatic test_cfg_busy();
+    int tile = model.random_below(TILES);
+    int word = model.random_below(STATE_WORDS);
+    int replica = model.random_below(2);
+    int k = 2 + model.random_below(3);
+    int stop_sweep;
+    bit [31:0] control;
+    power_on_reset(1'b0);
+    read_config();
+    prepare_problem(0.7, 0.3);
+    load_everything(0);
+
+    start_run(0);
+    wait_busy_cycles(100);
+    reg_write(threshold_address(replica, k), ~model.threshold[replica][k]);
+    $display("threshold write while busy acknowledged after %0d clk_reg cycles", reg_latency);
+    if (reg_latency > PROMPT_ACK_CYCLES) fail($sformatf("threshold write while busy took %0d clk_reg cycles", reg_latency));
+    reg_write(seed_address(tile, word), ~model.seed_word(tile, word));
+    $display("seed write while busy acknowledged after %0d clk_reg cycles", reg_latency);
+    if (reg_latency > PROMPT_ACK_CYCLES) fail($sformatf("seed write while busy took %0d clk_reg cycles", reg_latency));
+    check_status(STATUS_BUSY | STATUS_ERR_CFG, "configuration write while busy");
+
+    // stop a quarter into the second sweep
+    stop_sweep = 2;
+    wait_busy_cycles(sweep_length + sweep_length / 4);
+    reg_write(ADDR_CTRL, CTRL_STOP);
+    reg_read(ADDR_CTRL, control);
+    if (control != CTRL_STOP) fail($sformatf("CTRL 0x%0h with a stop pending", control));
+    wait_run_end(3 * sweep_length + 2000);
+    finish_run(stop_sweep, STATUS_DONE | STATUS_ERR_CFG, "endless run stopped");
+    check_spins("endless run with refused writes");
+
+    // error bit is write-one-to-clear only
+    reg_write(ADDR_STATUS, 0);
+    check_status(STATUS_DONE | STATUS_ERR_CFG, "STATUS write of zeros");
+    reg_write(ADDR_STATUS, STATUS_ERR_CFG | STATUS_DONE | STATUS_BUSY | STATUS_XFER);
+    check_status(STATUS_DONE, "ERR_CFG cleared");
+
+    // the refused writes must not have landed later either
+    checked_run(1, "sweep after refused writes");
+  endtask
+
+  // collide: register map and colliding requests
+  task automatic test_collide();
+    bit [31:0] control;
+    int rises;
+    bit [9:0] unlisted [$];
+    power_on_reset(1'b0);
+    read_config();
+    check_cleared("after power-on");
+
+    // register map
+    reg_write(ADDR_SWEEPS, 32'hffff_ffff);
+    reg_expect(ADDR_SWEEPS, 32'hffff_ffff, "SWEEPS");
+    reg_write(ADDR_SWEEPS, 32'h5a5a_a5a5);
+    reg_expect(ADDR_SWEEPS, 32'h5a5a_a5a5, "SWEEPS");
+    reg_write(ADDR_HOST_BASE, 32'hffff_ffff);
+    reg_expect(ADDR_HOST_BASE, 32'h0000_0fff, "HOST_BASE");
+    reg_write(ADDR_HOST_BASE, 32'h1234_5abc);
+    reg_expect(ADDR_HOST_BASE, 32'h0000_0abc, "HOST_BASE");
+    reg_write(ADDR_HOST_COUNT, 32'hffff_ffff);
+    reg_expect(ADDR_HOST_COUNT, 32'h0000_1fff, "HOST_COUNT");
+    reg_write(ADDR_HOST_COUNT, 32'habcd_1234);
+    reg_expect(ADDR_HOST_COUNT, 32'h0000_1234, "HOST_COUNT");
+    reg_write(ADDR_CTRL, 32'hffff_fffc);
+    reg_expect(ADDR_CTRL, 0, "CTRL without START or STOP");
+    reg_write(ADDR_STATUS, 32'hffff_ffff);
+    reg_expect(ADDR_STATUS, 0, "STATUS after writing ones");
+    reg_write(ADDR_SWEEP_COUNT, 32'hffff_ffff);
+    reg_expect(ADDR_SWEEP_COUNT, 0, "SWEEP_COUNT is read-only");
+    reg_write(ADDR_CONFIG, 32'h0);
+    reg_expect(ADDR_CONFIG, {16'h0, 8'd4, 8'(lanes)}, "CONFIG is read-only");
+    reg_expect(threshold_address(1, 6), 0, "THRESHOLD is write-only");
+    reg_expect(seed_address(3, 60), 0, "SEED is write-only");
+    if (busy_rises != 0) fail("engine started by a CTRL write without START");
+    unlisted = '{10'h008, 10'h00f, 10'h017, 10'h01f, 10'h020, 10'h0ff, 10'h13d, 10'h13e, 10'h13f, 10'h17d,
+                 10'h1bf, 10'h1fd, 10'h1ff, 10'h200, 10'h2aa, 10'h3ff};
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], model.random32());
+      reg_expect(unlisted[i], 0, "unlisted address");
+    end
+    reg_expect(ADDR_SWEEPS, 32'h5a5a_a5a5, "SWEEPS after unlisted writes");
+    reg_expect(ADDR_HOST_BASE, 32'h0000_0abc, "HOST_BASE after unlisted writes");
+    reg_expect(ADDR_HOST_COUNT, 32'h0000_1234, "HOST_COUNT after unlisted writes");
+    reg_expect(ADDR_CTRL, 0, "CTRL after unlisted writes");
+    reg_expect(ADDR_STATUS, 0, "STATUS after unlisted writes");
+
+    prepare_problem(0.55, 0.25);
+    load_everything(0);
+    foreach (unlisted[i]) reg_write(unlisted[i], model.random32());
+    reg_expect(ADDR_HOST_CMD, 2, "HOST_CMD after a bond load");
+
+    // beats offered with no transfer
+    @(negedge clk);
+    host_in_valid = 1'b1;
+    host_in_data = model.random64();
+    host_out_ready = 1'b1;
+    repeat (40) begin
+      @(negedge clk);
+      if (host_in_ready) fail("load beat taken with no transfer");
+    end
+    host_in_valid = 1'b0;
+    host_out_ready = 1'b0;
+
+    // STOP while stopped is forgotten
+    reg_write(ADDR_CTRL, CTRL_STOP);
+    reg_expect(ADDR_CTRL, 0, "CTRL after STOP while stopped");
+
+    // collisions during a two-sweep run
+    start_run(2);
+    check_status(STATUS_BUSY, "run started");
+    wait_busy_cycles(60);
+    reg_write(ADDR_CTRL, CTRL_START);
+    reg_write(ADDR_HOST_CMD, 32'h1);
+    @(negedge clk);
+    host_in_valid = 1'b1;
+    host_in_data = model.random64();
+    repeat (30) begin
+      @(negedge clk);
+      if (host_in_ready) fail("load beat taken while busy");
+    end
+    host_in_valid = 1'b0;
+    reg_write(ADDR_SWEEPS, 1);
+    reg_write(ADDR_HOST_BASE, 0);
+    reg_write(ADDR_HOST_COUNT, SPIN_BEATS);
+    reg_expect(ADDR_SWEEPS, 1, "SWEEPS written while busy");
+    reg_expect(ADDR_HOST_CMD, 2, "HOST_CMD after a refused command");
+    check_status(STATUS_BUSY | STATUS_ERR_START | STATUS_ERR_XFER, "START and HOST_CMD while busy");
+    wait_run_end(2 * sweep_length * 3 + 2000);
+    if (busy_rises != 1) fail("START while busy restarted the engine");
+    finish_run(2, STATUS_DONE | STATUS_ERR_START | STATUS_ERR_XFER, "run with refused requests");
+
+    // the stored base and count serve the next command
+    dump_window = 1'b1;
+    reg_write(ADDR_HOST_CMD, 32'h1);
+    host_receive(1'b0, 0, SPIN_BEATS, 80, 1'b1);
+    reg_write(ADDR_STATUS, STATUS_ERR_START);
+    check_status(STATUS_DONE | STATUS_ERR_XFER, "ERR_START cleared");
+    reg_write(ADDR_STATUS, STATUS_ERR_XFER);
+    check_status(STATUS_DONE, "ERR_XFER cleared");
+
+    // START and STOP together run one sweep
+    reg_write(ADDR_SWEEPS, 7);
+    busy_cycles = 0;
+    busy_falls_at_start = busy_falls;
+    reg_write(ADDR_CTRL, CTRL_START | CTRL_STOP);
+    wait_run_end(3 * sweep_length + 2000);
+    finish_run(1, STATUS_DONE, "START and STOP in one write");
+    check_spins("START and STOP in one write");
+
+    // STOP in mid-sweep
+    start_run(5);
+    check_status(STATUS_BUSY, "START clears DONE");
+    wait_busy_cycles(sweep_length * 2 / 5);
+    reg_write(ADDR_CTRL, CTRL_STOP);
+    reg_read(ADDR_CTRL, control);
+    if (control != CTRL_STOP) fail($sformatf("CTRL 0x%0h with a stop pending", control));
+    wait_run_end(3 * sweep_length + 2000);
+    finish_run(1, STATUS_DONE, "STOP in mid-sweep");
+    check_spins("STOP in mid-sweep");
+
+    // collisions during a load: the transfer keeps its own base and count
+    rises = busy_rises;
+    load_window = 1'b1;
+    reg_write(ADDR_HOST_BASE, 1020);
+    reg_write(ADDR_HOST_COUNT, 8);
+    reg_write(ADDR_HOST_CMD, 32'h0);
+    check_status(STATUS_DONE | STATUS_XFER, "load started");
+    reg_write(ADDR_HOST_CMD, 32'h3);
+    reg_write(ADDR_CTRL, CTRL_START);
+    reg_write(ADDR_HOST_BASE, 0);
+    reg_write(ADDR_HOST_COUNT, SPIN_BEATS);
+    check_status(STATUS_DONE | STATUS_XFER | STATUS_ERR_START | STATUS_ERR_XFER, "START and HOST_CMD during a load");
+    host_send(1'b0, 1020, 8, 30, 1'b1);
+    check_status(STATUS_DONE | STATUS_ERR_START | STATUS_ERR_XFER, "load finished");
+    if (busy_rises != rises) fail("START during a load started the engine");
+    reg_expect(ADDR_HOST_CMD, 0, "HOST_CMD after a spin load");
+    dump_window = 1'b1;
+    reg_write(ADDR_HOST_CMD, 32'h1);
+    host_receive(1'b0, 0, SPIN_BEATS, 60, 1'b1);
+    reg_write(ADDR_STATUS, 32'hffff_ffff);
+    check_status(STATUS_DONE, "errors cleared");
+
+    // transfers of zero beats move nothing and end at once
+    reg_write(ADDR_HOST_BASE, 5);
+    reg_write(ADDR_HOST_COUNT, 0);
+    reg_write(ADDR_HOST_CMD, 32'h0);
+    @(negedge clk);
+    host_in_valid = 1'b1;
+    host_in_data = model.random64();
+    repeat (20) begin
+      @(negedge clk);
+      if (host_in_ready) fail("load of zero beats took a beat");
+    end
+    host_in_valid = 1'b0;
+    check_status(STATUS_DONE, "load of zero beats");
+    host_out_ready = 1'b1;
+    reg_write(ADDR_HOST_CMD, 32'h3);
+    repeat (20) @(negedge clk);
+    host_out_ready = 1'b0;
+    check_status(STATUS_DONE, "dump of zero beats");
+    reg_expect(ADDR_HOST_CMD, 3, "HOST_CMD after a dump of zero beats");
+  endtask
+
+  // backpressure: gaps, back-pressure and wrapping partial transfers
+  task automatic test_backpressure();
+    power_on_reset(1'b0);
+    read_config();
+    prepare_problem(0.4, 0.65);
+    write_thresholds();
+    write_seeds();
+    load(1'b0, 0, SPIN_BEATS, 50, 1'b0);
+    load(1'b1, 0, BOND_BANKS * BANK_WORDS, 35, 1'b0);
+
+    // partial loads that wrap, some into the missing bond banks
+    load(1'b0, 1000, 100, 50, 1'b1);
+    load(1'b1, 4000, 200, 40, 1'b1);
+    load(1'b1, 3000, 150, 40, 1'b1);
+    load(1'b0, 500, SPIN_BEATS, 30, 1'b1);
+
+    // partial dumps that wrap
+    dump(1'b0, 1020, 12, 50, 1'b1);
+    dump(1'b1, 4090, 20, 50, 1'b1);
+    dump(1'b1, 3060, 30, 50, 1'b1);
+    dump(1'b1, 2048, BOND_BEATS, 50, 1'b1);
+    check_spins("after wrapping loads", 40);
+
+    start_run(1);
+    wait_run_end(3 * sweep_length + 2000);
+    finish_run(1, STATUS_DONE, "sweep after wrapping loads");
+    check_spins("sweep after wrapping loads", 55);
+  endtask
+
+  // sweeps: a second problem through several runs
+  task automatic test_sweeps();
+    power_on_reset(1'b0);
+    read_config();
+    prepare_problem(1.4, 0.05);
+    load_everything(25);
+    checked_run(2, "two sweeps");
+    model.heat_bath_table(0, 0.05);
+    model.heat_bath_table(1, 1.4);
+    write_thresholds();
+    checked_run(1, "sweep with swapped temperatures");
+  endtask
+
+  //--------------------------------------------------------------------------
+  initial begin
+    int phase_step = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", run_seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    for (int i = 0; i < test_name.len(); i++) phase_step += (i + 3) * test_name[i];
+    phase_step += 5 * run_seed;
+    reg_phase_ns = 1.3 + 1.07 * (phase_step % 17);
+    model.random_seed(run_seed * 1000 + phase_step);
+    $display("test %s, seed %0d", test_name, run_seed);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(reg_phase_ns);
+        forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+      end
+      begin
+        #(4.0e6);
+        fail("watchdog");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_both": test_reset_both();
+      "cfg_busy": test_cfg_busy();
+      "collide": test_collide();
+      "backpressure": test_backpressure();
+      "sweeps": test_sweeps();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    repeat (20) @(negedge clk);
+    $display("test %s finished at %0.1f ns", test_name, $realtime);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
