@@ -1,0 +1,57 @@
+{
+  "top": "mce_top",
+  "files": [
+    "rtl/mce_pkg.sv",
+    "rtl/mce_clock_gate.sv",
+    "rtl/mce_sync.sv",
+    "rtl/mce_reset_sync.sv",
+    "rtl/mce_lfg.sv",
+    "rtl/mce_tile_thresholds.sv",
+    "rtl/mce_tile_lane.sv",
+    "rtl/mce_tile.sv",
+    "rtl/mce_spin_bank.sv",
+    "rtl/mce_bond_bank.sv",
+    "rtl/mce_regport.sv",
+    "rtl/mce_control.sv",
+    "rtl/mce_host.sv",
+    "rtl/mce_sequencer.sv",
+    "rtl/mce_feeder.sv",
+    "rtl/mce_network.sv",
+    "rtl/mce_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.5, "target_ns": 8.5},
+    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mce_tb",
+    "files": ["tb/mce_model_pkg.sv", "tb/mce_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_reg +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=cfg_busy +seed=6",
+      "+test=collide +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=sweeps +seed=9",
+      "+test=reset_core +seed=13",
+      "+test=reset_both +seed=15"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/mce_model_pkg.sv",
+  "macros": ["RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "mce_tile"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mce_top.func.sdc"]},
+  "goal": {"figure": "bench_sweep_cycles", "claimed": 1090},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,64 @@
+include = "signoff/mce_tile.limits.toml"
+design = "designs/mce_tile.json"
+
+[files]
+synth = "build/synth/mce_tile/netlist.v"
+def = "build/pnr/mce_tile/final.def"
+gds = "build/pnr/mce_tile/final.gds"
+
+# The banks stand in the top's RTL, which the tile's bench runs around it
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mce_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mce_tile.shift.sdc"]
+
+# Port budgets of the tile, derived from the top's network band timing
+[[timing.port]]
+name = "op_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched after floorplan and placement"
+
+[[timing.port]]
+name = "run"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
