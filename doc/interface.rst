@@ -347,7 +347,8 @@ reset. While the compute domain is in reset, ``host_in_ready``,
 
 A compute reset during a sweep ends it. Each row whose write-back was in flight
 keeps its old word, and every other row holds the value from its last
-completed write-back. The generator states have then moved by an unknown
+completed write-back. At 8 lanes a row is written in two halves, so a reset
+between them leaves bits 7:0 new and bits 15:8 old. The generator states have then moved by an unknown
 number of updates, so seeds must be written again before results can be
 compared with the reference model.
 

@@ -134,16 +134,16 @@ module mce_tile
   end
 
   // port rules
-  op_valid_needs_run: assert property (@(posedge clk) disable iff (!rst_n) op_valid |-> run);
+  op_valid_needs_run: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) op_valid |-> run);
 
-  cfg_valid_needs_wake: assert property (@(posedge clk) disable iff (!rst_n) cfg_valid |-> config_wake);
+  cfg_valid_needs_wake: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cfg_valid |-> config_wake);
 
   // run must outlast the pipeline, or a valid bit is frozen behind the root gate
-  pipeline_empty_when_stopped: assert property (@(posedge clk) disable iff (!rst_n)
+  pipeline_empty_when_stopped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !run |-> !(operand_valid || count_valid || res_valid));
 
   // A seed write during an update would leave the other words shifted
-  seed_write_not_in_update: assert property (@(posedge clk) disable iff (!rst_n)
+  seed_write_not_in_update: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(operand_valid && config_valid && config_addr[6]));
 
 endmodule
