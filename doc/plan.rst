@@ -146,7 +146,9 @@ lanes      update cycles               group starts  total
 =========  ==========================  ============  =====
 
 The bounds are 1,152 and 2,304 cycles. Sweeps follow each other with no gap,
-and a run ends with the drain of the pipeline (10 cycles).
+and a run ends with the drain of the pipeline. At 16 lanes ``stat_busy`` is
+sampled high at exactly 1,088 N + 11 rising edges of ``clk`` for a run of N
+sweeps, and at 8 lanes at 2,112 N + 11.
 
 Pipeline
 --------
