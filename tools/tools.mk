@@ -27,22 +27,41 @@ EQCHECK := eqcheck
 EQ_WALL_S ?= 3600
 
 define equivalence
-	rm -rf $(2)/eq
-	mkdir -p $(2)/eq/in
+	$(call equivalence_of,$(1),$(2),$(3),$(2)/netlist.v,$(2)/eq)
+endef
+
+# $(call equivalence_of,LEVEL,SYNTH_FOLDER,SOURCES,NETLIST,WORK): a later netlist
+# of the flow (scan swapped, repaired) against the RTL, with the synthesis
+# stages as hints
+define equivalence_of
+	rm -rf $(5)
+	mkdir -p $(5)/in
 	$(SYNTH) ref --top $(1) --threads $(THREADS) --lib $(STDCELL_LIB) \
 	  $(if $(filter mce_top,$(1)),$(addprefix --lib ,$(SRAM_LIBS)) --blackbox mce_tile) \
-	  -y $(3) --remove-port scan_out --findings $(2)/eq/in/ref.findings \
-	  -o $(2)/eq/in/ref.v $(3)/mce_pkg.sv $(3)/$(1).sv > $(2)/eq/ref.log 2>&1 \
-	  || { cat $(2)/eq/ref.log; exit 1; }
-	tclsh tools/eqcheck/drop_port.tcl scan_out $(2)/netlist.v $(2)/eq/in/netlist.v
-	cp -r $(2)/stages $(2)/eq/in/stages
+	  -y $(3) --remove-port scan_out --findings $(5)/in/ref.findings \
+	  -o $(5)/in/ref.v $(3)/mce_pkg.sv $(3)/$(1).sv > $(5)/ref.log 2>&1 \
+	  || { cat $(5)/ref.log; exit 1; }
+	tclsh tools/eqcheck/drop_port.tcl scan_out $(4) $(5)/in/netlist.v
+	cp -r $(2)/stages $(5)/in/stages
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(STDCELL_LIB) $(if $(filter mce_top,$(1)),$(SRAM_LIBS))))|' \
 	    -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQ_WALL_S)|' \
-	    tools/eqcheck/$(1).yaml > $(2)/eq/job.yaml
-	cd $$(realpath $(2)/eq) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	    tools/eqcheck/$(1).yaml > $(5)/job.yaml
+	cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; tail -20 eqcheck.out; echo "equivalence check of $(1): exit $$status"; exit $$status
 endef
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# Place and route: the router runs the project's OpenROAD Tcl from flow/
+PNR := laypnr
+PNR_FLAGS :=
+
+# Simulation in four states and at gate level
+SIM4 := poppy
+
+.PHONY: check-tools
+check-tools:
+	@status=0; for tool in $(SYNTH) $(PNR) $(EQCHECK) $(SIM4); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; status=1; }; done; exit $$status
