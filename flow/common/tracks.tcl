@@ -1,0 +1,5 @@
+# Routing tracks on the cells' own grid: 0.48 um across the rows, 0.42 um along them
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}

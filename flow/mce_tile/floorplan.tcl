@@ -1,0 +1,61 @@
+# Tile outline, rows, tracks and pins
+
+source $::env(FLOW_DIR)/common/setup.tcl
+read_views
+read_verilog $::env(NETLIST)
+link_design mce_tile
+source $::env(FLOW_DIR)/common/column.tcl
+
+# cell area once every flop is a scan flop
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $scan_twin [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twin [$master getName]]]
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# The clock tree and timing repair add 15 to 20% to the cells on this kit, so we
+# size the core for 58% once they are in.
+set utilization 0.58
+set growth 0.15
+set core_area [expr {$cell_area * (1.0 + $growth) / $utilization}]
+
+# outline: height from the column, width from the area, both on the track grid
+set margin_x 7.68
+set margin_y 7.56
+set site_width 0.48
+set core_height [expr {$tile_height - 2 * $margin_y}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set tile_width [expr {$core_width + 2 * $margin_x}]
+puts [format "tile: cells %.0f um2 with scan, core %.2f x %.2f um, outline %.2f x %.2f um, %.1f%% now and %.0f%% with growth" \
+  $cell_area $core_width $core_height $tile_width $tile_height \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}] [expr {100.0 * $utilization}]]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $tile_width $tile_height] \
+  -core_area [list $margin_x $margin_y [expr {$tile_width - $margin_x}] [expr {$tile_height - $margin_y}]]
+source $::env(FLOW_DIR)/common/tracks.tcl
+
+# Metal1 holds the rails and cell pins, Metal5 the supply pins.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Every signal pin goes on the east edge, in a window at the south end, which
+# faces the network band once the top has mirrored the tile into place.
+set pin_window_low 4.0
+set pin_window_high 244.0
+set clock_y [expr {($pin_window_low + $pin_window_high) / 2.0}]
+place_pin -pin_name clk -layer Metal3 -location [list $tile_width $clock_y] -force_to_die_boundary
+place_pin -pin_name rst_n -layer Metal3 -location [list $tile_width [expr {$clock_y + 6.72}]] -force_to_die_boundary
+set window_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni {clk rst_n}} {
+    lappend window_pins [$bterm getName]
+  }
+}
+set_io_pin_constraint -region right:$pin_window_low-$pin_window_high -pin_names $window_pins
+place_pins -hor_layers {Metal3 Metal5} -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+save_stage 1_floorplan
