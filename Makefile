@@ -2,9 +2,25 @@
 
 SHELL := /bin/bash
 RTL := $(wildcard rtl/*.sv)
+TILE_RTL := rtl/mce_pkg.sv rtl/mce_clock_gate.sv rtl/mce_lfg.sv $(wildcard rtl/mce_tile*.sv)
 SYNTH_DIR := build/synth
 
 include tools/tools.mk
+
+# A stage reruns when the content of its inputs changes, not their dates, since
+# a fresh checkout gets new dates while build/ is kept. $(call stamp,NAME,FILES)
+# names a file under build/stamps that is rewritten only when the hash of FILES
+# changes; stages depend on that file instead of the sources.
+STAMP_DIR := build/stamps
+stamp = $(STAMP_DIR)/$(1).sha
+define stamp_rule
+$(STAMP_DIR)/$(1).sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@new=$$$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	  if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$new" ]; then echo $$$$new > $$@; fi
+endef
+.PHONY: FORCE
+FORCE:
 
 .PHONY: synth-tile synth-top eq-tile eq-top
 
@@ -12,7 +28,10 @@ include tools/tools.mk
 synth-tile: $(SYNTH_DIR)/mce_tile/netlist.v
 synth-top: $(SYNTH_DIR)/mce_top/netlist.v
 
-$(SYNTH_DIR)/%/netlist.v: $(RTL) constraints/%.func.sdc constraints/%.shift.sdc tools/synth.tcl tools/tools.mk
+$(eval $(call stamp_rule,synth-mce_tile,$(TILE_RTL) constraints/mce_tile.func.sdc constraints/mce_tile.shift.sdc tools/synth.tcl tools/tools.mk))
+$(eval $(call stamp_rule,synth-mce_top,$(RTL) constraints/mce_top.func.sdc constraints/mce_top.shift.sdc tools/synth.tcl tools/tools.mk))
+
+$(SYNTH_DIR)/%/netlist.v: $(STAMP_DIR)/synth-%.sha
 	$(call synthesize,$*,$(SYNTH_DIR)/$*,rtl)
 
 # Equivalence of the synthesized netlists with the RTL
@@ -26,3 +45,31 @@ eq-top: $(SYNTH_DIR)/mce_top/netlist.v
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+
+# Equivalence of the tile's placed netlist (scan swapped and stitched,
+# repaired) with the RTL
+eq-tile-placed: $(PNR_DIR)/mce_tile/4_gplace.odb
+	$(call equivalence_of,mce_tile,$(SYNTH_DIR)/mce_tile,rtl,$(PNR_DIR)/mce_tile/4_gplace.v,$(PNR_DIR)/mce_tile/eq)
+.PHONY: eq-tile-placed
+
+# Continuous integration: function checks of both levels, the tile's flow
+# through placement with its equivalence check, the top's placement and global
+# route, the floorplan check, and the early sign-off runs of both levels on
+# their placed layouts. Ends with one line of counts.
+CI_DIR := build/ci
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	step() { name=$$1; shift; echo "== $$name: $$*"; \
+	  if "$$@" > $(CI_DIR)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS  $$name"; \
+	  else failed=$$((failed + 1)); echo "FAIL  $$name"; tail -40 $(CI_DIR)/$$name.log; fi; }; \
+	step tile-function signoff run signoff/mce_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tile_function; \
+	step top-function signoff run signoff/mce_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_function; \
+	step synthesis $(MAKE) synth-tile synth-top; \
+	step tile-placement $(MAKE) tile tile-views; \
+	step tile-equivalence $(MAKE) eq-tile-placed; \
+	step top-placement $(MAKE) top; \
+	step floorplan-check $(MAKE) floorplan-check; \
+	step tile-early signoff run signoff/mce_tile.toml --early $(PNR_DIR)/mce_tile/4_gplace.def --out $(CI_DIR)/tile_early; \
+	step top-early signoff run signoff/mce_top.toml --early $(PNR_DIR)/mce_top/4_gplace.def --out $(CI_DIR)/top_early; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+.PHONY: ci

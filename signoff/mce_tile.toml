@@ -24,21 +24,18 @@ sdc = ["constraints/mce_tile.shift.sdc"]
 # Port budgets of the tile, derived from the top's network band timing
 [[timing.port]]
 name = "op_*"
-modes = ["func"]
 input_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "res_*"
-modes = ["func"]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
 input_ns = [0.0, 5.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -51,14 +48,33 @@ reason = "scan chains are swapped in and stitched after floorplan and placement"
 
 [[timing.port]]
 name = "run"
-modes = ["func"]
 input_ns = [0.0, 5.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+# Scan ports: a quarter of the period each way, in both modes
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.125]
+output_ns = [0.0, 2.125]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
