@@ -41,6 +41,9 @@ eq-tile: $(SYNTH_DIR)/mce_tile/netlist.v
 eq-top: $(SYNTH_DIR)/mce_top/netlist.v
 	$(call equivalence,mce_top,$(SYNTH_DIR)/mce_top,rtl)
 
+# The project's own checks, one folder each
+include $(wildcard tests/*/check.mk)
+
 # Floorplan to routing
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk

@@ -42,8 +42,19 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload +seed=1"
-    ]
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_reg +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=cfg_busy +seed=6",
+      "+test=collide +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=sweeps +seed=9",
+      "+test=reset_core +seed=13",
+      "+test=reset_both +seed=15"
+    ],
+    "seconds": 12
   },
   "spec": "doc/plan.rst",
   "model": "tb/mce_model_pkg.sv",

@@ -126,3 +126,11 @@ floorplan-check : $(TILE_DIR)/5_dplace.odb $(TOP_DIR)/5_dplace.odb
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/mce_tile $(PNR_DIR)/mce_top
+
+# Clock tree, routing, fill, GDS and hand-off views of each level
+ifneq ($(wildcard flow/backend_tile.mk),)
+include flow/backend_tile.mk
+endif
+ifneq ($(wildcard flow/backend_top.mk),)
+include flow/backend_top.mk
+endif

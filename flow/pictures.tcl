@@ -21,8 +21,11 @@ set layout [dict get {
 } $design]
 read_def $pnr/$layout
 
-# the longer side of the die is 1200 pixels
+# the longer side of the die is 1200 pixels, and 480 for the run record
 set die [[ord::get_db_block] getDieArea]
-set width [expr {int(1200.0 * min(1.0, double([$die dx]) / [$die dy]))}]
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $pnr/[lindex [split $layout /] 0]/reports/$design.png
+set reports $pnr/[lindex [split $layout /] 0]/reports
+foreach {size suffix} {1200 "" 480 _small} {
+  set width [expr {int($size * min(1.0, double([$die dx]) / [$die dy]))}]
+  save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $reports/$design$suffix.png
+}

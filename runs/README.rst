@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.26 ns uncertainty; before the clock tree
+the clocks are ideal and the wires are placement estimates, so those figures
+are estimates. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `001 <001_first_synthesis.rst>`_
+     - f737280
+     - tile
+     - synthesis
+     - +0.04 (estimate)
+     - 0
+     - not run
+     - 
+     - 
+     - 269,288
+   * - `001 <001_first_synthesis.rst>`_
+     - f737280
+     - top
+     - synthesis
+     - +1.03 (estimate)
+     - 0
+     - not run
+     - 
+     - 
+     - 252,638
+   * - `002 <002_first_placement.rst>`_
+     - 9c5091f
+     - tile
+     - detailed placement
+     - +0.938
+     - 0
+     - not run
+     - 
+     - not run
+     - 315,940
+   * - `002 <002_first_placement.rst>`_
+     - 9c5091f
+     - top
+     - global route
+     - +0.849
+     - 0
+     - not run
+     - 84 tracks on 80 edges
+     - not run
+     - see record
