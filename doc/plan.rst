@@ -301,27 +301,48 @@ Units
    * - ``mce_clock_gate``, ``mce_sync``, ``mce_reset_sync``
      - cell wrappers
 
+Size
+----
+
+The first synthesis at the slow corner gave 17,142 cells a tile (15,426
+without buffers and ties, 2,702 flops, 76 clock gates) and 8,573 in the top's
+own logic, 77,117 in all against the estimate of 78,000. At 8 lanes a tile
+would have 12,379 and the whole 58,226, so ``LANES`` is 16. About 3,900 of a
+tile's cells are the seed write muxes in front of the generator's 1,952 flops.
+
 Floorplan
 ---------
 
-This is the first floorplan; the sizes are recomputed from the first
-synthesis and fixed at RTL freeze.
+The sizes below are those of the current floorplan scripts and are fixed at
+RTL freeze.
 
 The spin bank is 402.61 x 219.77 um and the bond bank 784.48 x 191.34 um,
 each with all signal pins on one long edge. The center column holds, north to
-south, the north strip with the ports, control and register port; bond banks 0
-to 2; spin banks 0 to 3, turned 90 degrees in one row; the network band; spin
-banks 4 to 7; and bond banks 3 to 5. Four turned spin banks take 879 um, two
-pin channels of about 50 um and two side corridors of about 90 um bring the
-column to about 1,160 um. About 600 wires pass each spin row, which the
-corridors carry at about 60% of their Metal2 and Metal4 tracks.
+south, an 85 um strip with the ports, control and register port; bond banks 0
+to 2, two of them facing each other across an 80 um pin channel; spin banks 0
+to 3, turned 90 degrees in one row; the network band, 180 um tall; spin banks
+4 to 7; and bond banks 3 to 5. Across the column, two 90 um corridors, four
+turned spin banks (879 um) and two 70 um pin channels, each shared by the pin
+edges of two banks, give 1,209 um. The channels were first 50 um, as the plan
+had them, but global routing overflowed at their band ends by 1,359 tracks at
+50 um and 817 at 60, where the read and write buses of two banks meet the
+operand registers. The column is 2,514 um tall.
 
-A tile of about 0.6 mm2 at 58% utilization (about 500 x 1,200 um) stands on
-each side of the column, two to a side, the east pair mirrored, with their
-operand and result pins on the edge that faces the band. The die is then about
-2.21 x 2.5 mm (1.13:1), with channels between tiles of at most 30 um. Tiles
-route on Metal1 to Metal5 with supply pins on Metal5. The top routes on Metal1
-to TopMetal2 and carries its grid over the banks on Metal5 and TopMetal1. The
-turned spin banks have their supply stripes horizontal, so vertical TopMetal1
-straps join them through via stacks onto Metal5 pads. The static IR-drop limit
-of 3% is shared, 1.5% to the tile and 1.5% to the top.
+A tile stands on each side of the column, two to a side, half the column high
+in whole rows (1,247.4 um) with a 22.7 um channel between them. Its width comes
+from its cell area with scan, plus 15% for the clock tree and repair, at 58%
+utilization: 512.16 um. The operand, result and configuration pins sit on the
+tile's east edge near one end. ``u_tile0`` (north-west) is placed as drawn,
+``u_tile1`` mirrored about the x axis, ``u_tile2`` about the y axis and
+``u_tile3`` turned 180 degrees, so every pin window faces the band. The die is
+2,293.92 x 2,540.16 um (1.11:1).
+
+Tiles route on Metal1 to Metal5 with supply pins on Metal5. The top routes on
+Metal1 to TopMetal2 and carries its grid over the banks on Metal5 and
+TopMetal1. The bond banks keep their vertical Metal4 supply stripes, crossed by
+horizontal Metal5 straps. The turned spin banks have their stripes horizontal,
+so vertical TopMetal1 straps join them through via stacks onto Metal5 pads.
+TopMetal2 straps are 4 um wide, so the kit's wide-line spacing rule for
+TopMetal2 (5 um beside a line wider than 5 um over 50 um) never applies to
+them. The static IR-drop limit of 3% is shared, 1.5% to the tile and 1.5% to
+the top.
