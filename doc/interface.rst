@@ -124,7 +124,10 @@ The port runs a four-phase handshake on ``clk_reg``. The master drives
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``, and
 holds all four until it sees ``reg_ack`` high. It then lowers ``reg_req`` and
 must not raise it again until ``reg_ack`` is low. ``reg_rdata`` is valid while
-``reg_ack`` is high and is 0 after a write.
+``reg_ack`` is high and is 0 after a write. ``reg_we``, ``reg_addr`` and
+``reg_wdata`` are free while ``reg_req`` is low, and ``reg_wdata`` means
+nothing in a read. A read never changes a register, and it takes its value at
+least one ``clk_reg`` period before ``reg_ack`` rises.
 
 One access takes about six ``clk_reg`` cycles (120 ns) from the rise of
 ``reg_req`` to the rise of ``reg_ack``: the port registers, the request's

@@ -41,6 +41,9 @@ module mce_tb;
   // register access slower than this is not prompt
   localparam int PROMPT_ACK_CYCLES = 12;
 
+  // stat_busy is high for this many cycles beyond the sweeps of a run
+  localparam int RUN_TAIL_CYCLES = 11;
+
   // ports
   logic clk = 1'b0;
   logic clk_reg = 1'b0;
@@ -104,6 +107,17 @@ module mce_tb;
   int sweep_length = 1088;
   int failures = 0;
   bit monitors_on = 1'b0;
+
+  // Don't-care data and write order come from a source of their own, so the
+  // problem instances stay those of the model's stream.
+  bit [31:0] bench_random_state = 32'h2545_f491;
+
+  function automatic bit [31:0] bench_random();
+    bench_random_state ^= bench_random_state << 13;
+    bench_random_state ^= bench_random_state >> 17;
+    bench_random_state ^= bench_random_state << 5;
+    return bench_random_state;
+  endfunction
 
   function automatic void fail(input string reason);
     failures++;
@@ -200,6 +214,7 @@ module mce_tb;
   bit reg_master_abort = 1'b0;
   int reg_latency = 0;
   realtime reg_ack_time = 0;
+  realtime reg_ack_rise_time = 0;
   event reg_request;
   bit reg_pending = 1'b0;
   bit request_write;
@@ -207,6 +222,8 @@ module mce_tb;
   bit [31:0] request_data;
   bit [31:0] request_result;
   bit request_acked;
+
+  always @(posedge reg_ack) reg_ack_rise_time = $realtime;
 
   task automatic reg_access(input bit write, input bit [9:0] address, input bit [31:0] data,
                             output bit [31:0] read_data, output bit acked);
@@ -275,9 +292,14 @@ module mce_tb;
     if (!acked) fail($sformatf("write to 0x%03h not acknowledged", address));
   endtask
 
+  // reg_wdata means nothing in a read, so reads drive random data on it
   task automatic reg_read(input bit [9:0] address, output bit [31:0] data);
+    reg_read_filled(address, bench_random(), data);
+  endtask
+
+  task automatic reg_read_filled(input bit [9:0] address, input bit [31:0] fill, output bit [31:0] data);
     bit acked;
-    reg_access(1'b0, address, '0, data, acked);
+    reg_access(1'b0, address, fill, data, acked);
     if (!acked) fail($sformatf("read of 0x%03h not acknowledged", address));
   endtask
 
@@ -382,16 +404,77 @@ module mce_tb;
     if (stat_error != |expected[10:8]) fail($sformatf("%s: stat_error %0d", what, stat_error));
   endtask
 
-  // tables
-  task automatic write_thresholds();
-    for (int index = 0; index < 14; index++)
-      reg_write(threshold_address(index / 7, index % 7), model.threshold[index / 7][index % 7]);
+  // Error bits are cleared only by a write with 1 in them
+  task automatic check_errors_sticky(input bit [31:0] expected, input string what);
+    bit [31:0] status;
+    repeat (2) begin
+      reg_read_filled(ADDR_STATUS, 32'hffff_ffff, status);
+      if (status != expected)
+        fail($sformatf("%s: STATUS 0x%03h after a read with ones on reg_wdata, expected 0x%03h", what, status,
+                       expected));
+    end
+    reg_write(ADDR_STATUS, ~(STATUS_ERR_CFG | STATUS_ERR_START | STATUS_ERR_XFER));
+    check_status(expected, {what, ": write with the error bits at 0"});
   endtask
 
-  task automatic write_seeds();
-    for (int index = 0; index < TILES * STATE_WORDS; index++)
-      reg_write(seed_address(index / STATE_WORDS, index % STATE_WORDS),
-                model.seed_word(index / STATE_WORDS, index % STATE_WORDS));
+  task automatic wait_reg_ack(input logic level, input string what);
+    int waited = 0;
+    while (reg_ack !== level) begin
+      @(negedge clk_reg);
+      if (++waited > 400) begin
+        fail($sformatf("%s: reg_ack not %0d", what, level));
+        return;
+      end
+    end
+  endtask
+
+  // Tables. Words 0 to 13 are thresholds and the rest seeds, tile by tile.
+  // The order of table writes is free, so it is shuffled, and a caller can
+  // have seed word last_seed_word of a random tile written last.
+  localparam int TABLE_WORDS = 14 + TILES * STATE_WORDS;
+
+  task automatic write_table_word(input int index);
+    if (index < 14) begin
+      reg_write(threshold_address(index / 7, index % 7), model.threshold[index / 7][index % 7]);
+    end else begin
+      int tile = (index - 14) / STATE_WORDS;
+      int word = (index - 14) % STATE_WORDS;
+      reg_write(seed_address(tile, word), model.seed_word(tile, word));
+    end
+  endtask
+
+  task automatic write_tables(input bit thresholds, input bit seeds, input int last_seed_word = -1);
+    int order [TABLE_WORDS];
+    int count = 0;
+    if (thresholds)
+      for (int index = 0; index < 14; index++) order[count++] = index;
+    if (seeds)
+      for (int index = 14; index < TABLE_WORDS; index++) order[count++] = index;
+    for (int index = count - 1; index > 0; index--) begin
+      int other = int'(bench_random() % (index + 1));
+      int moved = order[index];
+      order[index] = order[other];
+      order[other] = moved;
+    end
+
+    if (seeds && last_seed_word >= 0) begin
+      int chosen = 14 + int'(bench_random() % TILES) * STATE_WORDS + last_seed_word;
+      for (int index = 0; index < count - 1; index++)
+        if (order[index] == chosen) begin
+          order[index] = order[count - 1];
+          order[count - 1] = chosen;
+        end
+    end
+
+    for (int index = 0; index < count; index++) write_table_word(order[index]);
+  endtask
+
+  task automatic write_thresholds();
+    write_tables(1'b1, 1'b0);
+  endtask
+
+  task automatic write_seeds(input int last_seed_word = -1);
+    write_tables(1'b0, 1'b1, last_seed_word);
   endtask
 
   // host transfers
@@ -573,9 +656,8 @@ module mce_tb;
     model.heat_bath_table(1, beta_1);
   endtask
 
-  task automatic load_everything(input int gap_percent);
-    write_thresholds();
-    write_seeds();
+  task automatic load_everything(input int gap_percent, input int last_seed_word = -1);
+    write_tables(1'b1, 1'b1, last_seed_word);
     load(1'b0, 0, SPIN_BEATS, gap_percent, 1'b0);
     load(1'b1, 0, BOND_BANKS * BANK_WORDS, gap_percent, 1'b0);
   endtask
@@ -615,6 +697,9 @@ module mce_tb;
   endtask
 
   task automatic finish_run(input int sweeps, input bit [31:0] status, input string what);
+    longint expected_busy = longint'(sweeps) * sweep_length + RUN_TAIL_CYCLES;
+    if (busy_cycles != expected_busy)
+      fail($sformatf("%s: stat_busy high for %0d cycles, expected %0d", what, busy_cycles, expected_busy));
     check_status(status, what);
     reg_expect(ADDR_SWEEP_COUNT, sweeps, {what, ": SWEEP_COUNT"});
     reg_expect(ADDR_CTRL, 0, {what, ": CTRL after the run"});
@@ -673,28 +758,41 @@ module mce_tb;
     if (bad > 0) fail($sformatf("%s: %0d row segments hold neither the allowed old nor new word", what, bad));
   endtask
 
-  // Fires the compute reset at a random point of the current sweep and
-  // checks the banks afterwards.
-  task automatic reset_in_sweep(input bit both, input string what);
+  // Fires the compute reset at a random point of a one-sweep run and checks
+  // the banks afterwards. With stop_pending the run is endless, is stopped in
+  // its second sweep and is reset in that sweep, with SWEEP_COUNT at 1.
+  task automatic reset_in_sweep(input bit both, input string what, input bit stop_pending = 1'b0);
     longint first_busy;
     longint fall_edge;
     int delay;
     generator_state_t generator_saved;
     int head_saved [TILES];
 
-    image_before = model.spin_bank;
     generator_saved = model.generator;
     head_saved = model.generator_head;
+    if (stop_pending) model.sweep(lanes);
+    image_before = model.spin_bank;
     model.sweep(lanes);
     image_after = model.spin_bank;
     model.spin_bank = image_before;
     model.generator = generator_saved;
     model.generator_head = head_saved;
 
-    start_run(1);
+    start_run(stop_pending ? 0 : 1);
     while (busy_rises == busy_rises_at_start) @(negedge clk);
     first_busy = busy_rise_cycle;
     delay = 40 + model.random_below(sweep_length - 80);
+
+    // sweeps follow each other with no gap
+    if (stop_pending) begin
+      first_busy += sweep_length;
+      while (cycle < first_busy + 8) @(negedge clk);
+      reg_write(ADDR_CTRL, CTRL_STOP);
+      reg_expect(ADDR_CTRL, CTRL_STOP, {what, ": stop pending"});
+      reg_expect(ADDR_SWEEP_COUNT, 1, {what, ": SWEEP_COUNT in the second sweep"});
+      delay = 200 + model.random_below(sweep_length - 280);
+    end
+
     while (cycle < first_busy + delay) @(negedge clk);
     #(period_ns * model.random_below(100) / 100.0);
     fall_edge = cycle;
@@ -709,6 +807,89 @@ module mce_tb;
     check_interrupted_sweep(first_busy, fall_edge, what);
   endtask
 
+  // A finished run with refused requests leaves every register that rst_n
+  // clears at a value other than its cleared one.
+  task automatic reset_after_run(input string what);
+    bit [31:0] status = STATUS_DONE | STATUS_ERR_CFG | STATUS_ERR_START | STATUS_ERR_XFER;
+    start_run(2);
+    wait_busy_cycles(100);
+    reg_write(threshold_address(1, 2), ~model.threshold[1][2]);
+    reg_write(ADDR_CTRL, CTRL_START);
+    reg_write(ADDR_HOST_CMD, 32'h2);
+    wait_run_end(2 * sweep_length * 3 + 2000);
+    finish_run(2, status, what);
+    check_spins(what);
+
+    reg_write(ADDR_SWEEPS, bench_random() | 32'h1);
+    reg_write(ADDR_HOST_BASE, 1 + bench_random() % 4095);
+    reg_write(ADDR_HOST_COUNT, 1 + bench_random() % 4096);
+    reg_expect(ADDR_HOST_CMD, 1, {what, ": HOST_CMD after a dump"});
+    reg_expect(ADDR_SWEEP_COUNT, 2, {what, ": SWEEP_COUNT before the reset"});
+    check_status(status, {what, ": before the reset"});
+
+    core_reset_pulse();
+    check_cleared({what, ": after the reset"});
+  endtask
+
+  // rst_n while the master holds a read request, either acknowledged already
+  // (the master is slow to drop it) or raised inside the reset. reg_ack must
+  // be low once the reset has crossed into clk_reg, no request is acknowledged
+  // before the reset ends, and the request still high afterwards is performed
+  // again, so it reads SWEEPS as cleared.
+  task automatic request_across_core_reset(input int trials);
+    for (int trial = 0; trial < trials; trial++) begin
+      bit [31:0] value = bench_random() | 32'h1;
+      bit acknowledged = trial % 2 == 0;
+      realtime fall_time;
+      realtime release_time;
+      bit released = 1'b0;
+      reg_write(ADDR_SWEEPS, value);
+
+      @(negedge clk_reg);
+      reg_we = 1'b0;
+      reg_addr = ADDR_SWEEPS;
+      reg_wdata = bench_random();
+      if (acknowledged) begin
+        reg_req = 1'b1;
+        wait_reg_ack(1'b1, "read before compute reset");
+        if (reg_rdata != value)
+          fail($sformatf("read before compute reset gives 0x%0h, expected 0x%0h", reg_rdata, value));
+        repeat (trial % 3) @(negedge clk_reg);
+      end
+      #(bench_random() % 20);
+
+      fork
+        begin
+          fall_time = $realtime;
+          core_reset_pulse();
+          release_time = $realtime;
+          released = 1'b1;
+        end
+        begin
+          if (!acknowledged) begin
+            #(bench_random() % 90);
+            @(negedge clk_reg);
+            reg_req = 1'b1;
+          end
+          while (!released) begin
+            @(negedge clk_reg);
+            if (!released && reg_ack && (!acknowledged || $realtime - fall_time > 4 * period_ns + 4 * REG_PERIOD_NS))
+              fail($sformatf("reg_ack high %0.1f ns into a compute reset with the request %s", $realtime - fall_time,
+                             acknowledged ? "acknowledged before it" : "raised inside it"));
+          end
+        end
+      join
+
+      wait_reg_ack(1'b1, "request held across compute reset");
+      if (reg_ack_rise_time < release_time) fail("request held across compute reset acknowledged inside it");
+      if (reg_rdata != 0)
+        fail($sformatf("read held across compute reset gives 0x%0h, expected the cleared SWEEPS", reg_rdata));
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      wait_reg_ack(1'b0, "request dropped after compute reset");
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // workload: sustained sweeps, throughput and power window
   task automatic test_workload();
@@ -718,7 +899,7 @@ module mce_tb;
     read_config();
     check_cleared("after power-on");
     prepare_problem(0.45, 0.9);
-    load_everything(0);
+    load_everything(0, 31);
 
     start_run(sweeps);
     wait_run_end(sweeps * sweep_length * 3 + 2000);
@@ -785,6 +966,12 @@ module mce_tb;
     write_seeds();
     checked_run(1, "sweep after compute reset");
 
+    reset_after_run("compute reset after a run");
+    reset_in_sweep(1'b0, "compute reset with a stop pending", 1'b1);
+    model.random_generators();
+    write_seeds(31);
+    checked_run(1, "sweep after reset with a stop pending");
+
     for (int offset = 0; offset < offsets; offset++) begin
       bit [31:0] before_value = model.random32() | 32'h1;
       bit [31:0] after_value = model.random32() | 32'h1;
@@ -823,6 +1010,8 @@ module mce_tb;
 
     $display("reads across compute reset: %0d answered before it, %0d repeated after it, of %0d", answered_before,
              repeated_after, offsets);
+    request_across_core_reset(8);
+    reg_expect(ADDR_STATUS, 0, "STATUS after requests held across compute reset");
     checked_run(1, "sweep after reads across compute resets");
   endtask
 
@@ -883,6 +1072,36 @@ module mce_tb;
     if (busy_rises != 1 || busy_falls != 1) fail("stat_busy did not stay high through the run");
     finish_run(3, STATUS_DONE, "run across register resets");
     check_spins("run across register resets");
+    read_across_register_reset(24);
+  endtask
+
+  // rst_reg_n in the first cycles of a read of SWEEPS. The master drops its
+  // request and, since reg_we and reg_wdata are free while reg_req is low,
+  // sets up a write at once. The read is performed or not, and SWEEPS keeps
+  // its value either way.
+  task automatic read_across_register_reset(input int trials);
+    for (int trial = 0; trial < trials; trial++) begin
+      bit [31:0] value = bench_random();
+      bit [31:0] read_data;
+      reg_write(ADDR_SWEEPS, value);
+      @(negedge clk_reg);
+      reg_we = 1'b0;
+      reg_addr = ADDR_SWEEPS;
+      reg_wdata = ~value;
+      reg_req = 1'b1;
+      #(2.5 * trial);
+      rst_reg_n = 1'b0;
+      reg_req = 1'b0;
+      reg_we = 1'b1;
+      reg_wdata = bench_random();
+      #(REG_PERIOD_NS * REG_RESET_CYCLES);
+      rst_reg_n = 1'b1;
+      wait_reg_ack(1'b0, "read across register reset");
+      reg_read(ADDR_SWEEPS, read_data);
+      if (read_data != value)
+        fail($sformatf("SWEEPS 0x%0h after a read across register reset %0.1f ns into it, expected 0x%0h", read_data,
+                       2.5 * trial, value));
+    end
   endtask
 
   // reset_both: both resets from an unknown start, in mid-sweep and mid-transfer
@@ -895,7 +1114,7 @@ module mce_tb;
     read_config();
     check_cleared("after power-on");
     prepare_problem(0.6, 0.4);
-    load_everything(0);
+    load_everything(0, 31);
 
     reset_in_sweep(1'b1, "both resets in sweep");
 
@@ -985,6 +1204,7 @@ module mce_tb;
     $display("seed write while busy acknowledged after %0d clk_reg cycles", reg_latency);
     if (reg_latency > PROMPT_ACK_CYCLES) fail($sformatf("seed write while busy took %0d clk_reg cycles", reg_latency));
     check_status(STATUS_BUSY | STATUS_ERR_CFG, "configuration write while busy");
+    check_errors_sticky(STATUS_BUSY | STATUS_ERR_CFG, "ERR_CFG while busy");
 
     // stop a quarter into the second sweep
     stop_sweep = 2;
@@ -994,6 +1214,7 @@ module mce_tb;
     if (control != CTRL_STOP) fail($sformatf("CTRL 0x%0h with a stop pending", control));
     wait_run_end(3 * sweep_length + 2000);
     finish_run(stop_sweep, STATUS_DONE | STATUS_ERR_CFG, "endless run stopped");
+    check_errors_sticky(STATUS_DONE | STATUS_ERR_CFG, "ERR_CFG after the run");
     check_spins("endless run with refused writes");
 
     // error bit is write-one-to-clear only
@@ -1052,7 +1273,7 @@ module mce_tb;
     reg_expect(ADDR_STATUS, 0, "STATUS after unlisted writes");
 
     prepare_problem(0.55, 0.25);
-    load_everything(0);
+    load_everything(0, 31);
     foreach (unlisted[i]) reg_write(unlisted[i], model.random32());
     reg_expect(ADDR_HOST_CMD, 2, "HOST_CMD after a bond load");
 
@@ -1095,6 +1316,7 @@ module mce_tb;
     wait_run_end(2 * sweep_length * 3 + 2000);
     if (busy_rises != 1) fail("START while busy restarted the engine");
     finish_run(2, STATUS_DONE | STATUS_ERR_START | STATUS_ERR_XFER, "run with refused requests");
+    check_errors_sticky(STATUS_DONE | STATUS_ERR_START | STATUS_ERR_XFER, "errors after refused requests");
 
     // the stored base and count serve the next command
     dump_window = 1'b1;
@@ -1166,6 +1388,51 @@ module mce_tb;
     host_out_ready = 1'b0;
     check_status(STATUS_DONE, "dump of zero beats");
     reg_expect(ADDR_HOST_CMD, 3, "HOST_CMD after a dump of zero beats");
+
+    status_at_last_beat(40);
+    check_status(STATUS_DONE, "after one-beat loads");
+  endtask
+
+  // A read is performed before its acknowledge crosses back through a
+  // synchronizer, so at least one clk_reg period before reg_ack rises. XFER
+  // is high until the last beat of a load has moved, so a STATUS read that is
+  // acknowledged less than a period after that beat moved must show XFER.
+  task automatic status_at_last_beat(input int trials);
+    int close = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      int beat = int'(bench_random() % SPIN_BEATS);
+      bit [63:0] data = {bench_random(), bench_random()};
+      realtime delay = 75.0 + 40.0 * trial / trials;
+      realtime moved_time = 0;
+      bit [31:0] status;
+      host_command(1'b0, 1'b0, beat, 1);
+      fork
+        reg_read(ADDR_STATUS, status);
+        begin
+          @(reg_request);
+          #(delay);
+          @(negedge clk);
+          host_in_valid = 1'b1;
+          host_in_data = data;
+          while (!host_in_ready) @(negedge clk);
+          moved_time = $realtime + period_ns / 2.0;
+          @(negedge clk);
+          host_in_valid = 1'b0;
+        end
+      join
+      load_window = 1'b0;
+      model.load_spin_beat(beat, data);
+      if (moved_time > reg_ack_rise_time - REG_PERIOD_NS) begin
+        if (moved_time < reg_ack_rise_time) close++;
+        if ((status & STATUS_XFER) == 0)
+          fail($sformatf("STATUS 0x%03h without XFER, acknowledged %0.1f ns after the last beat moved", status,
+                         reg_ack_rise_time - moved_time));
+      end
+    end
+    $display("STATUS reads at the last beat of a load: %0d of %0d acknowledged less than a clk_reg period after it",
+             close, trials);
+    if (close == 0) fail("no STATUS read was acknowledged less than a clk_reg period after the last beat");
+    check_spins("after one-beat loads");
   endtask
 
   // backpressure: gaps, back-pressure and wrapping partial transfers
@@ -1220,6 +1487,8 @@ module mce_tb;
     phase_step += 5 * run_seed;
     reg_phase_ns = 1.3 + 1.07 * (phase_step % 17);
     model.random_seed(run_seed * 1000 + phase_step);
+    bench_random_state ^= 32'(run_seed) * 32'h9e37_79b9;
+    if (bench_random_state == 0) bench_random_state = 32'h1;
     $display("test %s, seed %0d", test_name, run_seed);
 
     fork
