@@ -65,3 +65,10 @@ SIM4 := poppy
 check-tools:
 	@status=0; for tool in $(SYNTH) $(PNR) $(EQCHECK) $(SIM4); do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; status=1; }; done; exit $$status
+
+# Four-state run: $(call simulate4,FILES,TOP) compiles and runs at once from an
+# unknown start, and exits 1 on $error or a failed assertion. Netlists add
+# SIM4_NETLIST, which leaves the cells' timing out.
+SIM4_FLAGS := --threads 1 --build-threads 2 --seed 1
+SIM4_NETLIST := -nospecify
+simulate4 = $(SIM4) sim $(SIM4_FLAGS) $(1) --top $(2)
