@@ -57,8 +57,9 @@ eq-tile-placed: $(PNR_DIR)/mce_tile/4_gplace.odb
 
 # Continuous integration: function checks of both levels, the tile's flow
 # through placement with its equivalence check, the top's placement and global
-# route, the floorplan check, and the early sign-off runs of both levels on
-# their placed layouts. Ends with one line of counts.
+# route, the floorplan, scan shift, four-state and TopMetal2 checks, and the
+# early sign-off runs of both levels on their placed layouts. Ends with one
+# line of counts.
 CI_DIR := build/ci
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -72,6 +73,9 @@ ci:
 	step tile-equivalence $(MAKE) eq-tile-placed; \
 	step top-placement $(MAKE) top; \
 	step floorplan-check $(MAKE) floorplan-check; \
+	step scan-shift $(MAKE) scan_shift; \
+	step four-state $(MAKE) fourstate; \
+	step topmetal2-spacing $(MAKE) tm2_spacing; \
 	step tile-early signoff run signoff/mce_tile.toml --early $(PNR_DIR)/mce_tile/4_gplace.def --out $(CI_DIR)/tile_early; \
 	step top-early signoff run signoff/mce_top.toml --early $(PNR_DIR)/mce_top/4_gplace.def --out $(CI_DIR)/top_early; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,3 +1,4 @@
+`timescale 1ns/1ps
 // Behavioral model of the kit's clock gate cell, for simulation only
 module sg13g2_slgcp_1 (CLK, GATE, SCE, GCLK);
   input CLK;
