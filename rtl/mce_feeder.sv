@@ -332,11 +332,19 @@ module mce_feeder
   // The assertions wait for a known reset, because the synchronizer gives x
   // for its first two edges in a four-state simulation.
 
+`ifndef SYNTHESIS
+  // The checks start at the first falling edge of the reset, because a
+  // random start state breaks every invariant until the reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(negedge rst_n)
+    checks_armed <= 1'b1;
+
   // host and engine never share the banks
-  host_outside_run : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  host_outside_run : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(eng_busy && (hw_valid || hr_valid)));
 
-  host_one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  host_one_access : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(hw_valid && hr_valid));
 
   // Every write-back comes from the read of row y + 1 of the other color in
@@ -344,29 +352,30 @@ module mce_feeder
   // read meets a write-back in flight to its word.
   for (genvar b = 0; b < SPIN_BANKS; b++) begin : g_check
     if (HALVES > 1) begin : g_halves
-      early_half_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      early_half_source : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
         (eng_busy && spin_wr_en_q[b] && spin_wr_mask[b][0]) |->
           ($past(spin_rd_en_q[b], READ_TO_WRITE)
            && $past(spin_rd_addr[b], READ_TO_WRITE) == {spin_wr_addr[b][8], !spin_wr_addr[b][7], spin_wr_addr[b][6:5], spin_wr_addr[b][4:0] + 5'd1}));
 
-      late_half_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      late_half_source : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
         (eng_busy && spin_wr_en_q[b] && !spin_wr_mask[b][0]) |->
           ($past(spin_rd_en_q[b], READ_TO_WRITE + 1)
            && $past(spin_rd_addr[b], READ_TO_WRITE + 1) == {spin_wr_addr[b][8], !spin_wr_addr[b][7], spin_wr_addr[b][6:5], spin_wr_addr[b][4:0] + 5'd1}));
     end else begin : g_whole
-      write_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      write_source : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
         (eng_busy && spin_wr_en_q[b]) |->
           ($past(spin_rd_en_q[b], READ_TO_WRITE)
            && $past(spin_rd_addr[b], READ_TO_WRITE) == {spin_wr_addr[b][8], !spin_wr_addr[b][7], spin_wr_addr[b][6:5], spin_wr_addr[b][4:0] + 5'd1}));
     end
 
-    no_read_in_flight : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    no_read_in_flight : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       (eng_busy && spin_wr_en_q[b] && spin_rd_en_q[b]) |-> spin_rd_addr[b] != spin_wr_addr[b]);
 
     for (genvar k = 1; k < READ_TO_WRITE + HALVES - 1; k++) begin : g_age
-      no_earlier_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      no_earlier_read : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
         (eng_busy && spin_wr_en_q[b] && $past(spin_rd_en_q[b], k)) |-> $past(spin_rd_addr[b], k) != spin_wr_addr[b]);
     end
   end
+`endif
 
 endmodule

@@ -335,8 +335,17 @@ module mce_network
 
   // every tile returns its result at edge 7
   for (genvar t = 0; t < TILES; t++) begin : g_check
-    tile_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks start at the first falling edge of the reset, because a
+  // random start state breaks every invariant until the reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(negedge rst_n)
+    checks_armed <= 1'b1;
+
+    tile_latency : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       res_valid[t] == write_valid_chain[WRITE_STAGES-1]);
   end
+`endif
 
 endmodule

@@ -200,8 +200,17 @@ module mce_sequencer
   assign bond_read = slot_valid && row_done && (slot_update ? (slot_row != 5'd31) : (slot_row == '0));
   assign bond_read_addr = {slot_color, slot_group, next_row};
 
+`ifndef SYNTHESIS
+  // The checks start at the first falling edge of the reset, because a
+  // random start state breaks every invariant until the reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(negedge rst_n)
+    checks_armed <= 1'b1;
+
   // A run starts only after the last one has drained
-  start_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  start_when_idle : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     eng_start |-> !eng_busy);
+`endif
 
 endmodule

@@ -133,17 +133,26 @@ module mce_tile
     );
   end
 
-  // port rules
-  op_valid_needs_run: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) op_valid |-> run);
+`ifndef SYNTHESIS
+  // The checks start at the first falling edge of the reset, because a
+  // random start state breaks every invariant until the reset has acted.
+  bit checks_armed = 1'b0;
 
-  cfg_valid_needs_wake: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cfg_valid |-> config_wake);
+  always @(negedge rst_n)
+    checks_armed <= 1'b1;
+
+  // port rules
+  op_valid_needs_run: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) op_valid |-> run);
+
+  cfg_valid_needs_wake: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) cfg_valid |-> config_wake);
 
   // run must outlast the pipeline, or a valid bit is frozen behind the root gate
-  pipeline_empty_when_stopped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pipeline_empty_when_stopped: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !run |-> !(operand_valid || count_valid || res_valid));
 
   // A seed write during an update would leave the other words shifted
-  seed_write_not_in_update: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  seed_write_not_in_update: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(operand_valid && config_valid && config_addr[6]));
+`endif
 
 endmodule

@@ -47,8 +47,8 @@ module mce_tb;
   // ports
   logic clk = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_n = 1'b0;
-  logic rst_reg_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic rst_reg_n = 1'b1;
   logic host_in_valid = 1'b0;
   logic [63:0] host_in_data = '0;
   logic host_in_ready;
@@ -319,6 +319,10 @@ module mce_tb;
 
   // resets
   task automatic power_on_reset(input bit minimum);
+    // A simulator clears a flop asynchronously only at a falling edge of its
+    // reset, and a flop behind a closed clock gate sees no clock edge either,
+    // so the resets start high and fall once the clocks are running.
+    #(REG_PERIOD_NS * 4);
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
     fork
@@ -1477,6 +1481,320 @@ module mce_tb;
     checked_run(1, "sweep with swapped temperatures");
   endtask
 
+  // thresholds: chosen random words against chosen thresholds
+  //
+  // Before each sweep we rewrite seeds so that up to 61 words of each tile's
+  // first updates are words we chose, and the bonds of those sites so that
+  // their k is the one we chose. A word at T (T = 0) or at T - 1
+  // (T = 0xffffffff) makes every bit of T[r][k] matter in its lane, one way
+  // each, and 0 against T = 1 and 0xffffffff against T = 0xffffffff do the
+  // same for every bit of the random word.
+  localparam int TABLE_ZERO = 0;
+  localparam int TABLE_FULL = 1;
+  localparam int TABLE_ONE = 2;
+  localparam int BIT_TESTS = TILES * 2 * ROW_BITS * 7 * 2;
+  localparam int WORD_TESTS = TILES * ROW_BITS * 2;
+  localparam int WORD_FULL = 0;
+  localparam int WORD_ZERO = 1;
+  localparam int THRESHOLD_SWEEPS = 12;
+
+  bit bit_test_open [BIT_TESTS];
+  bit word_test_open [WORD_TESTS];
+  int table_state [14];
+
+  function automatic int bit_test(input int tile, input int replica, input int lane, input int k, input int state);
+    return (((tile * 2 + replica) * ROW_BITS + lane) * 7 + k) * 2 + state;
+  endfunction
+
+  function automatic int word_test(input int tile, input int lane, input int kind);
+    return (tile * ROW_BITS + lane) * 2 + kind;
+  endfunction
+
+  function automatic bit [31:0] table_value(input int entry);
+    case (table_state[entry])
+      TABLE_ZERO: return 32'h0;
+      TABLE_FULL: return 32'hffff_ffff;
+      default: return 32'h1;
+    endcase
+  endfunction
+
+  // Open test that a word of this lane, replica and k can take: a bit test,
+  // BIT_TESTS plus a word test, or -1. Word tests go first, being fewer.
+  function automatic int open_test(input int tile, input int replica, input int lane, input int k);
+    int state = table_state[7 * replica + k];
+    int word_kind = state == TABLE_ONE ? WORD_ZERO : WORD_FULL;
+    if (state != TABLE_ZERO && word_test_open[word_test(tile, lane, word_kind)])
+      return BIT_TESTS + word_test(tile, lane, word_kind);
+    if (state != TABLE_ONE && bit_test_open[bit_test(tile, replica, lane, k, state)])
+      return bit_test(tile, replica, lane, k, state);
+    return -1;
+  endfunction
+
+  function automatic int open_count(input int tile, input int replica, input int lane, input int k);
+    int state = table_state[7 * replica + k];
+    int count = 0;
+    if (state != TABLE_ZERO)
+      count += int'(word_test_open[word_test(tile, lane, state == TABLE_ONE ? WORD_ZERO : WORD_FULL)]);
+    if (state != TABLE_ONE) count += int'(bit_test_open[bit_test(tile, replica, lane, k, state)]);
+    return count;
+  endfunction
+
+  // Takes the test and gives its word: T for T = 0 and for the full word
+  // test, T - 1 otherwise.
+  function automatic bit [31:0] take_test(input int test, input bit [31:0] threshold);
+    if (test < BIT_TESTS) begin
+      bit_test_open[test] = 1'b0;
+      return test % 2 == TABLE_ZERO ? threshold : threshold - 1;
+    end
+    word_test_open[test - BIT_TESTS] = 1'b0;
+    return test % 2 == WORD_FULL ? threshold : threshold - 1;
+  endfunction
+
+  function automatic int open_total();
+    int count = 0;
+    foreach (bit_test_open[index]) count += int'(bit_test_open[index]);
+    foreach (word_test_open[index]) count += int'(word_test_open[index]);
+    return count;
+  endfunction
+
+  // Table words alternate between 0 and 0xffffffff from sweep to sweep, out
+  // of step with each other, until one of the two has no open tests left.
+  // One word in turn is 1 while zero word tests are open.
+  task automatic choose_table_states(input int sweep);
+    int zero_left = 0;
+    for (int index = WORD_ZERO; index < WORD_TESTS; index += 2) zero_left += int'(word_test_open[index]);
+    for (int entry = 0; entry < 14; entry++) begin
+      int open_zero = 0;
+      int open_full = 0;
+      for (int index = 0; index < TILES * lanes; index++) begin
+        open_zero += int'(bit_test_open[bit_test(index / lanes, entry / 7, index % lanes, entry % 7, TABLE_ZERO)]);
+        open_full += int'(bit_test_open[bit_test(index / lanes, entry / 7, index % lanes, entry % 7, TABLE_FULL)]);
+      end
+      if (open_zero > 0 && open_full > 0) table_state[entry] = (sweep + entry) % 2 == 0 ? TABLE_ZERO : TABLE_FULL;
+      else table_state[entry] = open_full > 0 ? TABLE_FULL : TABLE_ZERO;
+    end
+    if (zero_left > 0) table_state[sweep % 14] = TABLE_ONE;
+  endtask
+
+  // Tests that a window can take: per lane and replica, the smaller of its
+  // open tests and its words in the window.
+  function automatic int window_score(input int tile, input int offset, input int weight [2][ROW_BITS]);
+    int words [2][ROW_BITS];
+    int score = 0;
+    for (int index = 0; index < 2 * ROW_BITS; index++) words[index / ROW_BITS][index % ROW_BITS] = 0;
+    for (int word = offset; word < offset + STATE_WORDS; word++) begin
+      int replica, lane, x, y, z;
+      model.sweep_word_site(lanes, tile, word, replica, lane, x, y, z);
+      words[replica][lane]++;
+    end
+    for (int index = 0; index < 2 * lanes; index++)
+      score += weight[index / lanes][index % lanes] < words[index / lanes][index % lanes] ?
+               weight[index / lanes][index % lanes] : words[index / lanes][index % lanes];
+    return score;
+  endfunction
+
+  // Picks the window start that takes the most tests, then for each site in
+  // the window a k that serves both of its replicas where it can. The
+  // replicas share the site's bonds, and their neighbor spins are equal
+  // here, so one k holds for both. Gives the number of seed words rewritten,
+  // all of them where whole is set.
+  function automatic int plan_tile(input int tile, input int sweep, input bit whole);
+    int replica_step = ROW_BITS;
+    int weight [2][ROW_BITS];
+    int best_offset = 0;
+    int best_score = 0;
+    int used = 0;
+    int rewritten;
+    bit [31:0] window [STATE_WORDS];
+    bit assigned [STATE_WORDS];
+    generator_state_t generator_saved;
+    int head_saved [TILES];
+
+    for (int index = 0; index < 2 * lanes; index++) begin
+      int count = 0;
+      for (int test = 0; test < 14; test++)
+        count += int'(bit_test_open[bit_test(tile, index / lanes, index % lanes, test / 2, test % 2)]);
+      weight[index / lanes][index % lanes] = count + int'(word_test_open[word_test(tile, index % lanes, WORD_FULL)])
+                                             + int'(word_test_open[word_test(tile, index % lanes, WORD_ZERO)]);
+    end
+
+    // The search starts at a point that moves with the sweep, so that the
+    // lanes with one word fewer change. A start at word 0 wins a tie where
+    // its tests end early, because it needs fewer new seeds.
+    for (int step = 0; step < lanes; step++) begin
+      int offset = (step + 3 * sweep) % lanes;
+      int score = window_score(tile, offset, weight);
+      if (score > best_score) begin
+        best_score = score;
+        best_offset = offset;
+      end
+    end
+    if (best_offset != 0 && window_score(tile, 0, weight) == best_score) begin
+      int last_open = 0;
+      for (int word = 0; word < STATE_WORDS; word++) begin
+        int replica, lane, x, y, z;
+        model.sweep_word_site(lanes, tile, word, replica, lane, x, y, z);
+        if (weight[replica][lane] > 0) last_open = word + 1;
+      end
+      if (last_open < STATE_WORDS) best_offset = 0;
+    end
+    if (best_score == 0 && !whole) return 0;
+
+    foreach (assigned[index]) assigned[index] = 1'b0;
+    for (int index = 0; index < STATE_WORDS; index++) begin
+      int replica, lane, x, y, z;
+      int members [2];
+      int present = 0;
+      int best_k = 0;
+      int best_value = -1;
+      if (assigned[index]) continue;
+      model.sweep_word_site(lanes, tile, best_offset + index, replica, lane, x, y, z);
+      members[present++] = index;
+      if (replica == 0 && index + replica_step < STATE_WORDS) members[present++] = index + replica_step;
+
+      for (int k = 0; k < 7; k++) begin
+        int served = 0;
+        int count = 0;
+        for (int member = 0; member < present; member++) begin
+          int open = open_count(tile, (best_offset + members[member]) / replica_step % 2, lane, k);
+          served += int'(open > 0);
+          count += open;
+        end
+        if (10 * served + count > best_value) begin
+          best_value = 10 * served + count;
+          best_k = k;
+        end
+      end
+
+      model.set_satisfied(0, x, y, z, best_k);
+      for (int member = 0; member < present; member++) begin
+        int member_replica = (best_offset + members[member]) / replica_step % 2;
+        int test = open_test(tile, member_replica, lane, best_k);
+        int count = model.satisfied_terms(member_replica, x, y, z);
+        if (count != best_k)
+          fail($sformatf("site (%0d, %0d, %0d) of replica %0d has %0d satisfied terms, planned %0d", x, y, z,
+                         member_replica, count, best_k));
+        if (test >= 0) begin
+          window[members[member]] = take_test(test, model.threshold[member_replica][best_k]);
+          used = members[member] + 1 > used ? members[member] + 1 : used;
+        end else begin
+          window[members[member]] = model.random_below(4) == 0 ? 32'hffff_ffff : model.random32();
+        end
+        assigned[members[member]] = 1'b1;
+      end
+    end
+
+    // From the start of the sweep only the words up to the last test need
+    // new seeds. The words must then come out of the new state as planned.
+    if (best_offset > 0 || whole) used = STATE_WORDS;
+    rewritten = model.seed_for_words(tile, best_offset, used, window);
+    generator_saved = model.generator;
+    head_saved = model.generator_head;
+    for (int word = 0; word < best_offset + used; word++) begin
+      bit [31:0] value = model.generator_next(tile);
+      if (word >= best_offset && value != window[word - best_offset])
+        fail($sformatf("tile %0d word %0d from the seeds is %08h, planned %08h", tile, word, value,
+                       window[word - best_offset]));
+    end
+    model.generator = generator_saved;
+    model.generator_head = head_saved;
+    return rewritten;
+  endfunction
+
+  // The seed words at the tap boundaries take turns as the last writes
+  // before a sweep, one to each tile, so that the address they leave on the
+  // configuration path is held while the generators run.
+  function automatic int boundary_seed_word(input int sweep);
+    int words [14] = '{0, 6, 37, lanes - 1, 5 + lanes, 36 + lanes, 60, lanes, 6 + lanes, 37 + lanes, 5, 36,
+                       60 - lanes, 61 - lanes};
+    return words[sweep % 14];
+  endfunction
+
+  task automatic write_sweep_tables(input bit thresholds_changed [14], input int seeds_changed [TILES],
+                                    input int last_word);
+    int order [TABLE_WORDS];
+    int count = 0;
+    int last [TILES];
+    for (int entry = 0; entry < 14; entry++)
+      if (thresholds_changed[entry]) order[count++] = entry;
+    for (int index = 0; index < TILES * STATE_WORDS; index++)
+      if (index % STATE_WORDS < seeds_changed[index / STATE_WORDS] && index % STATE_WORDS != last_word)
+        order[count++] = 14 + index;
+    for (int index = count - 1; index > 0; index--) begin
+      int other = int'(bench_random() % (index + 1));
+      int moved = order[index];
+      order[index] = order[other];
+      order[other] = moved;
+    end
+    for (int tile = 0; tile < TILES; tile++) last[tile] = 14 + tile * STATE_WORDS + last_word;
+    for (int index = TILES - 1; index > 0; index--) begin
+      int other = int'(bench_random() % (index + 1));
+      int moved = last[index];
+      last[index] = last[other];
+      last[other] = moved;
+    end
+    for (int index = 0; index < count; index++) write_table_word(order[index]);
+    for (int tile = 0; tile < TILES; tile++) write_table_word(last[tile]);
+  endtask
+
+  task automatic test_thresholds();
+    bit [31:0] written [14];
+    bit changed [14];
+    int seeds_changed [TILES];
+    int sweep = 0;
+    int seed_writes = 0;
+    power_on_reset(1'b0);
+    read_config();
+    model.random_couplings();
+    model.random_spins();
+    model.random_generators();
+    load(1'b0, 0, SPIN_BEATS, 0, 1'b0);
+    load(1'b1, 0, BOND_BANKS * BANK_WORDS, 0, 1'b0);
+    foreach (bit_test_open[index]) bit_test_open[index] = (index / 14) % ROW_BITS < lanes;
+    foreach (word_test_open[index]) word_test_open[index] = (index / 2) % ROW_BITS < lanes;
+
+    while (open_total() > 0 && sweep < THRESHOLD_SWEEPS) begin
+      string what = $sformatf("threshold sweep %0d", sweep);
+      int open_before = open_total();
+      int sweep_seed_writes = 0;
+      choose_table_states(sweep);
+      for (int entry = 0; entry < 14; entry++) begin
+        model.threshold[entry / 7][entry % 7] = table_value(entry);
+        changed[entry] = sweep == 0 || written[entry] != table_value(entry);
+        written[entry] = table_value(entry);
+      end
+
+      // replica 1's color-1 words copied from replica 0, for equal counts
+      for (int index = 0; index < SPIN_BANKS * 128; index++)
+        model.spin_bank[index / 128][384 + index % 128] = model.spin_bank[index / 128][128 + index % 128];
+      for (int tile = 0; tile < TILES; tile++) begin
+        seeds_changed[tile] = plan_tile(tile, sweep, sweep == 0);
+        sweep_seed_writes += seeds_changed[tile];
+      end
+      seed_writes += sweep_seed_writes;
+      $display("%s: %0d tests from %0d seed words", what, open_before - open_total(), sweep_seed_writes);
+
+      load(1'b0, 384, 128, 0, 1'b0);
+      load(1'b0, 896, 128, 0, 1'b0);
+      for (int bank = 0; bank < BOND_BANKS; bank++) load(1'b1, bank * BANK_WORDS, 3, 0, 1'b0);
+      write_sweep_tables(changed, seeds_changed, boundary_seed_word(sweep));
+
+      start_run(1);
+      wait_run_end(3 * sweep_length + 2000);
+      finish_run(1, STATUS_DONE, what);
+
+      // rows 0 to 2 of color 0 in planes 0 to 3 hold every planned site
+      dump(1'b0, 0, 3, 100, 1'b1);
+      dump(1'b0, 256, 3, 100, 1'b1);
+      sweep++;
+    end
+
+    $display("thresholds: %0d sweeps, %0d seed words rewritten, %0d tests left open", sweep, seed_writes,
+             open_total());
+    if (open_total() > 0) fail($sformatf("%0d threshold tests left open after %0d sweeps", open_total(), sweep));
+    check_spins("thresholds");
+  endtask
+
   //--------------------------------------------------------------------------
   initial begin
     int phase_step = 0;
@@ -1514,6 +1832,7 @@ module mce_tb;
       "collide": test_collide();
       "backpressure": test_backpressure();
       "sweeps": test_sweeps();
+      "thresholds": test_thresholds();
       default: fail({"unknown test ", test_name});
     endcase
 
