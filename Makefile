@@ -56,8 +56,8 @@ eq-tile-placed: $(PNR_DIR)/mce_tile/4_gplace.odb
 .PHONY: eq-tile-placed
 
 # Continuous integration: function checks of both levels, the tile's flow
-# through placement with its equivalence check, the top's placement and global
-# route, the floorplan, scan shift, four-state and TopMetal2 checks, and the
+# to GDS and hand-off views with the equivalence check of its placed netlist,
+# the top's placement and global route, the floorplan, scan shift, four-state and TopMetal2 checks, and the
 # early sign-off runs of both levels on their placed layouts. Ends with one
 # line of counts.
 CI_DIR := build/ci
@@ -69,7 +69,7 @@ ci:
 	step tile-function signoff run signoff/mce_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tile_function; \
 	step top-function signoff run signoff/mce_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_function; \
 	step synthesis $(MAKE) synth-tile synth-top; \
-	step tile-placement $(MAKE) tile tile-views; \
+	step tile-layout $(MAKE) tile tile-gds tile-handoff; \
 	step tile-equivalence $(MAKE) eq-tile-placed; \
 	step top-placement $(MAKE) top; \
 	step floorplan-check $(MAKE) floorplan-check; \

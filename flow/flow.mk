@@ -30,7 +30,7 @@ endef
 
 tile-floorplan: $(TILE_DIR)/1_floorplan.odb
 tile-pdn: $(TILE_DIR)/2_pdn.odb
-tile-abstract: $(TILE_DIR)/mce_tile.lef
+tile-abstract: $(TILE_DIR)/mce_tile_placed.lef
 tile-scan: $(TILE_DIR)/3_scan.odb
 tile-place: $(TILE_DIR)/5_dplace.odb
 tile-timing: $(TILE_DIR)/reports/timing_placed.rpt
@@ -41,7 +41,7 @@ $(TILE_DIR)/1_floorplan.odb : $(TILE_NETLIST) $(STAMP_DIR)/mce_tile-1_floorplan.
 	$(call pnr,mce_tile,$(TILE_NETLIST),$(TILE_SDC),floorplan)
 
 $(eval $(call stamp_rule,mce_tile-2_pdn,flow/mce_tile/pdn.tcl))
-$(TILE_DIR)/2_pdn.odb $(TILE_DIR)/mce_tile.lef &: $(TILE_DIR)/1_floorplan.odb $(STAMP_DIR)/mce_tile-2_pdn.sha
+$(TILE_DIR)/2_pdn.odb $(TILE_DIR)/mce_tile_placed.lef &: $(TILE_DIR)/1_floorplan.odb $(STAMP_DIR)/mce_tile-2_pdn.sha
 	$(call pnr,mce_tile,$(TILE_NETLIST),$(TILE_SDC),pdn)
 
 $(eval $(call stamp_rule,mce_tile-3_scan,flow/mce_tile/scan.tcl flow/common/scan_swap.tcl))
@@ -58,19 +58,19 @@ $(TILE_DIR)/5_dplace.odb : $(TILE_DIR)/4_gplace.odb $(STAMP_DIR)/mce_tile-5_dpla
 	$(call pnr,mce_tile,$(TILE_NETLIST),$(TILE_SDC),dplace)
 
 $(eval $(call stamp_rule,mce_tile-reports-timing_placed,$(TILE_SDC) flow/mce_tile/timing.tcl))
-$(TILE_DIR)/reports/timing_placed.rpt $(TILE_DIR)/mce_tile_slow.lib &: $(TILE_DIR)/5_dplace.odb $(STAMP_DIR)/mce_tile-reports-timing_placed.sha
+$(TILE_DIR)/reports/timing_placed.rpt $(TILE_DIR)/mce_tile_placed_slow.lib &: $(TILE_DIR)/5_dplace.odb $(STAMP_DIR)/mce_tile-reports-timing_placed.sha
 	$(call pnr,mce_tile,$(TILE_NETLIST),$(TILE_SDC),timing)
 
 # Timing views of the placed tile, one session a corner
 tile_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 $(eval $(call stamp_rule,mce_tile-views,$(TILE_SDC) flow/mce_tile/views.tcl flow/common/kit_views.tcl))
-$(TILE_DIR)/mce_tile_typ.lib $(TILE_DIR)/mce_tile_fast.lib &: $(TILE_DIR)/5_dplace.odb $(STAMP_DIR)/mce_tile-views.sha
+$(TILE_DIR)/mce_tile_placed_typ.lib $(TILE_DIR)/mce_tile_placed_fast.lib &: $(TILE_DIR)/5_dplace.odb $(STAMP_DIR)/mce_tile-views.sha
 	@for corner in typ_1p20V_25C fast_1p32V_m40C; do \
 	  CORNER=$$corner FLOW_DIR=$(CURDIR)/flow RESULTS=$(CURDIR)/$(TILE_DIR) SDC=$(abspath $(TILE_SDC)) \
 	  $(PNR) $(PNR_FLAGS) -no_init -no_splash -threads $(PNR_THREADS) -exit \
 	    -log $(TILE_DIR)/logs/views_$$corner.log flow/mce_tile/views.tcl || exit 1; done
 
-tile-views: $(TILE_DIR)/mce_tile_slow.lib $(TILE_DIR)/mce_tile_typ.lib $(TILE_DIR)/mce_tile_fast.lib
+tile-views: $(TILE_DIR)/mce_tile_placed_slow.lib $(TILE_DIR)/mce_tile_placed_typ.lib $(TILE_DIR)/mce_tile_placed_fast.lib
 .PHONY: tile-views
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
@@ -82,7 +82,7 @@ top-timing: $(TOP_DIR)/reports/timing_placed.rpt
 top: top-groute top-timing
 
 $(eval $(call stamp_rule,mce_top-1_floorplan,flow/mce_top/floorplan.tcl flow/common/setup.tcl flow/common/kit_views.tcl flow/common/column.tcl flow/common/tracks.tcl))
-$(TOP_DIR)/1_floorplan.odb : $(TOP_NETLIST) $(TILE_DIR)/mce_tile.lef $(STAMP_DIR)/mce_top-1_floorplan.sha
+$(TOP_DIR)/1_floorplan.odb : $(TOP_NETLIST) $(TILE_DIR)/handoff.done $(STAMP_DIR)/mce_top-1_floorplan.sha
 	$(call pnr,mce_top,$(TOP_NETLIST),$(TOP_SDC),floorplan)
 
 $(eval $(call stamp_rule,mce_top-2_pdn,flow/mce_top/pdn.tcl))
@@ -94,7 +94,7 @@ $(TOP_DIR)/3_scan.odb : $(TOP_DIR)/2_pdn.odb $(STAMP_DIR)/mce_top-3_scan.sha
 	$(call pnr,mce_top,$(TOP_NETLIST),$(TOP_SDC),scan)
 
 $(eval $(call stamp_rule,mce_top-4_gplace,$(TOP_SDC) flow/mce_top/gplace.tcl flow/common/scan_stitch.tcl flow/common/stage_gate.tcl))
-$(TOP_DIR)/4_gplace.odb : $(TOP_DIR)/3_scan.odb $(TILE_DIR)/mce_tile_slow.lib $(STAMP_DIR)/mce_top-4_gplace.sha
+$(TOP_DIR)/4_gplace.odb : $(TOP_DIR)/3_scan.odb $(TILE_DIR)/handoff.done $(STAMP_DIR)/mce_top-4_gplace.sha
 	$(call pnr,mce_top,$(TOP_NETLIST),$(TOP_SDC),gplace)
 	$(call no_unmatched,mce_top,gplace)
 
@@ -107,7 +107,7 @@ $(TOP_DIR)/6_groute.odb : $(TOP_DIR)/5_dplace.odb $(STAMP_DIR)/mce_top-6_groute.
 	$(call pnr,mce_top,$(TOP_NETLIST),$(TOP_SDC),groute)
 
 $(eval $(call stamp_rule,mce_top-reports-timing_placed,$(TOP_SDC) flow/mce_top/timing.tcl))
-$(TOP_DIR)/reports/timing_placed.rpt : $(TOP_DIR)/5_dplace.odb $(TILE_DIR)/mce_tile_slow.lib $(STAMP_DIR)/mce_top-reports-timing_placed.sha
+$(TOP_DIR)/reports/timing_placed.rpt : $(TOP_DIR)/5_dplace.odb $(TILE_DIR)/handoff.done $(STAMP_DIR)/mce_top-reports-timing_placed.sha
 	$(call pnr,mce_top,$(TOP_NETLIST),$(TOP_SDC),timing)
 
 # layout pictures for the run record, from the DEFs

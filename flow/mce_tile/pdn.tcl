@@ -29,4 +29,4 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
     [$core xMin] [$core yMin] [$core xMax] [$core yMax]
 }
-write_abstract_lef $flow_results/mce_tile.lef
+write_abstract_lef $flow_results/mce_tile_placed.lef

@@ -16,4 +16,4 @@ report_design_area >> $timing
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
-write_timing_model -library_name mce_tile_slow $flow_results/mce_tile_slow.lib
+write_timing_model -library_name mce_tile_placed_slow $flow_results/mce_tile_placed_slow.lib

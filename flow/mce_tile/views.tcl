@@ -29,4 +29,4 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 estimate_parasitics -placement
 
 set role [lindex [split $corner _] 0]
-write_timing_model -library_name mce_tile_$role $::env(RESULTS)/mce_tile_$role.lib
+write_timing_model -library_name mce_tile_placed_$role $::env(RESULTS)/mce_tile_placed_$role.lib
