@@ -52,7 +52,8 @@
       "+test=backpressure +seed=8",
       "+test=sweeps +seed=9",
       "+test=reset_core +seed=13",
-      "+test=reset_both +seed=15"
+      "+test=reset_both +seed=15",
+      "+test=thresholds +seed=10"
     ],
     "seconds": 12
   },

@@ -333,8 +333,6 @@ module mce_network
   assign result_row = write_tag_chain[WRITE_STAGES].row;
   assign result_half = write_half_chain[WRITE_STAGES];
 
-  // every tile returns its result at edge 7
-  for (genvar t = 0; t < TILES; t++) begin : g_check
 `ifndef SYNTHESIS
   // The checks start at the first falling edge of the reset, because a
   // random start state breaks every invariant until the reset has acted.
@@ -343,6 +341,8 @@ module mce_network
   always @(negedge rst_n)
     checks_armed <= 1'b1;
 
+  // every tile returns its result at edge 7
+  for (genvar t = 0; t < TILES; t++) begin : g_check
     tile_latency : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       res_valid[t] == write_valid_chain[WRITE_STAGES-1]);
   end

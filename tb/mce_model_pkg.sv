@@ -169,16 +169,56 @@ package mce_model_pkg;
       return word;
     endfunction
 
-    // satisfied terms of one site
+    // Rewrites the oldest state words of a tile so that its words offset to
+    // offset + count - 1 from now are window[0] to window[count - 1], and
+    // gives the number of state words rewritten. An offset other than 0 needs
+    // a count of 61. The recursion runs backwards as
+    // x[n] = x[n + 61] xor (x[n + 37] + x[n + 6]).
+    function int seed_for_words(input int tile, input int offset, input int count,
+                                input bit [31:0] window [STATE_WORDS]);
+      bit [31:0] series [] = new[2 * STATE_WORDS + offset];
+      int rewritten = (offset + count < STATE_WORDS) ? offset + count : STATE_WORDS;
+      for (int word = 0; word < STATE_WORDS; word++) series[word] = seed_word(tile, word);
+      for (int i = 0; i < count; i++) series[STATE_WORDS + offset + i] = window[i];
+      for (int n = offset + count - 1; n >= 0; n--)
+        series[n] = series[n + 61] ^ (series[n + 37] + series[n + 6]);
+      for (int word = 0; word < rewritten; word++) set_seed_word(tile, word, series[word]);
+      return rewritten;
+    endfunction
+
+    // neighbors and satisfied terms
+    function bit neighbor_spin(input int replica, input int direction, input int x, input int y, input int z);
+      case (direction)
+        DIR_XP: return get_spin(replica, x + 1, y, z);
+        DIR_XM: return get_spin(replica, x - 1, y, z);
+        DIR_YP: return get_spin(replica, x, y + 1, z);
+        DIR_YM: return get_spin(replica, x, y - 1, z);
+        DIR_ZP: return get_spin(replica, x, y, z + 1);
+        default: return get_spin(replica, x, y, z - 1);
+      endcase
+    endfunction
+
     function int satisfied_terms(input int replica, input int x, input int y, input int z);
       int count = 0;
-      count += get_spin(replica, x + 1, y, z) ^ get_bond(DIR_XP, x, y, z);
-      count += get_spin(replica, x - 1, y, z) ^ get_bond(DIR_XM, x, y, z);
-      count += get_spin(replica, x, y + 1, z) ^ get_bond(DIR_YP, x, y, z);
-      count += get_spin(replica, x, y - 1, z) ^ get_bond(DIR_YM, x, y, z);
-      count += get_spin(replica, x, y, z + 1) ^ get_bond(DIR_ZP, x, y, z);
-      count += get_spin(replica, x, y, z - 1) ^ get_bond(DIR_ZM, x, y, z);
+      for (int direction = 0; direction < BOND_BANKS; direction++)
+        count += neighbor_spin(replica, direction, x, y, z) ^ get_bond(direction, x, y, z);
       return count;
+    endfunction
+
+    // Rewrites the site's own bond copies so that exactly count of its terms
+    // in the replica are satisfied, in random directions. The neighbors keep
+    // their copies, because the engine reads only the updated site's.
+    function void set_satisfied(input int replica, input int x, input int y, input int z, input int count);
+      int order [BOND_BANKS];
+      for (int direction = 0; direction < BOND_BANKS; direction++) order[direction] = direction;
+      for (int index = BOND_BANKS - 1; index > 0; index--) begin
+        int other = random_below(index + 1);
+        int moved = order[index];
+        order[index] = order[other];
+        order[other] = moved;
+      end
+      for (int index = 0; index < BOND_BANKS; index++)
+        set_bond(order[index], x, y, z, neighbor_spin(replica, order[index], x, y, z) ^ (index < count));
     endfunction
 
     // One update slot of one tile: bits first_bit to first_bit + lanes - 1 of row (y, z)
@@ -206,6 +246,19 @@ package mce_model_pkg;
         for (int tile = 0; tile < TILES; tile++)
           update_lanes(tile, replica, color, y, 4 * group + tile, half * lanes, lanes);
       end
+    endfunction
+
+    // Site that takes random word number word of a tile in a sweep, counted
+    // from the tile's first update. Holds for the first group of color 0.
+    function void sweep_word_site(input int lanes, input int tile, input int word, output int replica,
+                                  output int lane, output int x, output int y, output int z);
+      int halves = ROW_BITS / lanes;
+      int update = word / lanes;
+      lane = word % lanes;
+      replica = (update / halves) % 2;
+      y = update / (2 * halves);
+      z = tile;
+      x = 2 * ((update % halves) * lanes + lane) + ((y + z) % 2);
     endfunction
 
     // schedule: cycle of an update slot from the first slot of the sweep

@@ -1488,10 +1488,13 @@ module mce_tb;
   // their k is the one we chose. A word at T (T = 0) or at T - 1
   // (T = 0xffffffff) makes every bit of T[r][k] matter in its lane, one way
   // each, and 0 against T = 1 and 0xffffffff against T = 0xffffffff do the
-  // same for every bit of the random word.
+  // same for every bit of the random word. Such tables hide the random words
+  // from all other sites, so two table words per sweep keep a heat-bath
+  // value, and the rest of the sweep still checks the generators.
   localparam int TABLE_ZERO = 0;
   localparam int TABLE_FULL = 1;
   localparam int TABLE_ONE = 2;
+  localparam int TABLE_HEAT_BATH = 3;
   localparam int BIT_TESTS = TILES * 2 * ROW_BITS * 7 * 2;
   localparam int WORD_TESTS = TILES * ROW_BITS * 2;
   localparam int WORD_FULL = 0;
@@ -1514,7 +1517,8 @@ module mce_tb;
     case (table_state[entry])
       TABLE_ZERO: return 32'h0;
       TABLE_FULL: return 32'hffff_ffff;
-      default: return 32'h1;
+      TABLE_ONE: return 32'h1;
+      default: return model.heat_bath_threshold(0.35, entry % 7);
     endcase
   endfunction
 
@@ -1522,10 +1526,11 @@ module mce_tb;
   // BIT_TESTS plus a word test, or -1. Word tests go first, being fewer.
   function automatic int open_test(input int tile, input int replica, input int lane, input int k);
     int state = table_state[7 * replica + k];
-    int word_kind = state == TABLE_ONE ? WORD_ZERO : WORD_FULL;
-    if (state != TABLE_ZERO && word_test_open[word_test(tile, lane, word_kind)])
-      return BIT_TESTS + word_test(tile, lane, word_kind);
-    if (state != TABLE_ONE && bit_test_open[bit_test(tile, replica, lane, k, state)])
+    if (state == TABLE_ONE && word_test_open[word_test(tile, lane, WORD_ZERO)])
+      return BIT_TESTS + word_test(tile, lane, WORD_ZERO);
+    if (state == TABLE_FULL && word_test_open[word_test(tile, lane, WORD_FULL)])
+      return BIT_TESTS + word_test(tile, lane, WORD_FULL);
+    if ((state == TABLE_ZERO || state == TABLE_FULL) && bit_test_open[bit_test(tile, replica, lane, k, state)])
       return bit_test(tile, replica, lane, k, state);
     return -1;
   endfunction
@@ -1533,9 +1538,9 @@ module mce_tb;
   function automatic int open_count(input int tile, input int replica, input int lane, input int k);
     int state = table_state[7 * replica + k];
     int count = 0;
-    if (state != TABLE_ZERO)
-      count += int'(word_test_open[word_test(tile, lane, state == TABLE_ONE ? WORD_ZERO : WORD_FULL)]);
-    if (state != TABLE_ONE) count += int'(bit_test_open[bit_test(tile, replica, lane, k, state)]);
+    if (state == TABLE_ONE) count += int'(word_test_open[word_test(tile, lane, WORD_ZERO)]);
+    if (state == TABLE_FULL) count += int'(word_test_open[word_test(tile, lane, WORD_FULL)]);
+    if (state == TABLE_ZERO || state == TABLE_FULL) count += int'(bit_test_open[bit_test(tile, replica, lane, k, state)]);
     return count;
   endfunction
 
@@ -1559,7 +1564,8 @@ module mce_tb;
 
   // Table words alternate between 0 and 0xffffffff from sweep to sweep, out
   // of step with each other, until one of the two has no open tests left.
-  // One word in turn is 1 while zero word tests are open.
+  // One word in turn is 1 while zero word tests are open, and T[0][k] and
+  // T[1][k] keep heat-bath values for one of the common counts k = 2 to 4.
   task automatic choose_table_states(input int sweep);
     int zero_left = 0;
     for (int index = WORD_ZERO; index < WORD_TESTS; index += 2) zero_left += int'(word_test_open[index]);
@@ -1574,6 +1580,8 @@ module mce_tb;
       else table_state[entry] = open_full > 0 ? TABLE_FULL : TABLE_ZERO;
     end
     if (zero_left > 0) table_state[sweep % 14] = TABLE_ONE;
+    table_state[2 + sweep % 3] = TABLE_HEAT_BATH;
+    table_state[9 + sweep % 3] = TABLE_HEAT_BATH;
   endtask
 
   // Tests that a window can take: per lane and replica, the smaller of its
