@@ -1,0 +1,64 @@
+#!/bin/bash
+# Flat timing in both modes at both corners; usage: run.sh FOLDER
+folder=$1
+mkdir -p "$folder"
+start=$SECONDS
+
+for file in "$TILE_NETLIST" "$TOP_NETLIST" "$TILE_SPEF_SLOW" "$TILE_SPEF_FAST" "$TOP_SPEF_SLOW" "$TOP_SPEF_FAST" \
+            "$SDC_FUNC" "$SDC_SHIFT"; do
+  [ -s "$file" ] || { echo "flat timing: FAIL, missing $file"; exit 2; }
+done
+
+case $STAGE in
+  routed) echo "flat timing on the routed netlists and extracted wires, propagated clocks" ;;
+  *) echo "flat timing pre-route: placed netlists, wires estimated from placement, ideal clocks" ;;
+esac
+printf '%-6s %-6s %10s %10s\n' mode corner setup_ns hold_ns
+
+# The banks are characterized at -55 C for the fast corner, the cells at -40 C
+worst_setup=
+worst_hold=
+failed=0
+for mode in func shift; do
+  sdc=$SDC_FUNC
+  [ $mode = shift ] && sdc=$SDC_SHIFT
+  for corner in slow fast; do
+    if [ $corner = slow ]; then
+      cells=slow_1p08V_125C; banks=slow_1p08V_125C; tile_spef=$TILE_SPEF_SLOW; top_spef=$TOP_SPEF_SLOW
+    else
+      cells=fast_1p32V_m40C; banks=fast_1p32V_m55C; tile_spef=$TILE_SPEF_FAST; top_spef=$TOP_SPEF_FAST
+    fi
+    log=$folder/${mode}_$corner.log
+    CELL_CORNER=$cells SRAM_CORNER=$banks TILE_NETLIST=$TILE_NETLIST TOP_NETLIST=$TOP_NETLIST \
+    TILE_SPEF=$tile_spef TOP_SPEF=$top_spef CLOCK_TREES=$CLOCK_TREES SDC=$sdc \
+    REPORT=$folder/${mode}_$corner.rpt \
+      $TIMER -no_init -no_splash -threads "$THREADS" -exit tests/flat_timing/flat.tcl > "$log" 2>&1
+    status=$?
+    result=$(grep '^RESULT ' "$log")
+    read -r _ _ setup _ hold _ unannotated <<< "$result"
+    if [ $status -ne 0 ] || [[ ! $setup =~ ^-?[0-9.]+$ ]] || [[ ! $hold =~ ^-?[0-9.]+$ ]]; then
+      echo "flat timing: FAIL, $mode at $corner did not run (exit $status, see $log)"
+      exit 2
+    fi
+    if [ "$unannotated" != 0 ]; then
+      echo "flat timing: FAIL, $unannotated driven nets without parasitics in $mode at $corner (see $log)"
+      exit 2
+    fi
+    printf '%-6s %-6s %10s %10s\n' $mode $corner "$setup" "$hold"
+    if [ -z "$worst_setup" ] || awk "BEGIN { exit !($setup < $worst_setup) }"; then
+      worst_setup=$setup; setup_at="$mode $corner"
+    fi
+    if [ -z "$worst_hold" ] || awk "BEGIN { exit !($hold < $worst_hold) }"; then
+      worst_hold=$hold; hold_at="$mode $corner"
+    fi
+    awk "BEGIN { exit !($setup < 0 || $hold < 0) }" && failed=1
+  done
+done
+
+figures="worst setup $worst_setup ns ($setup_at), worst hold $worst_hold ns ($hold_at), $STAGE, $((SECONDS - start)) s"
+if [ $failed -eq 0 ]; then
+  echo "flat timing: PASS, $figures"
+else
+  echo "flat timing: FAIL, $figures"
+  exit 1
+fi
