@@ -39,6 +39,29 @@ from = ["rst_reg_n"]
 modes = ["func"]
 reason = "register-domain reset pin, sampled by the reset synchronizer in clk_reg"
 
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.cross_req", "u_regport.core_ack"]
+reason = "four-phase handshake: the request crosses into clk and the acknowledge back into clk_reg, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold_we", "u_regport.hold_addr", "u_regport.hold_wdata"]
+to = ["u_regport.acc_we", "u_regport.acc_addr", "u_regport.acc_wdata"]
+reason = "held in clk_reg while the request is up; taken in clk when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.core_rdata"]
+to = ["u_regport.reg_rdata"]
+reason = "read data held in clk while the acknowledge is up; loaded in clk_reg when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_sync.second", "u_regport.u_reg_rst.second"]
+reason = "each domain's synchronized reset, copied into the other domain through a reset synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
