@@ -72,3 +72,6 @@ check-tools:
 SIM4_FLAGS := --threads 1 --build-threads 2 --seed 1
 SIM4_NETLIST := -nospecify
 simulate4 = $(SIM4) sim $(SIM4_FLAGS) $(1) --top $(2)
+
+# Router-only commands, sourced by name from the flow's stages
+export PNR_HOOKS := $(CURDIR)/tools/hooks
