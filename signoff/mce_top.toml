@@ -1,4 +1,4 @@
-include = "signoff/mce_top.limits.toml"
+include = ["signoff/mce_top.limits.toml", "signoff/mce_top.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -37,6 +37,15 @@ proc read_views {} {
   }
 }
 
+# Commands of the router's own stay with the tool settings, as hook files
+# that a stage sources by name where the tools provide one.
+set ::cts_tool_options {}
+proc tool_hook {name} {
+  if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$name.tcl]} {
+    uplevel 1 [list source $::env(PNR_HOOKS)/$name.tcl]
+  }
+}
+
 proc load_stage {stage} {
   read_views
   read_db $::flow_results/$stage.odb

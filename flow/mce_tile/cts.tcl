@@ -6,7 +6,7 @@ load_scenes 5_dplace
 # The result registers drive their output pins directly, and a few inputs
 # (run) reach logic directly. Each of these ports gets a buffer of its own,
 # which the repairs keep, so that the top sees one cell at every pin.
-set_opt_config -keep_port_buffers 1
+tool_hook port_buffers
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} {

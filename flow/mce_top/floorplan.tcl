@@ -15,14 +15,26 @@ if {[llength $spin_banks] != 8 || [llength $bond_banks] != 6 || [llength $tiles]
 }
 
 # outline: the column between two tiles on each side, channels of tile_gap and
-# tile_channel, all on the track grid
+# tile_channel, all on the track grid. The gap between a tile and the column
+# is 70 um: at 20 um the vertical tracks beside the south tiles' pin windows,
+# where the operand wires turn towards the band, overflowed.
 set tile [$db findMaster mce_tile]
 set tile_width [um [$tile getWidth]]
 set tile_outline_height [um [$tile getHeight]]
-set tile_gap 20.0
-set margin_x 10.08
-set margin_y 11.34
+set tile_gap 70.0
+# The north margin carries the port wires along the edge to their pins; at
+# 11.34 um its gcells overflowed there.
+set margin_y 15.12
 set core_width [expr {ceil((2 * ($tile_width + $tile_gap) + $column_width) / 0.48) * 0.48}]
+
+# The global router's gcells are 7.2 um (15 Metal2 tracks) from the die's
+# origin. A gcell astride a tile's pin edge keeps only the tracks outside the
+# tile, and the wires into the pins overflowed it, so both pin edges are put
+# on that grid by the side margin and the east gap.
+set gcell 7.2
+set margin_x [expr {ceil((10.08 + $tile_width) / $gcell - 1e-6) * $gcell - $tile_width}]
+set east_edge [expr {$margin_x + $core_width - $tile_width}]
+set core_width [expr {$core_width + ceil($east_edge / $gcell - 1e-6) * $gcell - $east_edge}]
 set core_height [expr {ceil(max($column_height, 2 * $tile_outline_height + $tile_channel) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

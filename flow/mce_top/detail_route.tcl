@@ -1,0 +1,59 @@
+# Top detailed route on the global route's guides
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/top_corners.tcl
+set ::clock_tree_built 1
+load_scenes 8_global_route
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_DIR)/mce_top/routing.tcl
+read_guides $flow_results/8_global_route.guide
+
+set drc_report $flow_reports/9_detail_route_drc.rpt
+proc route_markers {} {
+  if {![file exists $::drc_report]} {
+    return 0
+  }
+  set report [open $::drc_report]
+  set markers [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $markers
+}
+
+file delete $drc_report
+set route_options [list -output_drc $drc_report \
+  -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 -verbose 1]
+detailed_route {*}$route_options
+
+# A route that ends with violations left skips its antenna cure. A second
+# call goes on from its wires, and a diode round follows where antennas are
+# still open.
+for {set round 1} {$round <= 3} {incr round} {
+  set markers [route_markers]
+  set antennas [check_antennas]
+  puts "detailed route round $round: $markers markers, $antennas antenna nets"
+  if {$markers == 0 && $antennas == 0} {
+    break
+  }
+  if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+  }
+  detailed_route {*}$route_options
+}
+
+# Extracted wires load some long broadcast nets past their drivers' limits,
+# which the route's estimate missed. The router's repair on extracted
+# parasitics sizes them, routes again and keeps the round only if it gains.
+# Sign-off reads the slow corner with 1.12 times the nominal capacitance of
+# these rules, so slew and load keep 15% in hand.
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+repair_design -slew_margin 15 -cap_margin 15
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+detailed_route {*}$route_options
+tool_hook routed_repair
+check_antennas -report_file $flow_reports/9_detail_route_antenna.rpt
+
+save_stage 9_detail_route
