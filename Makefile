@@ -80,3 +80,25 @@ ci:
 	step top-early signoff run signoff/mce_top.toml --early $(PNR_DIR)/mce_top/4_gplace.def --out $(CI_DIR)/top_early; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 .PHONY: ci
+
+# Sign-off of every level from the sources: the layouts to GDS, the sign-off
+# command on the tile and then the top, and the project's own checks on the
+# routed views. Each result is kept under build/signoff; the run ends with one
+# line of counts, and a failure does not stop the checks after it.
+SIGNOFF_DIR := build/signoff
+signoff:
+	@mkdir -p $(SIGNOFF_DIR); passed=0; failed=0; \
+	step() { name=$$1; shift; echo "== $$name: $$*"; \
+	  if "$$@" > $(SIGNOFF_DIR)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS  $$name"; \
+	  else failed=$$((failed + 1)); echo "FAIL  $$name"; tail -40 $(SIGNOFF_DIR)/$$name.log; fi; }; \
+	step layouts $(MAKE) tile-routed top-backend top-handoff; \
+	step mce_tile signoff run signoff/mce_tile.toml; \
+	step mce_top signoff run signoff/mce_top.toml; \
+	step floorplan-check $(MAKE) floorplan-check; \
+	step scan-shift $(MAKE) scan_shift SCAN_TILE_NETLIST=$(PNR_DIR)/mce_tile/final.v SCAN_TOP_NETLIST=$(PNR_DIR)/mce_top/final.v; \
+	step four-state $(MAKE) fourstate; \
+	step topmetal2-spacing $(MAKE) tm2_spacing; \
+	step flat-timing $(MAKE) flat-timing; \
+	step idle-power $(MAKE) idle-power IDLE_POWER_VIEWS=routed; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+.PHONY: signoff
