@@ -259,9 +259,11 @@ each configuration write. That is what keeps standard-cell power at idle under
 
 The banks' clock pins are clocked ahead of their capture registers. The
 useful skew helps the 6.4 ns read path and covers the banks' input hold, which
-is 1.0 to 1.16 ns at slow for clock slews of 0.19 to 0.35 ns, so the skew
-(about 0.7 to 0.9 ns) and any delay cells on address and data are sized from
-the slew measured at the bank clock pins.
+is 1.0 to 1.16 ns at slow for clock slews of 0.19 to 0.35 ns, so the skew and
+any delay cells on address and data are sized from the slew measured at the
+bank clock pins. The built tree clocks the banks 0.52 to 0.68 ns ahead at
+slow with slews of 0.10 to 0.18 ns, for which the input hold is 0.82 to 0.98
+ns, and no delay cells are needed.
 
 Scan
 ----
@@ -301,6 +303,15 @@ Units
    * - ``mce_clock_gate``, ``mce_sync``, ``mce_reset_sync``
      - cell wrappers
 
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that adds this section: both levels have
+been routed and signed off against it, and no run calls for a change. The
+tile outline is 512.16 x 1,247.40 um and the top's die 2,404.80 x 2,547.72
+um. A later RTL change needs a reason from a report, a review or a failing
+test.
+
 Size
 ----
 
@@ -313,8 +324,7 @@ tile's cells are the seed write muxes in front of the generator's 1,952 flops.
 Floorplan
 ---------
 
-The sizes below are those of the current floorplan scripts and are fixed at
-RTL freeze.
+The sizes below are those of the floorplan scripts at RTL freeze.
 
 The spin bank is 402.61 x 219.77 um and the bond bank 784.48 x 191.34 um,
 each with all signal pins on one long edge. The center column holds, north to
@@ -329,13 +339,15 @@ had them, but global routing overflowed at their band ends by 1,359 tracks at
 operand registers. The column is 2,514 um tall.
 
 A tile stands on each side of the column, two to a side, half the column high
-in whole rows (1,247.4 um) with a 22.7 um channel between them. Its width comes
+in whole rows (1,247.4 um) with a 22.7 um channel between them, and 70 um from
+the column. That gap carries the operand wires that turn from the band into
+the tiles; at 20 um global routing overflowed there by 84 tracks. Its width comes
 from its cell area with scan, plus 15% for the clock tree and repair, at 58%
 utilization: 512.16 um. The operand, result and configuration pins sit on the
 tile's east edge near one end. ``u_tile0`` (north-west) is placed as drawn,
 ``u_tile1`` mirrored about the x axis, ``u_tile2`` about the y axis and
 ``u_tile3`` turned 180 degrees, so every pin window faces the band. The die is
-2,293.92 x 2,540.16 um (1.11:1).
+2,404.80 x 2,547.72 um (1.06:1).
 
 Tiles route on Metal1 to Metal5 with supply pins on Metal5. The top routes on
 Metal1 to TopMetal2 and carries its grid over the banks on Metal5 and

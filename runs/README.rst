@@ -2,9 +2,12 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.26 ns uncertainty; before the clock tree
-the clocks are ideal and the wires are placement estimates, so those figures
-are estimates. Area is standard-cell area without macros.
+(1.08 V, 125 C) and hold at the fast one, with 5% derates and the specified
+uncertainty; before the clock tree the clocks are ideal and the wires are
+placement estimates, so those figures are estimates. Area is standard-cell
+area without macros. ``signoff.csv`` holds the figures of the last whole
+sign-off runs, which later runs are compared with. Run 005 (own checks) has
+no row of its own.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +62,43 @@ are estimates. Area is standard-cell area without macros.
      - 84 tracks on 80 edges
      - not run
      - see record
+   * - `003 <003_tile_routed.rst>`_
+     - 376bd02
+     - tile
+     - whole sign-off, FAIL
+     - +0.666
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 329,909
+   * - `004 <004_top_routed.rst>`_
+     - 4004cce
+     - top
+     - whole sign-off, FAIL
+     - +1.032
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 395,090
+   * - `006 <006_signoff.rst>`_
+     - 4004cce
+     - tile
+     - whole sign-off, PASS
+     - +0.666
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 329,909
+   * - `006 <006_signoff.rst>`_
+     - 4004cce
+     - top
+     - whole sign-off, PASS
+     - +1.032
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 395,090
