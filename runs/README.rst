@@ -102,3 +102,13 @@ no row of its own.
      - 0
      - 0
      - 395,090
+   * - `007 <007_tile_at_58.rst>`_
+     - 7fe571a, trial
+     - top
+     - detailed route
+     - +0.798
+     - 0
+     - +0.104
+     - 1 track on 1 edge
+     - 1
+     - not measured
