@@ -22,9 +22,10 @@ top detailed route     0 markers                   1 Metal2 spacing marker
 =====================  ==========================  ==========================
 
 The tile itself routes clean at 58% and keeps its timing. The top does not:
-with the narrower tiles the gap between tile and column moves off the 7.2 um
-cell grid that run 004 aligned the tile pin edges to, and one gcell edge beside
-a pin window keeps an overflow, which detailed routing leaves as a spacing
-marker. The trial was not adopted, so the signed-off layouts of run 006 stand
-and the utilization stays open. The next step is to place the tiles from their
-LEF width on that grid and rerun both whole sign-offs.
+one gcell edge keeps an overflow, and detailed routing leaves a spacing marker
+on Metal2. The cause was not analysed in this trial. Run 004 found the place of
+the tile pin edges on the router's 7.2 um cell grid decisive beside the pin
+windows, and a narrower tile moves those edges, so that is the first thing to
+check. The trial was not adopted, so the signed-off layouts of run 006 stand
+and the utilization stays open. The next step is to find the overflowing edge, mend
+its cause and rerun both whole sign-offs.
