@@ -17,10 +17,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# The clock tree and timing repair add 15 to 20% to the cells on this kit, so we
-# size the core for 58% once they are in.
+# The clock tree, port buffers and timing repair added 7% to the tile's cells
+# with scan (run 003), so we size the core for 58% once they are in.
 set utilization 0.58
-set growth 0.15
+set growth 0.07
 set core_area [expr {$cell_area * (1.0 + $growth) / $utilization}]
 
 # outline: height from the column, width from the area, both on the track grid

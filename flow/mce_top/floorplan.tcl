@@ -36,6 +36,12 @@ set margin_x [expr {ceil((10.08 + $tile_width) / $gcell - 1e-6) * $gcell - $tile
 set east_edge [expr {$margin_x + $core_width - $tile_width}]
 set core_width [expr {$core_width + ceil($east_edge / $gcell - 1e-6) * $gcell - $east_edge}]
 set core_height [expr {ceil(max($column_height, 2 * $tile_outline_height + $tile_channel) / $row_height) * $row_height}]
+# The west spin bank's edge faces its corridor; a gcell astride it keeps only
+# the few tracks outside the bank. The gaps grow so that edge is on the grid.
+set bank_edge [expr {$margin_x + $tile_width + $tile_gap + $corridor}]
+set bank_shift [expr {ceil($bank_edge / $gcell - 1e-6) * $gcell - $bank_edge}]
+set tile_gap [expr {$tile_gap + $bank_shift}]
+set core_width [expr {$core_width + 2 * $bank_shift}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f, column %.2f x %.2f, tiles %.2f x %.2f" \
