@@ -308,7 +308,7 @@ RTL freeze
 
 The RTL is frozen as of the commit that adds this section: both levels have
 been routed and signed off against it, and no run calls for a change. The
-tile outline is 512.16 x 1,247.40 um and the top's die 2,404.80 x 2,547.72
+tile outline is 477.60 x 1,247.40 um and the top's die 2,344.00 x 2,547.72
 um. A later RTL change needs a reason from a report, a review or a failing
 test.
 
@@ -339,15 +339,17 @@ had them, but global routing overflowed at their band ends by 1,359 tracks at
 operand registers. The column is 2,514 um tall.
 
 A tile stands on each side of the column, two to a side, half the column high
-in whole rows (1,247.4 um) with a 22.7 um channel between them, and 70 um from
-the column. That gap carries the operand wires that turn from the band into
-the tiles; at 20 um global routing overflowed there by 84 tracks. Its width comes
-from its cell area with scan, plus 15% for the clock tree and repair, at 58%
-utilization: 512.16 um. The operand, result and configuration pins sit on the
+in whole rows (1,247.4 um) with a 22.7 um channel between them, and 75.6 um
+from the column. That gap carries the operand wires that turn from the band
+into the tiles; at 20 um global routing overflowed there by 84 tracks. It is 70
+um rounded up so that the west spin bank's edge lies on the router's 7.2 um
+grid, because a grid cell astride that edge keeps only a few tracks. Its width comes
+from its cell area with scan, plus 7% for the clock tree, port buffers and
+repair (as the first routed tile measured), at 58% utilization: 477.60 um. The operand, result and configuration pins sit on the
 tile's east edge near one end. ``u_tile0`` (north-west) is placed as drawn,
 ``u_tile1`` mirrored about the x axis, ``u_tile2`` about the y axis and
 ``u_tile3`` turned 180 degrees, so every pin window faces the band. The die is
-2,404.80 x 2,547.72 um (1.06:1).
+2,344.00 x 2,547.72 um (1.09:1).
 
 Tiles route on Metal1 to Metal5 with supply pins on Metal5. The top routes on
 Metal1 to TopMetal2 and carries its grid over the banks on Metal5 and

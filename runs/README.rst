@@ -112,3 +112,23 @@ no row of its own.
      - 1 track on 1 edge
      - 1
      - not measured
+   * - `008 <008_signoff_at_58.rst>`_
+     - 510bb43
+     - tile
+     - whole sign-off, PASS
+     - +0.462
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 333,178
+   * - `008 <008_signoff_at_58.rst>`_
+     - 510bb43
+     - top
+     - whole sign-off, PASS
+     - +1.288
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 394,757
