@@ -321,6 +321,26 @@ own logic, 77,117 in all against the estimate of 78,000. At 8 lanes a tile
 would have 12,379 and the whole 58,226, so ``LANES`` is 16. About 3,900 of a
 tile's cells are the seed write muxes in front of the generator's 1,952 flops.
 
+================  ========  ========  ======
+level             estimate  measured   flops
+================  ========  ========  ======
+``mce_tile``        16,500    17,142   2,702
+``mce_top`` own     12,000     8,573   4,364
+whole design        78,000    77,117  15,172
+================  ========  ========  ======
+
+The tile is within 4% of its estimate. The top's own logic comes out at 71%
+of its estimate, and half of it is flops: 2,249 in the feeders' read and
+write-back pipelines, 1,199 in the network, 506 in the host stream, 208 in
+the register port and 200 in control and the sequencer. The network is
+registers and wiring more than gates, because each tile's operands are
+picked by position and registered with little logic between them, and the
+feeders' pipelines are wide but shallow. No logic was added to reach the
+estimate and no function was cut. The cell limit of each level's sign-off
+(33,000 for the tile, 24,000 for the top) is a ceiling at twice the estimate
+that catches runaway growth, since synthesis settings alone move the count
+by half.
+
 Floorplan
 ---------
 

@@ -20,3 +20,8 @@ ir_drop_pct = 1.5
 
 [routing]
 top_layer = "Metal5"
+
+# Outline fixed at RTL freeze: 477.60 x 1,247.40 um, sized for 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 595800

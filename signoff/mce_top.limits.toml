@@ -53,3 +53,8 @@ top_layer = "TopMetal2"
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 1152
+
+# Outline fixed at RTL freeze: 2,344.00 x 2,547.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 5972000
