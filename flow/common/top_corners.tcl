@@ -45,3 +45,45 @@ proc report_scenes {label} {
       [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
   }
 }
+
+# Hold margin at the registers that take the compute clock's input ports.
+# The port budgets count from the mean clock arrival at the registers. In the
+# flat design that mean takes in the tiles' registers, which the clock reaches
+# earlier than the top's, so every input's hold at the chip boundary is
+# 0.11 ns tighter at the fast corner than the top alone shows (run 008). The
+# repairs here see those registers with 0.15 ns more hold uncertainty, in
+# both modes. The flow alone sets it; sign-off reads the constraints as they
+# are.
+set flat_reference_hold 0.15
+proc flat_reference_margin {} {
+  set ports {}
+  foreach port [get_ports {host_* scan_in*} -filter "direction == input"] {
+    if {[get_full_name $port] ne "scan_in\[19\]"} {
+      lappend ports $port
+    }
+  }
+  set register_clock {}
+  set block [ord::get_db_block]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    if {![[[$block findInst $instance] getMaster] isBlock]} {
+      dict set register_clock $instance [get_full_name $pin]
+    }
+  }
+  set clock_pins {}
+  foreach pin [get_fanout -from $ports -endpoints_only -flat] {
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $register_clock $instance]} {
+      dict set clock_pins [dict get $register_clock $instance] 1
+    }
+  }
+  set names [dict keys $clock_pins]
+  if {![llength $names]} {
+    error "flat_reference_margin: no register takes an input port"
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {0.05 + $::flat_reference_hold}] [get_pins $names]
+  }
+  puts "flat reference: hold uncertainty [expr {0.05 + $::flat_reference_hold}] ns at [llength $names] register clock pins"
+}

@@ -27,6 +27,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
+flat_reference_margin
 estimate_parasitics -placement
 report_scenes tree
 
