@@ -81,24 +81,29 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 .PHONY: ci
 
-# Sign-off of every level from the sources: the layouts to GDS, the sign-off
-# command on the tile and then the top, and the project's own checks on the
-# routed views. Each result is kept under build/signoff; the run ends with one
-# line of counts, and a failure does not stop the checks after it.
+# Sign-off of every level from the sources: the layouts to GDS and the
+# hand-off views, the sign-off command on the tile and then the top, and the
+# project's own checks on the routed views. Each result is kept under
+# build/signoff; the run ends with one line of counts, and a failure does not
+# stop the checks after it. Each step's wall time goes to steps.txt.
 SIGNOFF_DIR := build/signoff
+SIGNOFF_THREADS ?= 8
+SIGNOFF_LAYOUTS ?= tile-routed top-backend top-handoff handoff
 signoff:
-	@mkdir -p $(SIGNOFF_DIR); passed=0; failed=0; \
-	step() { name=$$1; shift; echo "== $$name: $$*"; \
-	  if "$$@" > $(SIGNOFF_DIR)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS  $$name"; \
-	  else failed=$$((failed + 1)); echo "FAIL  $$name"; tail -40 $(SIGNOFF_DIR)/$$name.log; fi; }; \
-	step layouts $(MAKE) tile-routed top-backend top-handoff; \
-	step mce_tile signoff run signoff/mce_tile.toml; \
-	step mce_top signoff run signoff/mce_top.toml; \
+	@mkdir -p $(SIGNOFF_DIR); passed=0; failed=0; : > $(SIGNOFF_DIR)/steps.txt; \
+	step() { name=$$1; shift; echo "== $$name: $$*"; start=$$SECONDS; \
+	  if "$$@" > $(SIGNOFF_DIR)/$$name.log 2>&1; then passed=$$((passed + 1)); verdict=PASS; \
+	  else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	  echo "$$verdict  $$name  $$((SECONDS - start)) s" | tee -a $(SIGNOFF_DIR)/steps.txt; \
+	  if [ $$verdict = FAIL ]; then tail -40 $(SIGNOFF_DIR)/$$name.log; fi; }; \
+	step layouts $(MAKE) $(SIGNOFF_LAYOUTS); \
+	step mce_tile signoff run signoff/mce_tile.toml -j $(SIGNOFF_THREADS) --record; \
+	step mce_top signoff run signoff/mce_top.toml -j $(SIGNOFF_THREADS) --record; \
 	step floorplan-check $(MAKE) floorplan-check; \
 	step scan-shift $(MAKE) scan_shift SCAN_TILE_NETLIST=$(PNR_DIR)/mce_tile/final.v SCAN_TOP_NETLIST=$(PNR_DIR)/mce_top/final.v; \
 	step four-state $(MAKE) fourstate; \
 	step topmetal2-spacing $(MAKE) tm2_spacing; \
 	step flat-timing $(MAKE) flat-timing; \
 	step idle-power $(MAKE) idle-power IDLE_POWER_VIEWS=routed; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_DIR)/steps.txt; test $$failed -eq 0
 .PHONY: signoff
