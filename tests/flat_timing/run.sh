@@ -29,6 +29,7 @@ for mode in func shift; do
       cells=fast_1p32V_m40C; banks=fast_1p32V_m55C; tile_spef=$TILE_SPEF_FAST; top_spef=$TOP_SPEF_FAST
     fi
     log=$folder/${mode}_$corner.log
+    rm -f "$folder/${mode}_$corner.rpt.ports"
     CELL_CORNER=$cells SRAM_CORNER=$banks TILE_NETLIST=$TILE_NETLIST TOP_NETLIST=$TOP_NETLIST \
     TILE_SPEF=$tile_spef TOP_SPEF=$top_spef CLOCK_TREES=$CLOCK_TREES SDC=$sdc \
     REPORT=$folder/${mode}_$corner.rpt \
@@ -38,6 +39,10 @@ for mode in func shift; do
     read -r _ _ setup _ hold _ unannotated <<< "$result"
     if [ $status -ne 0 ] || [[ ! $setup =~ ^-?[0-9.]+$ ]] || [[ ! $hold =~ ^-?[0-9.]+$ ]]; then
       echo "flat timing: FAIL, $mode at $corner did not run (exit $status, see $log)"
+      exit 2
+    fi
+    if [ "$(wc -l < "$folder/${mode}_$corner.rpt.ports" 2>/dev/null)" != 9 ]; then
+      echo "flat timing: FAIL, no port group slacks for $mode at $corner (see $log)"
       exit 2
     fi
     if [ "$unannotated" != 0 ]; then
@@ -54,6 +59,19 @@ for mode in func shift; do
     awk "BEGIN { exit !($setup < 0 || $hold < 0) }" && failed=1
   done
 done
+
+# Worst setup and hold of each port group, setup/hold in ns
+printf '\n%-10s' group
+for mode in func shift; do for corner in slow fast; do printf ' %17s' "$mode/$corner"; done; done
+echo
+for group in $(awk '{print $1}' "$folder/func_slow.rpt.ports"); do
+  printf '%-10s' "$group"
+  for mode in func shift; do for corner in slow fast; do
+    printf ' %17s' "$(awk -v group="$group" '$1 == group {print $2 "/" $3}' "$folder/${mode}_$corner.rpt.ports")"
+  done; done
+  echo
+done
+echo
 
 figures="worst setup $worst_setup ns ($setup_at), worst hold $worst_hold ns ($hold_at), $STAGE, $((SECONDS - start)) s"
 if [ $failed -eq 0 ]; then
