@@ -48,6 +48,9 @@ include $(wildcard tests/*/check.mk)
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+ifneq ($(wildcard flow/handoff.mk),)
+include flow/handoff.mk
+endif
 
 # Equivalence of the tile's placed netlist (scan swapped and stitched,
 # repaired) with the RTL
@@ -105,5 +108,6 @@ signoff:
 	step topmetal2-spacing $(MAKE) tm2_spacing; \
 	step flat-timing $(MAKE) flat-timing; \
 	step idle-power $(MAKE) idle-power IDLE_POWER_VIEWS=routed; \
+	step handoff-check $(MAKE) handoff-check; \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_DIR)/steps.txt; test $$failed -eq 0
 .PHONY: signoff

@@ -1,0 +1,78 @@
+# Hand-off views of each level for the node chip, and a check of the top's
+
+HANDOFF_DIR := build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+handoff_modes := func shift
+handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+handoff_roles := $(foreach corner,$(handoff_corners),$(firstword $(subst _, ,$(corner))))
+
+.PHONY: handoff handoff-check
+
+handoff: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
+
+$(eval $(call stamp_rule,handoff,flow/handoff/read_level.tcl flow/handoff/netlist.tcl flow/handoff/sdc.tcl \
+  flow/handoff/readme.py flow/common/kit_views.tcl $(wildcard constraints/*.sdc)))
+
+# $(call handoff_session,LEVEL,LAYOUT_FOLDER,SCRIPT,LOG,SETTINGS) runs flow/handoff/SCRIPT.tcl
+# on the routed level, with its output in logs/LOG.log
+handoff_session = FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(CURDIR)/$(2) TILE_DIR=$(CURDIR)/$(TILE_DIR) \
+	THREADS=$(HANDOFF_THREADS) $(5) $(PNR) $(PNR_FLAGS) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	flow/handoff/$(3).tcl > $(HANDOFF_DIR)/logs/$(4).log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$(4).log; exit 1; }
+
+# $(call handoff_views,LEVEL,LAYOUT_FOLDER) collects the level's views. Each
+# mode's constraints are also written with the port budgets' reference pins
+# resolved at each corner, and that copy must time the port paths exactly as
+# the source does.
+define handoff_views
+	rm -rf $(HANDOFF_DIR)/$(1)
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs
+	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	cp $(2)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	for role in $(handoff_roles); do \
+	  cp $(2)/$(1)_$$role.lib $(HANDOFF_DIR)/$(1)/$(1)_$$role.lib || exit 1; \
+	  cp $(2)/final_$$role.spef $(HANDOFF_DIR)/$(1)/$(1)_$$role.spef || exit 1; done
+	for mode in $(handoff_modes); do \
+	  { echo 'set ::clock_tree_built 1'; cat constraints/$(1).$$mode.sdc; } > $(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc || exit 1; done
+	$(call handoff_session,$(1),$(2),netlist,$(1)_netlist,NETLIST=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).pwr.v)
+	@for mode in $(handoff_modes); do for corner in $(handoff_corners); do \
+	  role=$${corner%%_*}; \
+	  sdc=$(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc; resolved=$(HANDOFF_DIR)/$(1)/$(1).$$mode.$$role.sdc; \
+	  echo "$(1) $$mode $$corner: resolving the reference pins"; \
+	  $(call handoff_session,$(1),$(2),sdc,$(1)_$${mode}_$${role},CORNER=$$corner SDC=$(CURDIR)/$$sdc \
+	    RESOLVED_SDC=$(CURDIR)/$$resolved SUMMARY=$(CURDIR)/$(HANDOFF_DIR)/logs/$(1)_$${mode}_$${role}.paths); \
+	  $(call handoff_session,$(1),$(2),sdc,$(1)_$${mode}_$${role}_resolved,CORNER=$$corner SDC=$(CURDIR)/$$resolved \
+	    SUMMARY=$(CURDIR)/$(HANDOFF_DIR)/logs/$(1)_$${mode}_$${role}_resolved.paths); \
+	  cmp -s $(HANDOFF_DIR)/logs/$(1)_$${mode}_$${role}.paths $(HANDOFF_DIR)/logs/$(1)_$${mode}_$${role}_resolved.paths \
+	    || { echo "$$resolved times the port paths differently from $$sdc:"; \
+	         diff $(HANDOFF_DIR)/logs/$(1)_$${mode}_$${role}.paths $(HANDOFF_DIR)/logs/$(1)_$${mode}_$${role}_resolved.paths | head -20; \
+	         exit 1; }; done; done
+	$(HANDOFF_PYTHON) flow/handoff/readme.py $(1) $(2) $(HANDOFF_DIR)/$(1)
+endef
+
+$(HANDOFF_DIR)/mce_tile/README.txt : $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds $(TILE_DIR)/final.v $(tile_spefs) \
+  $(TILE_DIR)/handoff.done $(STAMP_DIR)/handoff.sha
+	$(call handoff_views,mce_tile,$(TILE_DIR))
+
+top_spefs := $(foreach role,$(handoff_roles),$(TOP_DIR)/final_$(role).spef)
+$(HANDOFF_DIR)/mce_top/README.txt : $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(top_spefs) \
+  $(TOP_DIR)/handoff.done $(TILE_DIR)/handoff.done $(STAMP_DIR)/handoff.sha
+	$(call handoff_views,mce_top,$(TOP_DIR))
+
+# One-time check of the views against the routed layouts: port checks of each
+# level's timing model, clock insertion delays and the top's abstract
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+handoff_check_corners := slow_1p08V_125C fast_1p32V_m40C
+
+handoff-check: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
+	rm -rf $(HANDOFF_CHECK_DIR)
+	@mkdir -p $(HANDOFF_CHECK_DIR) $(HANDOFF_DIR)/logs
+	@for level in mce_top mce_tile; do for corner in $(handoff_check_corners); do for step in model routed insertion; do \
+	  layout=$(TILE_DIR); if [ $$level = mce_top ]; then layout=$(TOP_DIR); fi; \
+	  echo "$$level $$corner: $$step"; \
+	  $(call handoff_session,$$level,$$layout,check_views,check_$${level}_$${step}_$${corner%%_*},STEP=$$step CORNER=$$corner \
+	    VIEWS=$(CURDIR)/$(HANDOFF_DIR)/$$level CHECK_DIR=$(CURDIR)/$(HANDOFF_CHECK_DIR)); \
+	  done; done; done
+	STEP=tables FLOW_DIR=$(CURDIR)/flow CHECK_DIR=$(CURDIR)/$(HANDOFF_CHECK_DIR) \
+	  ABSTRACT=$(CURDIR)/$(HANDOFF_DIR)/mce_top/mce_top.lef tclsh flow/handoff/check_views.tcl

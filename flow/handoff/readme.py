@@ -1,0 +1,139 @@
+"""Checks a level's collected hand-off views and writes their README.txt."""
+
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+MODES = ["func", "shift"]
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True)
+    status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True)
+    return head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
+
+
+def rows(level, layout):
+    if level == "mce_top":
+        gds = "layout, merged with the cells', banks' and tile's layouts"
+    else:
+        gds = "layout, merged with the cells' layouts"
+    found = [
+        (f"{level}.gds", gds, "", "", f"{layout}/final.gds"),
+        (f"{level}.lef", "abstract: outline, pins, obstructions, supply pins", "", "", f"{layout}/{level}.lef"),
+        (f"{level}.v", "netlist", "", "", f"{layout}/final.v"),
+        (f"{level}.pwr.v", "netlist with supply connections, without fill cells", "", "",
+         f"{layout}/final.odb"),
+    ]
+    for corner in CORNERS:
+        role = corner.split("_")[0]
+        found.append((f"{level}_{role}.lib", "timing model", corner, "func", f"{layout}/{level}_{role}.lib"))
+    for corner in CORNERS:
+        role = corner.split("_")[0]
+        found.append((f"{level}_{role}.spef", "parasitics", corner, "", f"{layout}/final_{role}.spef"))
+    for mode in MODES:
+        found.append((f"{level}.{mode}.sdc", "constraints as the sign-off reads them", "", mode,
+                      f"constraints/{level}.{mode}.sdc"))
+        for corner in CORNERS:
+            role = corner.split("_")[0]
+            found.append((f"{level}.{mode}.{role}.sdc", "constraints with the reference pins named", corner,
+                          mode, f"{level}.{mode}.sdc on {layout}/final.odb and final_{role}.spef"))
+    return found
+
+
+def check(level, folder, table):
+    faults = []
+    for name, *_ in table:
+        path = folder / name
+        if not path.is_file() or path.stat().st_size == 0:
+            faults.append(f"{name} is missing or empty")
+    if faults:
+        return faults
+
+    abstract = (folder / f"{level}.lef").read_text()
+    for use in ["POWER", "GROUND"]:
+        if f"USE {use} ;" not in abstract:
+            faults.append(f"{level}.lef has no {use.lower()} pin")
+    if not re.search(r"^\s*OBS\b", abstract, re.MULTILINE):
+        faults.append(f"{level}.lef has no obstructions")
+
+    supplied = (folder / f"{level}.pwr.v").read_text()
+    if not re.search(r"\.VDD\(VDD\)", supplied) or not re.search(r"\.VSS\(VSS\)", supplied):
+        faults.append(f"{level}.pwr.v has no supply connections")
+    if "sg13g2_fill_" in supplied:
+        faults.append(f"{level}.pwr.v still holds fill cells")
+
+    for mode in MODES:
+        first = (folder / f"{level}.{mode}.sdc").read_text().splitlines()[0]
+        if first != "set ::clock_tree_built 1":
+            faults.append(f"{level}.{mode}.sdc does not begin with the clock tree flag")
+        for corner in CORNERS:
+            name = f"{level}.{mode}.{corner.split('_')[0]}.sdc"
+            text = (folder / name).read_text()
+            if "-reference_pin" not in text:
+                faults.append(f"{name} names no reference pin")
+            if "sdc.tcl" in text or "at_mean_arrival" in text:
+                faults.append(f"{name} still needs the sign-off's helper")
+    return faults
+
+
+def write(level, layout, folder, table):
+    widths = [max(len(row[column]) for row in table) for column in range(5)]
+    headings = ["file", "holds", "corner", "mode", "source"]
+    widths = [max(width, len(heading)) for width, heading in zip(widths, headings)]
+    lines = [f"{level} hand-off views", "", f"Commit: {commit()}", f"Layout: {layout}", ""]
+    for row in [headings, ["-" * width for width in widths]] + [list(row) for row in table]:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+
+    lines += ["", """\
+The timing models are written one corner a session from the routed layout
+and its extracted parasitics, with the functional constraints less their
+driving cells, which would otherwise be counted into every arc. Scan shift
+has no model. Its constraints are here for the chip's own timing."""]
+    if level == "mce_top":
+        lines += ["", """\
+The kit has no -40 C view of the banks, so the fast corner times them with
+their -55 C view, and figures at that corner are estimates. The kit's
+extraction rules are nominal, so the top's parasitics are one extraction
+written for every corner. The tiles enter as their own views, which are in
+../mce_tile.
+
+The constraints bound the paths from rst_n and rst_reg_n with set_max_delay
+-ignore_clock_latency. A Liberty setup arc can only count from the clock
+pin, so the model's arcs at these two pins are smaller by the clock latency
+of their synchronizers. The chip must time these inputs against the bounds
+in the constraints rather than against the arcs."""]
+    else:
+        lines += ["", """\
+The kit's extraction rules are nominal. The tile's parasitics scale their
+capacitance by 1.12 at the slow corner and by 0.88 at the fast one."""]
+    lines += ["", """\
+The constraint files named by a mode alone source /opt/signoff/sdc.tcl,
+which counts every port budget from the register whose clock arrival is
+nearest the mean. The files named by a corner too were read on the routed
+layout with that corner's parasitics and written back with those registers
+named as reference pins. They need nothing else, and time every port path
+as the source does.
+
+The netlist with supply connections is meant for the chip's LVS and power
+checks. Fill cells hold no devices and are left out of it, while antenna
+diodes and tie cells stay."""]
+    (folder / "README.txt").write_text("\n".join(lines) + "\n")
+
+
+def main():
+    level, layout, folder = sys.argv[1], sys.argv[2], Path(sys.argv[3])
+    table = rows(level, layout)
+    faults = check(level, folder, table)
+    for fault in faults:
+        print(f"hand-off {level}: {fault}")
+    if faults:
+        sys.exit(1)
+    write(level, layout, folder, table)
+    print(f"hand-off {level}: {len(table)} views in {folder}")
+
+
+if __name__ == "__main__":
+    main()
