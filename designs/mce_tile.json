@@ -51,7 +51,7 @@
       "+test=collide +seed=7",
       "+test=backpressure +seed=8",
       "+test=sweeps +seed=9",
-      "+test=reset_core +seed=13",
+      "+test=reset_transfer +seed=11",
       "+test=reset_both +seed=15",
       "+test=thresholds +seed=10"
     ],

@@ -1108,6 +1108,126 @@ module mce_tb;
     end
   endtask
 
+  // reset_transfer: rst_n, rst_reg_n and both together at their minimum
+  // lengths, falling in every clk cycle of a register access from its request
+  // to its acknowledge, at a random point of that cycle. Each trial starts from
+  // random register contents, and the access right after the reset reads the
+  // target back.
+  localparam int TRANSFER_STEPS = 20;
+
+  task automatic test_reset_transfer();
+    bit [9:0] field_address [3];
+    bit [31:0] field_mask [3];
+    string reset_name [3];
+    string access_name [2];
+    string request_name [2];
+    int landed = 0;
+    int dropped = 0;
+    int repeated = 0;
+    field_address = '{ADDR_SWEEPS, ADDR_HOST_BASE, ADDR_HOST_COUNT};
+    field_mask = '{32'hffff_ffff, 32'hfff, 32'h1fff};
+    reset_name = '{"rst_n", "rst_reg_n", "both resets"};
+    access_name = '{"read", "write"};
+    request_name = '{"dropped", "held"};
+    power_on_reset(1'b1);
+    read_config();
+    check_cleared("after power-on");
+    prepare_problem(0.7, 0.3);
+    load_everything(0);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < TRANSFER_STEPS; step++) begin
+        int target = int'(bench_random() % 3);
+        bit write = step % 4 != 3;
+        bit drop = kind != 0 && bench_random() % 2 == 1;
+        bit held = !drop;
+        bit [31:0] old_value = bench_random() & field_mask[target];
+        bit [31:0] new_value = bench_random() & field_mask[target];
+        bit [31:0] read_data;
+        bit [31:0] after;
+        bit acked = 1'b0;
+        bit acked_after;
+        realtime ack_time = 0;
+        realtime fall_time = 1.0e9;
+        realtime release_time = 1.0e9;
+        real delay = period_ns * (step + (bench_random() % 100) / 100.0);
+        string what;
+        if (new_value == old_value) new_value ^= 1;
+        what = $sformatf("%s %0.1f ns into a %s of 0x%03h with the request %s", reset_name[kind], delay,
+                         access_name[write], field_address[target], request_name[held]);
+
+        // random contents, the target last
+        for (int field = 1; field <= 3; field++)
+          reg_write(field_address[(target + field) % 3],
+                    field == 3 ? old_value : bench_random() & field_mask[(target + field) % 3]);
+
+        fork
+          begin
+            bit [31:0] data;
+            reg_access(write, field_address[target], write ? new_value : bench_random(), data, acked);
+            read_data = data;
+            ack_time = reg_ack_time;
+          end
+          begin
+            @(reg_request);
+            #(delay);
+            fall_time = $realtime;
+            case (kind)
+              0: core_reset_pulse();
+              1: reg_reset_pulse(drop);
+              default: begin
+                if (drop) begin
+                  reg_master_abort = 1'b1;
+                  reg_req = 1'b0;
+                end
+                fork
+                  core_reset_pulse();
+                  reg_reset_pulse(drop);
+                join
+              end
+            endcase
+            release_time = $realtime;
+          end
+        join
+        reg_master_abort = 1'b0;
+
+        // an access in the first clk_reg cycle after the reset
+        reg_read(field_address[target], after);
+
+        // A held request is performed again once both sides are out of
+        // reset. rst_n clears the target, so it keeps the new value only
+        // from a write performed after the reset. rst_reg_n alone leaves a
+        // dropped write performed or not.
+        acked_after = acked && ack_time > release_time;
+        if (acked) what = {what, $sformatf(", acknowledged %0.1f ns after the reset fell", ack_time - fall_time)};
+        if (held && !acked) fail({what, ": held request not acknowledged"});
+        if (write) begin
+          if (kind == 1) begin
+            if (after != old_value && after != new_value)
+              fail($sformatf("%s: target 0x%0h, neither 0x%0h nor 0x%0h", what, after, old_value, new_value));
+            else if ((held || (acked && ack_time < fall_time)) && after != new_value)
+              fail($sformatf("%s: target 0x%0h, the write was lost", what, after));
+          end else if (after != (acked_after ? new_value : 32'h0)) begin
+            fail($sformatf("%s: target 0x%0h, expected 0x%0h", what, after, acked_after ? new_value : 32'h0));
+          end
+          if (after == new_value) landed++;
+          else dropped++;
+        end else begin
+          if (after != (kind == 1 ? old_value : 32'h0))
+            fail($sformatf("%s: target 0x%0h after a read", what, after));
+          if (acked && read_data != (acked_after && kind != 1 ? 32'h0 : old_value))
+            fail($sformatf("%s: read gives 0x%0h", what, read_data));
+        end
+        if (acked_after) repeated++;
+        reg_expect(ADDR_STATUS, 0, {what, ": STATUS"});
+      end
+    end
+
+    $display("accesses across resets: %0d writes landed, %0d dropped, %0d acknowledged after the reset, of %0d",
+             landed, dropped, repeated, 3 * TRANSFER_STEPS);
+    checked_run(1, "sweep after resets in accesses");
+  endtask
+
   // reset_both: both resets from an unknown start, in mid-sweep and mid-transfer
   task automatic test_reset_both();
     int stop_at;
@@ -1836,6 +1956,7 @@ module mce_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
+      "reset_transfer": test_reset_transfer();
       "cfg_busy": test_cfg_busy();
       "collide": test_collide();
       "backpressure": test_backpressure();
