@@ -61,9 +61,9 @@ eq-tile-placed: $(PNR_DIR)/mce_tile/4_gplace.odb
 # Continuous integration: function checks of both levels, the tile's flow
 # to GDS and hand-off views with the equivalence check of its placed netlist,
 # the top's placement and global route, the floorplan, scan shift,
-# four-state and TopMetal2 checks, the register port's proofs, and the early
-# sign-off runs of both levels on their placed layouts. Ends with one line of
-# counts.
+# four-state and TopMetal2 checks, the register port's proofs, the tiles'
+# clock stop in idle, and the early sign-off runs of both levels on their
+# placed layouts. Ends with one line of counts.
 CI_DIR := build/ci
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -81,6 +81,7 @@ ci:
 	step four-state $(MAKE) fourstate; \
 	step topmetal2-spacing $(MAKE) tm2_spacing; \
 	step regport-mutants $(MAKE) regport-mutants; \
+	step clock-stop $(MAKE) clock-stop; \
 	step tile-early signoff run signoff/mce_tile.toml --early $(PNR_DIR)/mce_tile/4_gplace.def --out $(CI_DIR)/tile_early; \
 	step top-early signoff run signoff/mce_top.toml --early $(PNR_DIR)/mce_top/4_gplace.def --out $(CI_DIR)/top_early; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -112,5 +113,6 @@ signoff:
 	step idle-power $(MAKE) idle-power IDLE_POWER_VIEWS=routed; \
 	step handoff-check $(MAKE) handoff-check; \
 	step regport-mutants $(MAKE) regport-mutants; \
+	step clock-stop $(MAKE) clock-stop; \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_DIR)/steps.txt; test $$failed -eq 0
 .PHONY: signoff

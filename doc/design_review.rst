@@ -35,7 +35,9 @@ carries and the test or run that covers it. Bench runs are named by their
        ``clk_reg`` register. Minimum lengths are 16 ``clk`` and 6 ``clk_reg``
        cycles.
      - ``reset_core`` (``rst_n`` in every cycle of a read), ``reset_reg``
-       (``rst_reg_n`` in every cycle of a write), ``reset_both``
+       (``rst_reg_n`` in every cycle of a write), ``reset_both``,
+       ``reset_transfer`` (each reset and both at minimum length in every
+       ``clk`` cycle of an access, then an access at once)
    * - R3
      - A center column of 1,000 um leaves about 500 Metal2 and Metal4 tracks
        for about 600 wires past each spin row.
@@ -104,3 +106,48 @@ carries and the test or run that covers it. Bench runs are named by their
        recovery and removal on it are timed.
      - ``reset_core`` and ``reset_both`` (function); recovery and removal
        in sign-off timing (timing)
+
+Three pieces of logic survived every bench run as mutants, so no port shows
+them in those runs. Each is a finding of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - #
+     - finding
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M1
+     - The tile's root clock gate held open changes nothing at any port, so
+       the bench cannot tell whether the tile's clock stops in idle, which
+       the idle-power target rests on.
+     - minor
+     - No change to the design. An own check counts the root gate's edges.
+     - ``clock-stop``: no edge of any tile's root clock in the idle window
+       other than the two cycles that each configuration write opens, and
+       edges while a sweep runs; its fault run holds the gate open and
+       fails
+   * - M2
+     - The register port's access pulse needs no reset of its own. Its next
+       value is zero while the compute side is in reset, because the request
+       synchronizer is reset too, and a compute reset lasts at least 16
+       cycles.
+     - minor
+     - The reset stays. It keeps the pulse defined from the start of a
+       reset rather than from the first clock edge in it, at the cost of
+       one flop's reset pin.
+     - ``regport-mutants``: the port without that reset proved equal at its
+       ports from reset
+   * - M3
+     - The copy of the register reset into ``clk`` is never seen at a port.
+       With the specified clocks every ``clk_reg`` period holds two or
+       three ``clk`` edges, so the request synchronizer has cleared the
+       compute side before the copy arrives.
+     - minor
+     - The copy stays, because the clocks are asynchronous and the port
+       must not rest on their ratio. With the clocks unrelated, the proof
+       finds a trace in which the port differs without the copy.
+     - ``regport-mutants``: equal with the specified clocks; its fault run
+       refutes the stuck copy with unrelated clocks

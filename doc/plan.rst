@@ -226,6 +226,18 @@ BUSY falls. The outcome of every collision is in the interface document.
 Threshold writes go to all four tiles at once, seed writes to one. Both are
 discarded while BUSY is high, so a table never changes inside a run.
 
+The register port crosses each access from ``clk_reg`` into ``clk`` and its
+acknowledge back. Each side's handshake flops are cleared by the side's own
+reset and by a synchronized copy of the other side's reset. The copy of the
+register reset into ``clk`` drops a request that is half way across when the
+host resets the port, and the compute reset's copy into ``clk_reg`` keeps
+the port from acknowledging while the register file is in reset. At the
+specified clocks the request synchronizer already clears the compute side
+before the register reset's copy arrives, and the access pulse is zero
+throughout a compute reset even without its own reset. Both are kept so
+that the port does not depend on the ratio of two asynchronous clocks
+(design review, M2 and M3).
+
 Clocking and power
 ------------------
 
