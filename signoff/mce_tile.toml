@@ -13,6 +13,12 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Power and IR drop at full load: the workload's sustained sweeps, not its
+# whole run, most of which is loading and dumping with the tiles stopped
+[power]
+from_ns = "sustained_begin_ns"
+to_ns = "sustained_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mce_tile.func.sdc"]

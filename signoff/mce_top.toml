@@ -7,6 +7,12 @@ synth = "build/synth/mce_top/netlist.v"
 def = "build/pnr/mce_top/final.def"
 gds = "build/pnr/mce_top/final.gds"
 
+# Power and IR drop at full load: the workload's sustained sweeps, not its
+# whole run, most of which is loading and dumping with the tiles stopped
+[power]
+from_ns = "sustained_begin_ns"
+to_ns = "sustained_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mce_top.func.sdc"]
