@@ -23,9 +23,17 @@ write_verilog $flow_results/final.v
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 report_stage final
 
-# Parasitics for flat timing. The kit's rules are nominal only, so every
-# corner gets the same extraction.
-foreach corner {slow typ fast} {
-  write_spef $flow_results/final_$corner.spef
+# Parasitics of each corner for the views and flat timing. The kit's rules
+# are nominal. Like the sign-off, and as in the tile, we scale their
+# capacitance by 1.12 for the slow corner and 0.88 for the fast one.
+write_spef $flow_results/final.spef
+set spef_in [open $flow_results/final.spef]
+set spef_text [read $spef_in]
+close $spef_in
+foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+  set spef_out [open $flow_results/final_$corner.spef w]
+  puts -nonewline $spef_out [regsub {\*C_UNIT 1 PF} $spef_text "*C_UNIT $scale PF"]
+  close $spef_out
 }
+file delete $flow_results/final.spef
 report_wire_length -summary
