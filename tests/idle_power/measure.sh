@@ -47,12 +47,18 @@ for test in workload idle; do
     || cannot "no power for the $test window (see $power_log)"
   read -r _ _ cells_mw _ annotated_pct <<< "$(grep '^RESULT ' "$power_log")"
   [[ $cells_mw =~ ^[0-9.]+$ ]] || cannot "no power for the $test window (see $power_log)"
+  read -r _ split <<< "$(grep '^LEVELS ' "$power_log")"
+  read -r _ banks_mw <<< "$(grep '^BANKS ' "$power_log")"
+  read -r _ corner <<< "$(grep '^CORNER ' "$power_log")"
+  [[ $split =~ ^top\ [0-9.]+(\ u_tile[0-3]\ [0-9.]+){4}$ && $banks_mw =~ ^[0-9.]+$ && -n $corner ]] \
+    || cannot "no split by level for the $test window (see $power_log)"
+  levels=$(awk '{ for (i = 1; i < NF; i += 2) printf "%s%s %s", (i > 1 ? ", " : ""), $i, $(i + 1) }' <<< "$split")
 
   # The sign-off asks the same share of a workload's pins to have activity
   awk "BEGIN { exit !($annotated_pct >= 95) }" \
     || cannot "only $annotated_pct% of the pins have activity in the $test window (see $power_log)"
   power[$test]=$cells_mw
-  echo "$test: window $begin to $end ns, standard cells $cells_mw mW, $annotated_pct% of pins with activity"
+  echo "$test: window $begin to $end ns, standard cells $cells_mw mW ($levels), banks $banks_mw mW left out, $annotated_pct% of pins with activity"
 
   # The dump of the sustained window is about a gigabyte and is made again in seconds
   rm -f "$vcd"
@@ -61,11 +67,17 @@ done
 ratio=$(awk "BEGIN { printf \"%.4f\", ${power[idle]} / ${power[workload]} }")
 if [ -z "$TILE_SPEF" ] || [ -z "$TOP_SPEF" ]; then
   basis="estimate without clock tree and wires"
+  wires="no parasitics"
 elif [ "$CLOCK_TREES" != 1 ]; then
   basis="estimate with wires, without clock tree"
+  wires="parasitics $TILE_SPEF and $TOP_SPEF"
 else
   basis="netlists with wires and clock trees"
+  wires="parasitics $TILE_SPEF and $TOP_SPEF"
 fi
+[ "$CLOCK_TREES" = 1 ] && clocks="propagated clocks" || clocks="ideal clocks"
+echo "basis: corner $corner, netlists $folder/tile.v (four tiles) and $folder/top.v, $wires, $clocks," \
+  "activity of zero-delay runs without glitches, standard cells of the top and the four tiles counted, banks left out"
 figures="idle ${power[idle]} mW, full load ${power[workload]} mW, ratio $ratio (limit $LIMIT), $basis, $((SECONDS - start)) s"
 if awk "BEGIN { exit !($ratio <= $LIMIT) }"; then
   echo "idle power: PASS, $figures"

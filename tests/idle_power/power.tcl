@@ -2,11 +2,13 @@
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+set banks {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 
 # Typical corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach bank {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${bank}_typ_1p20V_25C.lib
+set corner typ_1p20V_25C
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}.lib
+foreach bank $banks {
+  read_liberty $kit/sg13g2_sram/lib/${bank}_${corner}.lib
 }
 
 read_verilog $::env(TILE_NETLIST)
@@ -43,6 +45,36 @@ foreach group {Total Macro Pad} {
   }
 }
 set cells_mw [expr {($watts(Total) - $watts(Macro) - $watts(Pad)) * 1e3}]
+
+# Standard cells by level, which must add up to the same total
+foreach level [list top {*}$tiles] {
+  set level_watts($level) 0.0
+}
+set bank_watts 0.0
+foreach instance [sta::network_leaf_instances] {
+  set instance_watts [lindex [sta::instance_power $instance [sta::cmd_scene]] 3]
+  if {[get_property $instance ref_name] in $banks} {
+    set bank_watts [expr {$bank_watts + $instance_watts}]
+    continue
+  }
+  set level [lindex [split [get_full_name $instance] /] 0]
+  if {$level ni $tiles} {
+    set level top
+  }
+  set level_watts($level) [expr {$level_watts($level) + $instance_watts}]
+}
+set levels_mw 0.0
+set split {}
+foreach level [list top {*}$tiles] {
+  set levels_mw [expr {$levels_mw + $level_watts($level) * 1e3}]
+  lappend split $level [format %.4f [expr {$level_watts($level) * 1e3}]]
+}
+if {abs($levels_mw - $cells_mw) > 0.001 * $cells_mw} {
+  error [format "the levels add up to %.4f mW, not to the %.4f mW of the standard cells" $levels_mw $cells_mw]
+}
+puts "LEVELS $split"
+puts [format "BANKS %.4f" [expr {$bank_watts * 1e3}]]
+puts "CORNER $corner"
 
 with_output_to_variable annotation {report_activity_annotation}
 regexp -line {^vcd\s+(\d+)} $annotation -> annotated
