@@ -6,8 +6,10 @@ One row per run that decided something. Slack is setup at the slow corner
 uncertainty; before the clock tree the clocks are ideal and the wires are
 placement estimates, so those figures are estimates. Area is standard-cell
 area without macros. ``signoff.csv`` holds the figures of the last whole
-sign-off runs, which later runs are compared with. Run 005 (own checks) has
-no row of its own.
+sign-off runs, which later runs are compared with. Runs 005 (own checks),
+010 (mutants), 011 (power) and 012 (hand-off views) have no row of their own.
+Run 013, one ``make signoff`` from a clean checkout, is the sign-off of
+record.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +134,33 @@ no row of its own.
      - 0
      - 0
      - 394,757
+   * - `009 <009_flat_reference.rst>`_
+     - 747af62
+     - top
+     - sign-off timing group, PASS
+     - +0.994
+     - 0
+     - +0.085
+     - 0
+     - not run
+     - 396,766
+   * - `013 <013_make_signoff.rst>`_
+     - 34ad20d
+     - tile
+     - make signoff, PASS
+     - +0.462
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 333,178
+   * - `013 <013_make_signoff.rst>`_
+     - 34ad20d
+     - top
+     - make signoff, PASS
+     - +0.994
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 396,766
