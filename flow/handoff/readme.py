@@ -96,9 +96,9 @@ has no model. Its constraints are here for the chip's own timing."""]
         lines += ["", """\
 The kit has no -40 C view of the banks, so the fast corner times them with
 their -55 C view, and figures at that corner are estimates. The kit's
-extraction rules are nominal, so the top's parasitics are one extraction
-written for every corner. The tiles enter as their own views, which are in
-../mce_tile.
+extraction rules are nominal. The top's parasitics scale their capacitance
+by 1.12 at the slow corner and by 0.88 at the fast one, as the tile's do.
+The tiles enter as their own views, which are in ../mce_tile.
 
 The constraints bound the paths from rst_n and rst_reg_n with set_max_delay
 -ignore_clock_latency. A Liberty setup arc can only count from the clock
