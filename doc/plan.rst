@@ -273,9 +273,10 @@ The banks' clock pins are clocked ahead of their capture registers. The
 useful skew helps the 6.4 ns read path and covers the banks' input hold, which
 is 1.0 to 1.16 ns at slow for clock slews of 0.19 to 0.35 ns, so the skew and
 any delay cells on address and data are sized from the slew measured at the
-bank clock pins. The built tree clocks the banks 0.52 to 0.68 ns ahead at
-slow with slews of 0.10 to 0.18 ns, for which the input hold is 0.82 to 0.98
-ns, and no delay cells are needed.
+bank clock pins. The tree of run 013 clocks each bank 0.90 to 1.10 ns
+ahead of its capture registers at slow (late arrivals on the flow's
+extraction), with slews of 0.10 to 0.20 ns at the bank clock pins, for which
+the input hold is about 0.82 to 1.0 ns, and no delay cells are needed.
 
 Scan
 ----
@@ -333,12 +334,14 @@ own logic, 77,117 in all against the estimate of 78,000. At 8 lanes a tile
 would have 12,379 and the whole 58,226, so ``LANES`` is 16. About 3,900 of a
 tile's cells are the seed write muxes in front of the generator's 1,952 flops.
 
+The synthesis of run 013 gives these counts.
+
 ================  ========  ========  ======
 level             estimate  measured   flops
 ================  ========  ========  ======
 ``mce_tile``        16,500    17,142   2,702
-``mce_top`` own     12,000     8,573   4,364
-whole design        78,000    77,117  15,172
+``mce_top`` own     12,000     8,555   4,364
+whole design        78,000    77,123  15,172
 ================  ========  ========  ======
 
 The tile is within 4% of its estimate. The top's own logic comes out at 71%
@@ -375,9 +378,11 @@ in whole rows (1,247.4 um) with a 22.7 um channel between them, and 75.6 um
 from the column. That gap carries the operand wires that turn from the band
 into the tiles; at 20 um global routing overflowed there by 84 tracks. It is 70
 um rounded up so that the west spin bank's edge lies on the router's 7.2 um
-grid, because a grid cell astride that edge keeps only a few tracks. Its width comes
-from its cell area with scan, plus 7% for the clock tree, port buffers and
-repair (as the first routed tile measured), at 58% utilization: 477.60 um. The operand, result and configuration pins sit on the
+grid, because a grid cell astride that edge keeps only a few tracks.
+
+The tile's width comes from its cell area with scan, plus 7% for the clock
+tree, port buffers and repair (as the first routed tile measured), at 58%
+utilization: 477.60 um. The operand, result and configuration pins sit on the
 tile's east edge near one end. ``u_tile0`` (north-west) is placed as drawn,
 ``u_tile1`` mirrored about the x axis, ``u_tile2`` about the y axis and
 ``u_tile3`` turned 180 degrees, so every pin window faces the band. The die is

@@ -42,7 +42,7 @@ figure                          sign-off (sustained)        idle-power check
 top, standard cells             30.07                       25.18
 one tile, standard cells        35.23                       30.83
 four tiles                      140.93 (estimate)           123.32
-all standard cells              171.00 (estimate)           148.50
+all standard cells              171.01 (estimate)           148.50
 banks                           27.29                       27.29 (left out)
 whole design                    198.29 (estimate)           175.79
 idle, standard cells                                        3.46

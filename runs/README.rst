@@ -8,8 +8,8 @@ placement estimates, so those figures are estimates. Area is standard-cell
 area without macros. ``signoff.csv`` holds the figures of the last whole
 sign-off runs, which later runs are compared with. Runs 005 (own checks),
 010 (mutants), 011 (power) and 012 (hand-off views) have no row of their own.
-Run 013, one ``make signoff`` from a clean checkout, is the sign-off of
-record.
+Runs 013 and 014 are each one ``make signoff`` from a clean checkout, and
+the release rests on run 014.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +156,26 @@ record.
      - 333,178
    * - `013 <013_make_signoff.rst>`_
      - 34ad20d
+     - top
+     - make signoff, PASS
+     - +0.994
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 396,766
+   * - `014 <014_make_signoff_release.rst>`_
+     - f3b1a04
+     - tile
+     - make signoff, PASS
+     - +0.462
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 333,178
+   * - `014 <014_make_signoff_release.rst>`_
+     - f3b1a04
      - top
      - make signoff, PASS
      - +0.994

@@ -1,0 +1,550 @@
+Skowhegan-MCE integration notes
+===============================
+
+The engine reaches the node chip as one hard macro, ``mce_top``. It holds the
+four update tiles (``mce_tile``), the 14 SRAM banks, the feeders, the neighbor
+network, control and the register port. The chip places it, feeds its supply
+at the TopMetal2 straps, brings ``clk`` and ``clk_reg`` to two pins on the
+north edge and wires the host stream, register port, status, resets and scan
+to the same edge. What the ports do is in *Skowhegan-MCE interface*, and the
+floorplan and clocking are in *Skowhegan-MCE plan*.
+
+Figures come from run 013, a whole ``make signoff`` from a clean checkout at
+commit 34ad20d, in which both levels gave SIGNOFF PASS and every one of the
+project's own checks passed. Run 014 repeated it at commit f3b1a04 with the
+same figures and layouts, and release 1.0 rests on it. Where we measured a figure ourselves on that
+run's layout, the text says so.
+
+Views
+-----
+
+``make handoff`` collects the views of each level from its routed layout into
+``build/handoff/mce_top/`` and ``build/handoff/mce_tile/``. The top's views
+refer to the tile by name, so the chip needs both folders. Each folder has a
+``README.txt`` that lists every file with its corner, mode and source, and the
+commit that the views were built from (with ``-dirty`` if the working tree had
+changes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - file
+     - contents
+     - corner, mode
+   * - ``mce_top.gds``
+     - layout, merged with the cells', banks' and tiles' layouts
+     - 
+   * - ``mce_top.lef``
+     - abstract with outline, pins, obstructions and supply pins
+     - 
+   * - ``mce_top.v``
+     - netlist
+     - 
+   * - ``mce_top.pwr.v``
+     - netlist with supply connections and without fill cells, for the
+       chip's LVS and power checks
+     - 
+   * - ``mce_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models written from the extracted parasitics
+     - each corner, functional mode
+   * - ``mce_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics, with the wire capacitance scaled by corner
+     - each corner
+   * - ``mce_top.func.sdc``, ``mce_top.shift.sdc``
+     - constraints exactly as the sign-off read them, with the clock-tree
+       flag set in the first line
+     - each mode
+   * - ``mce_top.MODE.CORNER.sdc``
+     - the same constraints with the reference pins of the port budgets named
+     - each mode and corner
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The kit has no -40 C view of the banks, so the fast corner
+times them with their -55 C view and figures at that corner are estimates.
+
+The kit's extraction rules are nominal, so the flow scales the wire
+capacitance of both levels by corner (1.12 at slow, 0.88 at fast). The SPEF
+files and the timing models of the tile and the top carry that scaling. The
+sign-off extracts the same layouts again and scales them in the same way, and
+the timing figures in these notes use the sign-off's extraction unless they
+say otherwise. The plain constraint files need the sign-off command's SDC
+helper, while the copies named by a corner need nothing else and time every
+port path as the plain ones do.
+
+``make signoff`` builds these views and then runs ``make handoff-check``,
+which compares each level's timing models with its routed layout at a few
+ports of every group, measures the clock insertion delays and reads the
+abstract back. In run 013 the models agreed with the layouts within 5 ps at
+every compared port.
+
+The sign-off's DRC ran every rule of the kit except density, which is left to
+the chip's own fill and checks. The banks are the kit's own macros and were
+not checked inside.
+
+Outline and pins
+----------------
+
+The outline is 2,344.00 x 2,547.72 um, and every signal pin sits on the north
+edge above the center column. Each pin is a 0.20 x 0.72 um shape on Metal2 or
+Metal4 at the edge. The table gives their places from the south-west corner of
+the block in R0 (run 013).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 8 17 17
+
+   * - group
+     - ports
+     - pins
+     - x (um)
+     - layers
+   * - host load
+     - ``host_in_valid``, ``host_in_data``, ``host_in_ready``
+     - 66
+     - 713.28 to 762.24
+     - Metal2, Metal4
+   * - scan and test
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 42
+     - 812.16 to 1,043.52
+     - Metal2, Metal4
+   * - register port
+     - ``reg_*``
+     - 77
+     - 1,054.08 to 1,252.80
+     - Metal2, Metal4
+   * - compute clock
+     - ``clk``
+     - 1
+     - 1,169.76
+     - Metal4
+   * - register clock
+     - ``clk_reg``
+     - 1
+     - 1,209.60
+     - Metal4
+   * - resets
+     - ``rst_n``, ``rst_reg_n``
+     - 2
+     - 1,268.16 to 1,283.52
+     - Metal2
+   * - status
+     - ``stat_busy``, ``stat_done``, ``stat_error``
+     - 3
+     - 1,296.00 to 1,296.96
+     - Metal2, Metal4
+   * - host dump
+     - ``host_out_valid``, ``host_out_data``, ``host_out_ready``
+     - 66
+     - 1,588.80 to 1,730.88
+     - Metal2, Metal4
+
+The block routes on every layer from Metal1 to TopMetal2, and the abstract
+obstructs all seven over the core. The chip must route nothing across the
+block. It should keep a placement halo of at least 10 um around the outline,
+as the block does around its own macros, and leave room north of the block
+for the 258 signal wires and along the west and east edges for the supply.
+
+The supply pins are the block's own TopMetal2 straps (run 013). The banks'
+periphery and array supplies both run from ``VDD``, so there is one supply
+pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - centers, y (um)
+     - pitch (um)
+     - extent, x (um)
+   * - ``VDD``
+     - TopMetal2
+     - 50
+     - 4.0
+     - 52.92 to 2,522.52
+     - 50.40
+     - 12.00 to 2,331.84
+   * - ``VSS``
+     - TopMetal2
+     - 50
+     - 4.0
+     - 27.72 to 2,497.32
+     - 50.40
+     - 12.00 to 2,331.84
+
+The chip's grid must meet every strap at both ends, at the west and east
+extents above, because the block's IR-drop figures assume exactly that feed.
+The block's TopMetal2 stays 12.00 um inside the west and east edges and at
+least 23.20 um inside the north and south edges, so a wide TopMetal2 line of
+the chip outside the outline keeps the kit's 5 um wide-line spacing (TM2.bR)
+to it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - frequency
+     - mode
+     - pin capacitance in the slow model
+   * - ``clk``
+     - 8.5 ns
+     - 117.6 MHz
+     - functional
+     - 35.0 fF
+   * - ``clk_reg``
+     - 20 ns
+     - 50 MHz
+     - functional
+     - 28.7 fF
+   * - ``clk``, ``clk_reg``
+     - 40 ns
+     - 25 MHz
+     - scan shift
+     - 
+
+The two clocks are asynchronous to each other in both modes, and every
+crossing between them is inside the block. The block was closed with 0.26 ns
+of setup uncertainty, 50 ps of hold uncertainty and 5% derates on cells and
+wires, early and late.
+
+The insertion delay below runs from the clock edge at a sg13g2_buf_4 that
+drives the pin, as the sign-off times it, to the clock pins of the sinks. It
+is the midpoint between early and late arrival. The driver accounts for
+0.05 ns of it at slow and 0.02 ns at fast. We measured it on the routed top of
+run 013 with the sign-off's parasitics, and the tile registers on both
+levels' netlists linked flat with each level's parasitics. In the flat link
+the short wire inside each tile from its ``clk`` pin to its first buffer has
+no parasitics, so the tile figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - count
+     - slow: min, mean, max (ns)
+     - slow spread
+     - fast: min, mean, max (ns)
+     - fast spread
+   * - ``clk``
+     - top registers
+     - 4,237
+     - 2.577, 2.718, 2.879
+     - 0.302
+     - 1.017, 1.066, 1.123
+     - 0.106
+   * - ``clk``
+     - tile registers (estimate)
+     - 10,808
+     - 2.245, 2.290, 2.361
+     - 0.116
+     - 0.878, 0.902, 0.932
+     - 0.053
+   * - ``clk``
+     - bank clock pins
+     - 22
+     - 1.735, 1.772, 1.823
+     - 0.088
+     - 0.652, 0.681, 0.711
+     - 0.059
+   * - ``clk_reg``
+     - registers
+     - 127
+     - 0.467, 0.470, 0.474
+     - 0.007
+     - 0.190, 0.193, 0.195
+     - 0.005
+
+The port budgets count from the mean of the first row for ``clk`` and of the
+last row for ``clk_reg``. The chip's tree should therefore reach the block's
+clock pins that much earlier than the chip's own registers that talk to the
+block. The block's delay does not scale between corners exactly as the chip's
+tree will, and what is left over at a corner is skew that the port budgets
+must absorb. The banks are clocked ahead of their capture registers on
+purpose (*Skowhegan-MCE plan*, Clocking and power). The hand-off views rest
+on the flow's own extraction, which is scaled in the same way but was made
+separately. Read with them, as ``make handoff-check`` does, the mean of the
+top registers is 2.741 ns at slow and 1.043 ns at fast, and the constraint
+copies named by a corner choose their reference pins from those views.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously at the pins and taken
+through a two-flop synchronizer in their own domain, so the chip needs no
+timing relation between a reset and either clock. Both clocks must run while
+either reset is asserted. *Skowhegan-MCE interface*, Resets, gives the full
+behavior and the outcome of a reset in mid-transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - reset
+     - minimum length
+     - alone, it
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - stops the engine and any host transfer, clears the control, status
+       and host registers, and holds the register port idle. The banks,
+       threshold tables and generator states keep their contents.
+   * - ``rst_reg_n``
+     - 6 ``clk_reg`` cycles
+     - clears the register port on both sides of its crossing. The engine,
+       the registers and the host stream carry on.
+
+Each reset works alone, so the two can be released in either order. While
+either side of the register port is in reset, ``reg_ack`` stays low and no
+request is taken, and a request still high when both are released is taken as
+a new access. While ``rst_n`` is asserted, ``host_in_ready``,
+``host_out_valid`` and the status outputs are low. No reset clears the banks,
+the thresholds or the seeds, so after power-up the host loads spins,
+couplings, thresholds and seeds before the first START, and after a reset in
+mid-sweep it writes the seeds again.
+
+In scan shift both resets must be held high, because under ``test_mode`` the
+synchronizers are bypassed and the pins reach the flops' clear pins directly.
+
+Port timing
+-----------
+
+Every port budget is an external delay counted from the mean clock arrival at
+the top's registers, not from the clock pin. In the constraint copies named by
+a corner this shows as a ``-reference_pin`` on the register whose clock
+arrival is nearest that mean. As an example, at slow ``host_in_data`` must
+settle no later than 3.8 ns after ``clk`` reaches that register (about the
+mean insertion delay plus 3.8 ns after the edge at the block's pin) and must
+not change before the edge reaches it. On the output side, ``host_out_data``
+is valid no later than 8.5 - 0.26 - 3.8 = 4.44 ns after that edge and does not
+change before it. Once the chip's tree clocks its own registers together with
+the reference, each budget is the time the chip has for its part of the path,
+in either direction, before its own uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 30 10 16 16
+
+   * - mode
+     - interface
+     - ports
+     - clock
+     - input, min and max (ns)
+     - output, min and max (ns)
+   * - functional
+     - host stream
+     - ``host_in_*``, ``host_out_*``
+     - ``clk``
+     - 0, 3.8
+     - 0, 3.8
+   * - functional
+     - status
+     - ``stat_*``
+     - ``clk``
+     - 
+     - 0, 3.4
+   * - functional
+     - register port
+     - ``reg_*``
+     - ``clk_reg``
+     - 0, 8.0
+     - 0, 8.0
+   * - functional
+     - scan, chains 0 to 18
+     - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 0, 2.125
+     - 0, 2.125
+   * - functional
+     - scan, chain 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``clk_reg``
+     - 0, 5.0
+     - 0, 5.0
+   * - shift
+     - scan, all chains
+     - ``scan_in``, ``scan_out``
+     - own chain's
+     - 0, 10.0
+     - 0, 10.0
+   * - shift
+     - other ports
+     - as in functional mode
+     - 
+     - 
+     - 
+
+Every input was closed with a sg13g2_buf_4 driving it and every output with a
+20 fF load. A weaker driver or a heavier load must be timed again on the
+netlist and SPEF.
+
+A flat timing run that links the tiles' netlists into the top resolves the
+plain constraints over every register, and because the clock reaches the
+tiles' registers before the top's, the reference moves earlier and the inputs
+on ``clk`` lose hold. The top was closed with 0.15 ns of extra hold margin at
+the registers behind those inputs to cover this. In the flat timing of run
+010 every port budget is met, and the inputs on ``clk`` keep at least
+0.129 ns of hold at fast.
+
+The reset pins have no budget against a clock. The constraints bound the wire
+from ``rst_n`` to its synchronizer by one ``clk`` period and the wire from
+``rst_reg_n`` by one ``clk_reg`` period, without a hold check. A Liberty setup
+arc can only count from the clock pin, so the timing models show these two
+inputs with arcs that are short by the clock latency of their synchronizers,
+and the chip must time them against the bounds in the constraints instead.
+``scan_en`` and ``test_mode`` are held at 0 in functional mode, and in shift
+``scan_en``, ``test_mode``, ``rst_n`` and ``rst_reg_n`` are all held at 1.
+
+Scan
+----
+
+Every flop of both levels is a scan flop, 15,172 in all, in 20 chains that
+each stay within one clock domain. The scan shift check of run 013 shifted
+through every chain and measured each at the length below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - held in
+   * - 0 to 11
+     - ``clk``
+     - 900 (chains 0, 3, 6, 9) or 901
+     - tile t holds chains 3t to 3t + 2
+   * - 12 to 18
+     - ``clk``
+     - 605 or 606 (chains 15 and 18)
+     - the top
+   * - 19
+     - ``clk_reg``
+     - 127
+     - the top's register port
+
+The tiles' chains are not joined to the top's. The top wires each tile's three
+chains straight from its own ``scan_in`` and ``scan_out`` pins to the tile's
+ports, so the tester sees 20 separate chains. The tiles are ``u_tile0``
+(north-west), ``u_tile1`` (south-west), ``u_tile2`` (north-east) and
+``u_tile3`` (south-east). A chip that joins chains must keep chain 19 apart
+or shift both clocks from one source, because it shifts on ``clk_reg``.
+
+``test_mode`` stays high for the whole test. It opens every clock gate and
+bypasses both reset synchronizers. ``scan_en`` is high while the chains shift,
+and the bank enables are held off while it is.
+
+Power
+-----
+
+Both sets of figures below are at the typical corner (1.20 V, 25 C) and come
+from zero-delay gate-level runs of the testbench, so glitches are not counted.
+Full load is the sustained window of the workload run, four sweeps back to
+back (84,643 to 121,729 ns). Idle is the engine stopped between runs for 2,290
+cycles with both clocks running while the threshold tables are rewritten three
+times, as a host does when it swaps temperatures (148,822 to 168,292 ns).
+
+The project's idle-power check links the routed netlists of both levels flat,
+with their clock trees and the flow's typical extraction, and prices both
+windows. The sign-off prices full load only, on each level's layout with its
+own typical extraction. The tile's timing model carries no power, so the
+sign-off's top figure counts each tile at the 35.23 mW of the tile's own run,
+which takes the activity of ``u_tile0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at typical (mW)
+     - check, full load
+     - check, idle
+     - sign-off, full load
+   * - standard cells, top
+     - 25.18
+     - 2.94
+     - 30.07
+   * - standard cells, four tiles
+     - 123.32
+     - 0.52
+     - 140.93
+   * - standard cells, total
+     - 148.50
+     - 3.46
+     - 171.01
+   * - banks (14 macros)
+     - 27.29
+     - 0.004
+     - 27.29
+   * - standard-cell idle ratio (limit 15%)
+     - 
+     - 2.33%
+     - 
+
+The ratio leaves the banks out, as the specification's limit asks. With the
+engine stopped the banks draw leakage only. The sign-off's standard-cell
+figure is higher than the check's. Nearly all of the difference lies in the
+flops, for the reason given under Known weaknesses.
+
+IR drop
+-------
+
+The drops of the two levels add, so the specification's 3% per rail is shared
+out equally between the tile and the top (*Skowhegan-MCE plan*, Floorplan).
+The sign-off of run 013 measured the static drop of each level at its
+full-load power above, and the top's analysis draws the currents of the tiles
+and banks as well as its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``VDD``
+     - ``VSS``
+     - share
+     - fed at
+   * - ``mce_tile``
+     - 0.118% (1.41 mV)
+     - 0.108% (1.29 mV)
+     - 1.5%
+     - its Metal5 supply pins (30 ``VDD``, 31 ``VSS``)
+   * - ``mce_top``
+     - 0.314% (3.77 mV)
+     - 0.337% (4.04 mV)
+     - 1.5%
+     - both ends of every TopMetal2 strap (100 points a net)
+
+Added, the two levels come to 0.43% on ``VDD`` and 0.44% on ``VSS`` at full
+load. The top's worst drop lies near the center of the die, farthest from the
+strap ends. Both analyses take the feed points as ideal supplies. The top's
+feed points are generated from the routed layout, one at each end of every
+strap, so the figures hold only if the chip's grid meets every strap at both
+ends, and the chip's own drop up to those points comes on top of them.
+
+Known weaknesses
+----------------
+
+Nothing is left open from run 013. The points below are known limits of the
+views and checks.
+
+* Only the functional and shift modes are signed off, so the capture cycle
+  (``test_mode`` high, ``scan_en`` low) has not been timed as a mode of its
+  own.
+* Scan shift has no timing model. The chip times the chains with the netlist,
+  the SPEF and the shift constraints.
+* The clock tree path tables (min and max) in the timing models end below the
+  latest clock arrival at the routed registers. At slow the tile's max table
+  gives 1.575 ns against 1.744 ns at its latest register, and the top's gives
+  2.887 ns against 3.075 ns. The port arcs of the models match the layout, so
+  only a tool that balances its own tree to those tables is affected.
+* The sign-off's timer prices the clock pin of a scan flop higher than the
+  idle-power check does, which accounts for the gap between the two
+  standard-cell figures under Power. The idle ratio comes from the check
+  alone.
+* The idle-power check has a fault test that holds every clock gate open and
+  must see the check fail. It runs on the synthesized netlists only, because
+  on the routed netlists its gate-opening script takes the output of a clock
+  buffer for a load below the gate.
