@@ -127,8 +127,19 @@ holds all four until it sees ``reg_ack`` high. It then lowers ``reg_req`` and
 must not raise it again until ``reg_ack`` is low. ``reg_rdata`` is valid while
 ``reg_ack`` is high and is 0 after a write. ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` are free while ``reg_req`` is low, and ``reg_wdata`` means
-nothing in a read. A read never changes a register, and it takes its value at
-least one ``clk_reg`` period before ``reg_ack`` rises.
+nothing in a read. A read never changes a register.
+
+A read takes its value in one ``clk`` cycle, which follows from the edge at
+which the request is seen. Let edge C0 be the first rising edge of ``clk``
+after the ``clk_reg`` rising edge that follows the one at which ``reg_req`` is
+first sampled high. The read returns what the register holds in the ``clk``
+cycle that begins at edge C2, or in the one that begins at C3 when the
+request's synchronizer takes one more cycle. So a register that changes at
+edge C2 or earlier and then holds is read with its new value, and one that
+changes at C4 or later is read with its old value. For example, with the
+``clk_reg`` edges at 0, 20, 40 ns and ``reg_req`` sampled high at 20 ns, a
+``clk`` edge at 44.25 ns is C0, and the value is that of the cycle from C2
+(61.25 ns) or from C3 (69.75 ns).
 
 One access takes about six ``clk_reg`` cycles (120 ns) from the rise of
 ``reg_req`` to the rise of ``reg_ack``: the port registers, the request's
@@ -201,7 +212,9 @@ REVISION gives the release of the design, with the major number in bits
 in bits 23:16, so software can tell the releases apart by that byte. Bits 31:24 of CONFIG read 0.
 
 STATUS bits BUSY and XFER follow the hardware. DONE is set when a run ends and
-cleared by START. The error bits are sticky and are set as follows.
+cleared by START. ``stat_busy``, ``stat_done`` and ``stat_error`` show BUSY,
+DONE and the OR of the error bits one ``clk`` cycle later than STATUS holds
+them. The error bits are sticky and are set as follows.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +238,7 @@ high with its data until the beat moves. Ready may rise and fall at any time.
 
 A transfer is set up while the engine is stopped: write HOST_BASE and
 HOST_COUNT, then HOST_CMD. XFER is then high until the last beat has moved,
-and falls two ``clk`` cycles after it.
+and falls at the second ``clk`` edge after the edge at which that beat moves.
 Beat i of a transfer is beat HOST_BASE + i of the chosen space, wrapping modulo
 1024 for spins and 4096 for bonds.
 
