@@ -129,9 +129,9 @@ signoff:
 	step topmetal2-spacing $(MAKE) tm2_spacing; \
 	step flat-timing $(MAKE) flat-timing; \
 	step idle-power $(MAKE) idle-power IDLE_POWER_VIEWS=routed; \
-	step handoff-check $(MAKE) handoff-check; \
+	step handoff-check $(MAKE) handoff-check HANDOFF_ECO_DIRS='build/eco $(SIGNOFF_ECO_TILE_DIR)'; \
 	step handoff-check-fault $(MAKE) handoff-check-fault; \
-	step handoff-check-shift-fault $(MAKE) handoff-check-shift-fault; \
+	step handoff-check-shift-fault $(MAKE) handoff-check-shift-fault HANDOFF_ECO_DIRS='build/eco $(SIGNOFF_ECO_TILE_DIR)'; \
 	step metal-density $(MAKE) metal-density; \
 	step regport-mutants $(MAKE) regport-mutants; \
 	step clock-stop $(MAKE) clock-stop; \

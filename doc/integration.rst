@@ -651,6 +651,21 @@ equal to the release it replaces, and the sign-off report of the ECO, with
 its frozen checks, comes with the views. The new REVISION value tells the
 parts apart on the board.
 
+``make eco`` writes the changed level's scan shift models beside its
+functional ones, with the scripts of ``make handoff`` and one corner a
+session, and the top's ECO reads the shift models of the released tiles.
+``make handoff-check`` then holds each ECO build named in
+``HANDOFF_ECO_DIRS`` to its own layout, in both modes at slow and fast and
+under the released constraints, which an ECO leaves as they are. ``make
+signoff`` names both ECO folders. Without them the check covers the release
+alone and says so, and a named folder without finished views fails it. On
+copies of the ECO layouts of run 022 the models agreed with their layouts
+within 6 ps at the top and 3 ps in the tile (run 023). The tile's example ECO
+delays ``res_valid`` by 0.175 ns at fast, so only its own views are right
+there. ``make handoff-check-shift-fault`` also swaps each ECO's fast shift
+model for the released functional one, and the check must then fail on that
+view and no other.
+
 The top's GDS holds less metal than the kit's density rules ask for, so the
 chip's fill must add to every layer. The figures below were measured over the
 top's merged GDS (tiles and banks included) by ``make metal-density`` on the

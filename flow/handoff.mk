@@ -7,18 +7,21 @@ handoff_modes := func shift
 handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_roles := $(foreach corner,$(handoff_corners),$(firstword $(subst _, ,$(corner))))
 
-.PHONY: handoff handoff-check handoff-pins handoff-check-fault handoff-check-shift-fault metal-density
+.PHONY: handoff handoff-check handoff-check-eco handoff-pins handoff-check-fault handoff-check-shift-fault \
+  handoff-check-eco-fault metal-density
 
 handoff: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
 
 $(eval $(call stamp_rule,handoff,flow/handoff/read_level.tcl flow/handoff/netlist.tcl flow/handoff/sdc.tcl \
   flow/handoff/readme.py flow/common/kit_views.tcl $(wildcard constraints/*.sdc)))
 
-# $(call handoff_session,LEVEL,LAYOUT_FOLDER,SCRIPT,LOG,SETTINGS) runs flow/handoff/SCRIPT.tcl
-# on the routed level, with its output in logs/LOG.log
-handoff_session = FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(CURDIR)/$(2) TILE_DIR=$(CURDIR)/$(TILE_DIR) \
+# $(call handoff_session,LEVEL,LAYOUT_FOLDER,SCRIPT,LOG,SETTINGS[,TILE_FOLDER,LOG_FOLDER]) runs
+# flow/handoff/SCRIPT.tcl on the routed level, with its output in LOG_FOLDER/LOG.log. The
+# tiles are those of TILE_DIR and the log folder is the hand-off's unless named.
+handoff_session = FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(abspath $(2)) TILE_DIR=$(abspath $(or $(6),$(TILE_DIR))) \
 	THREADS=$(HANDOFF_THREADS) $(5) $(PNR) $(PNR_FLAGS) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
-	flow/handoff/$(3).tcl > $(HANDOFF_DIR)/logs/$(4).log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$(4).log; exit 1; }
+	flow/handoff/$(3).tcl > $(or $(7),$(HANDOFF_DIR)/logs)/$(4).log 2>&1 \
+	|| { tail -20 $(or $(7),$(HANDOFF_DIR)/logs)/$(4).log; exit 1; }
 
 # $(call handoff_views,LEVEL,LAYOUT_FOLDER) collects the level's views. Each
 # mode's constraints are also written with the port budgets' reference pins
@@ -54,17 +57,18 @@ endef
 
 # Scan shift views of each level, written as the functional ones are, one
 # corner a session from the routed layout. They stay in the layout folder
-# beside the functional views, and the top reads the tiles' shift views.
+# beside the functional views, and the top reads the tiles' shift views. The
+# ECO writes its level's shift views in the same way.
 $(eval $(call stamp_rule,shift-views,flow/handoff/shift_view.tcl flow/handoff/read_level.tcl \
   flow/common/kit_views.tcl constraints/mce_tile.shift.sdc constraints/mce_top.shift.sdc))
 
-# $(call shift_views,LEVEL,LAYOUT_FOLDER)
+# $(call shift_views,LEVEL,LAYOUT_FOLDER[,TILE_FOLDER,LOG_FOLDER])
 define shift_views
-	@mkdir -p $(HANDOFF_DIR)/logs
+	@mkdir -p $(or $(4),$(HANDOFF_DIR)/logs)
 	@for corner in $(handoff_corners); do \
 	  role=$${corner%%_*}; echo "$(1) shift $$corner: timing view"; \
 	  $(call handoff_session,$(1),$(2),shift_view,$(1)_shift_view_$$role,MODE=shift CORNER=$$corner \
-	    SDC=$(CURDIR)/constraints/$(1).shift.sdc); done
+	    SDC=$(CURDIR)/constraints/$(1).shift.sdc,$(3),$(4)); done
 endef
 
 tile_shift_views := $(foreach role,$(handoff_roles),$(TILE_DIR)/mce_tile_shift_$(role).lib)
@@ -91,29 +95,59 @@ $(HANDOFF_DIR)/mce_top/README.txt : $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 handoff_check_corners := slow_1p08V_125C fast_1p32V_m40C
 
-# $(call check_sessions,VIEWS_FOLDER,CHECK_FOLDER,LOG_PREFIX) times the views in
-# VIEWS_FOLDER/LEVEL and the routed layouts, one session a step
+# $(call check_sessions,CHECK_FOLDER,LOG_PREFIX,LEVELS,VIEWS_FOLDER,LAYOUT_FOLDER) times each
+# level's views and its routed layout, one session a step. The two folders are absolute and
+# may name the level as $$level. Every check reads the released constraints, which an ECO keeps.
 define check_sessions
-	rm -rf $(2)
-	@mkdir -p $(2) $(HANDOFF_DIR)/logs
+	rm -rf $(1)
+	@mkdir -p $(1) $(HANDOFF_DIR)/logs
 	@for mode in $(handoff_modes); do \
-	  for level in mce_top mce_tile; do for corner in $(handoff_check_corners); do for step in model routed insertion; do \
-	  layout=$(TILE_DIR); if [ $$level = mce_top ]; then layout=$(TOP_DIR); fi; \
+	  for level in $(3); do for corner in $(handoff_check_corners); do for step in model routed insertion; do \
 	  session=$$level; if [ $$mode = shift ]; then session=$${level}_shift; fi; \
 	  echo "$$level $$mode $$corner: $$step"; \
-	  $(call handoff_session,$$level,$$layout,check_views,$(3)check_$${session}_$${step}_$${corner%%_*},STEP=$$step \
-	    MODE=$$mode CORNER=$$corner VIEWS=$(CURDIR)/$(1)/$$level CHECK_DIR=$(CURDIR)/$(2)); \
+	  $(call handoff_session,$$level,$(5),check_views,$(2)check_$${session}_$${step}_$${corner%%_*},STEP=$$step \
+	    MODE=$$mode CORNER=$$corner VIEWS=$(4) CONSTRAINTS=$(abspath $(HANDOFF_DIR))/$$level CHECK_DIR=$(abspath $(1))); \
 	  done; done; done; done
 endef
 
-# $(call check_tables,VIEWS_FOLDER,CHECK_FOLDER) compares the results and exits 1 on a fault
-check_tables = STEP=tables FLOW_DIR=$(CURDIR)/flow CHECK_DIR=$(CURDIR)/$(2) \
-	ABSTRACT=$(CURDIR)/$(1)/mce_top/mce_top.lef tclsh flow/handoff/check_views.tcl
+# $(call check_tables,CHECK_FOLDER,LEVELS,TOP_ABSTRACT,NAME) compares the results and exits 1 on a fault
+check_tables = STEP=tables FLOW_DIR=$(CURDIR)/flow CHECK_DIR=$(abspath $(1)) LEVELS='$(2)' \
+	ABSTRACT=$(abspath $(3)) NAME='$(4)' tclsh flow/handoff/check_views.tcl
+
+# ECO builds whose views are held to their own layouts as the released ones
+# are. The sign-off names both of its ECO folders. Left empty, handoff-check
+# checks the release alone and says so.
+HANDOFF_ECO_DIRS ?=
+
+# $(call for_eco_builds,TARGET) makes TARGET once for each ECO build named
+define for_eco_builds
+	@if [ -z "$(strip $(HANDOFF_ECO_DIRS))" ]; then \
+	  echo "$@: no ECO views checked, since HANDOFF_ECO_DIRS names no ECO build"; exit 0; fi; \
+	status=0; for folder in $(HANDOFF_ECO_DIRS); do \
+	  $(MAKE) --no-print-directory $(1) HANDOFF_ECO_DIR=$$folder || status=1; done; exit $$status
+endef
 
 handoff-check: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
-	$(call check_sessions,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR),)
-	$(call check_tables,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
+	$(call check_sessions,$(HANDOFF_CHECK_DIR),,mce_top mce_tile,$(abspath $(HANDOFF_DIR))/$$level,$(abspath $(PNR_DIR))/$$level)
+	$(call check_tables,$(HANDOFF_CHECK_DIR),mce_top mce_tile,$(HANDOFF_DIR)/mce_top/mce_top.lef,the release)
 	$(handoff_pins_compare)
+	$(call for_eco_builds,handoff-check-eco)
+
+# Views of one ECO build against its own layout. An ECO changes one level,
+# which its views stamp names. The top's ECO is timed with the released
+# tiles, since it was built on them.
+handoff_eco_level = $(strip $(file < $(HANDOFF_ECO_DIR)/views.done))
+handoff_eco_abstract = $(if $(filter mce_top,$(handoff_eco_level)),$(HANDOFF_ECO_DIR)/mce_top.lef)
+
+define handoff_eco_level_known
+	@case "$(handoff_eco_level)" in mce_top|mce_tile) ;; *) \
+	  echo "$@: $(HANDOFF_ECO_DIR)/views.done names no level, so the ECO's views were not checked"; exit 1;; esac
+endef
+
+handoff-check-eco:
+	$(handoff_eco_level_known)
+	$(call check_sessions,$(HANDOFF_DIR)/eco_check/$(handoff_eco_level),eco_,$(handoff_eco_level),$(abspath $(HANDOFF_ECO_DIR)),$(abspath $(HANDOFF_ECO_DIR)))
+	$(call check_tables,$(HANDOFF_DIR)/eco_check/$(handoff_eco_level),$(handoff_eco_level),$(handoff_eco_abstract),the ECO in $(HANDOFF_ECO_DIR))
 
 # Outline and pins of both abstracts against a release. Spare cells, fill and
 # other layout changes after a release must leave these exactly as they were.
@@ -149,19 +183,20 @@ handoff-check-fault:
 
 # The views check on a copy of the views in which the tile's fast shift view
 # is its functional one (wrong mode) and the top's fast shift view is its slow
-# one (wrong corner). It passes only where the check fails on both.
+# one (wrong corner). It passes only where the check fails on both. Each ECO
+# build named is then checked with its fast shift view swapped for the
+# released functional one.
 handoff_shift_fault_dir := $(HANDOFF_DIR)/shift_fault
 
 handoff-check-shift-fault: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
 	rm -rf $(handoff_shift_fault_dir)
 	@mkdir -p $(handoff_shift_fault_dir)/mce_tile $(handoff_shift_fault_dir)/mce_top
-	cp $(HANDOFF_DIR)/mce_tile/*.lib $(HANDOFF_DIR)/mce_tile/*.sdc $(handoff_shift_fault_dir)/mce_tile
-	cp $(HANDOFF_DIR)/mce_top/*.lib $(HANDOFF_DIR)/mce_top/*.sdc $(HANDOFF_DIR)/mce_top/mce_top.lef \
-	  $(handoff_shift_fault_dir)/mce_top
+	cp $(HANDOFF_DIR)/mce_tile/*.lib $(handoff_shift_fault_dir)/mce_tile
+	cp $(HANDOFF_DIR)/mce_top/*.lib $(HANDOFF_DIR)/mce_top/mce_top.lef $(handoff_shift_fault_dir)/mce_top
 	cp $(HANDOFF_DIR)/mce_tile/mce_tile_fast.lib $(handoff_shift_fault_dir)/mce_tile/mce_tile_shift_fast.lib
 	cp $(HANDOFF_DIR)/mce_top/mce_top_shift_slow.lib $(handoff_shift_fault_dir)/mce_top/mce_top_shift_fast.lib
-	$(call check_sessions,$(handoff_shift_fault_dir),$(handoff_shift_fault_dir)/check,shift_fault_)
-	@$(call check_tables,$(handoff_shift_fault_dir),$(handoff_shift_fault_dir)/check) \
+	$(call check_sessions,$(handoff_shift_fault_dir)/check,shift_fault_,mce_top mce_tile,$(abspath $(handoff_shift_fault_dir))/$$level,$(abspath $(PNR_DIR))/$$level)
+	@$(call check_tables,$(handoff_shift_fault_dir)/check,mce_top mce_tile,$(handoff_shift_fault_dir)/mce_top/mce_top.lef,a faulted copy of the release) \
 	  > $(handoff_shift_fault_dir)/views_check.txt; status=$$?; \
 	grep '^FAIL' $(handoff_shift_fault_dir)/views_check.txt | head -8; tail -1 $(handoff_shift_fault_dir)/views_check.txt; \
 	if [ $$status -ne 1 ]; then echo "handoff-check-shift-fault: FAIL, the check exited $$status, not 1"; exit 1; fi; \
@@ -171,6 +206,27 @@ handoff-check-shift-fault: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce
 	if grep -q '^FAIL mce_t[a-z]* \(slow\|fast\)\|^FAIL mce_t[a-z]* shift slow' $(handoff_shift_fault_dir)/views_check.txt; then \
 	  echo "handoff-check-shift-fault: FAIL, the check faulted a view that was not changed"; exit 1; fi; \
 	echo "handoff-check-shift-fault: PASS, the check failed both bad shift views and no other"
+	$(call for_eco_builds,handoff-check-eco-fault)
+
+# One ECO build with its fast shift view swapped
+handoff_eco_fault_dir = $(handoff_shift_fault_dir)/eco_$(handoff_eco_level)
+
+handoff-check-eco-fault:
+	$(handoff_eco_level_known)
+	rm -rf $(handoff_eco_fault_dir)
+	@mkdir -p $(handoff_eco_fault_dir)
+	cp $(HANDOFF_ECO_DIR)/$(handoff_eco_level)_*.lib $(handoff_eco_fault_dir)
+	cp $(HANDOFF_DIR)/$(handoff_eco_level)/$(handoff_eco_level)_fast.lib $(handoff_eco_fault_dir)/$(handoff_eco_level)_shift_fast.lib
+	$(call check_sessions,$(handoff_eco_fault_dir)/check,eco_fault_,$(handoff_eco_level),$(abspath $(handoff_eco_fault_dir)),$(abspath $(HANDOFF_ECO_DIR)))
+	@$(call check_tables,$(handoff_eco_fault_dir)/check,$(handoff_eco_level),$(handoff_eco_abstract),a faulted copy of the ECO in $(HANDOFF_ECO_DIR)) \
+	  > $(handoff_eco_fault_dir)/views_check.txt; status=$$?; \
+	grep '^FAIL' $(handoff_eco_fault_dir)/views_check.txt | head -8; tail -1 $(handoff_eco_fault_dir)/views_check.txt; \
+	if [ $$status -ne 1 ]; then echo "$@: FAIL, the check exited $$status, not 1"; exit 1; fi; \
+	if ! grep -q '^FAIL $(handoff_eco_level) shift fast ' $(handoff_eco_fault_dir)/views_check.txt; then \
+	  echo "$@: FAIL, the check passed the bad shift view of the ECO in $(HANDOFF_ECO_DIR)"; exit 1; fi; \
+	if grep '^FAIL' $(handoff_eco_fault_dir)/views_check.txt | grep -vq '^FAIL $(handoff_eco_level) shift fast '; then \
+	  echo "$@: FAIL, the check faulted a view that was not changed"; exit 1; fi; \
+	echo "$@: PASS, the check failed the bad shift view of the ECO in $(HANDOFF_ECO_DIR) and no other"
 
 # Metal density of the top's layout, for the chip owner's fill
 METAL_DENSITY_GDS ?= $(HANDOFF_DIR)/mce_top/mce_top.gds

@@ -294,14 +294,14 @@ switch $step {
 
     read_verilog $wrapper
     link_design ${level}_wrapper
-    read_port_constraints $::env(VIEWS)/$level.$mode.sdc
+    read_port_constraints $::env(CONSTRAINTS)/$level.$mode.sdc
     write_port_checks $check_dir/${prefix}_model_$role.tsv
   }
 
   routed {
     # Routed level, the top with the tiles as their views
     source $::env(FLOW_DIR)/handoff/read_level.tcl
-    read_port_constraints $::env(VIEWS)/$level.$mode.sdc
+    read_port_constraints $::env(CONSTRAINTS)/$level.$mode.sdc
     write_port_checks $check_dir/${prefix}_routed_$role.tsv
   }
 
@@ -309,7 +309,7 @@ switch $step {
     # Clock insertion delay under the mode's constraints as signed off
     source $::env(FLOW_DIR)/handoff/read_level.tcl
     set ::clock_tree_built 1
-    read_sdc $::env(VIEWS)/$level.$mode.$role.sdc
+    read_sdc $::env(CONSTRAINTS)/$level.$mode.$role.sdc
     write_insertion_delays $check_dir/${prefix}_insertion_$role.tsv [lsort [lmap clock [all_clocks] {get_name $clock}]] \
       $::env(VIEWS)/${prefix}_$role.lib $tile_view
   }
@@ -321,8 +321,9 @@ switch $step {
     set report {}
 
     # Port checks of each level and mode, model against layout
+    set levels $::env(LEVELS)
     foreach mode {func shift} {
-      foreach level {mce_top mce_tile} {
+      foreach level $levels {
         set name [expr {$mode eq "shift" ? "${level}_shift" : $level}]
         set label [expr {$mode eq "shift" ? "$level shift" : $level}]
         foreach role {slow fast} {
@@ -366,7 +367,7 @@ switch $step {
     # Clock insertion delay in each mode
     foreach mode {func shift} {
       set rows {}
-      foreach level {mce_top mce_tile} {
+      foreach level $levels {
         set name [expr {$mode eq "shift" ? "${level}_shift" : $level}]
         set label [expr {$mode eq "shift" ? "$level shift" : $level}]
         foreach role {slow fast} {
@@ -379,7 +380,7 @@ switch $step {
               [number $spread] [number $earliest] [number $latest] $note]
           }
           # The tile's registers in the top, from its pins and the routed tile alone
-          if {$level eq "mce_tile"} {
+          if {$level eq "mce_tile" && "mce_top" in $levels} {
             set top_name [expr {$mode eq "shift" ? "mce_top_shift" : "mce_top"}]
             set tile_pin [lsearch -inline -index 1 [read_rows $check_dir/${top_name}_insertion_$role.tsv] tile_pin]
             set tile_register [lsearch -inline -index 1 [read_rows $check_dir/${name}_insertion_$role.tsv] register]
@@ -404,7 +405,7 @@ switch $step {
     }
 
     # The shift models must have the functional models' pins
-    foreach level {mce_top mce_tile} {
+    foreach level $levels {
       set pin_lists {}
       foreach name [list $level ${level}_shift] {
         set pins_in [open $check_dir/${name}_model_pins.txt]
@@ -416,130 +417,133 @@ switch $step {
       }
     }
 
-    # The top's abstract
-    set abstract_in [open $::env(ABSTRACT)]
-    set abstract [read $abstract_in]
-    close $abstract_in
-    regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $abstract -> width height
-    set section ""
-    set pins {}
-    set uses {}
-    set obstructions {}
-    foreach line [split $abstract "\n"] {
-      set words [regexp -all -inline {\S+} $line]
-      switch -- [lindex $words 0] {
-        PIN {
-          set section pin
-          set pin [lindex $words 1]
-          dict set uses $pin SIGNAL
-        }
-        OBS {
-          set section obstruction
-        }
-        USE {
-          dict set uses $pin [lindex $words 1]
-        }
-        LAYER {
-          set layer [lindex $words 1]
-        }
-        RECT {
-          set rectangle [lmap value [lrange $words 1 4] {expr {double($value)}}]
-          if {$section eq "pin"} {
-            dict lappend pins $pin [list $layer {*}$rectangle]
-          } elseif {$section eq "obstruction"} {
-            dict incr obstructions $layer
+    # The top's abstract, where the top is checked
+    if {"mce_top" in $levels} {
+      set abstract_in [open $::env(ABSTRACT)]
+      set abstract [read $abstract_in]
+      close $abstract_in
+      regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $abstract -> width height
+      set section ""
+      set pins {}
+      set uses {}
+      set obstructions {}
+      foreach line [split $abstract "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+          PIN {
+            set section pin
+            set pin [lindex $words 1]
+            dict set uses $pin SIGNAL
+          }
+          OBS {
+            set section obstruction
+          }
+          USE {
+            dict set uses $pin [lindex $words 1]
+          }
+          LAYER {
+            set layer [lindex $words 1]
+          }
+          RECT {
+            set rectangle [lmap value [lrange $words 1 4] {expr {double($value)}}]
+            if {$section eq "pin"} {
+              dict lappend pins $pin [list $layer {*}$rectangle]
+            } elseif {$section eq "obstruction"} {
+              dict incr obstructions $layer
+            }
+          }
+          END {
+            if {[llength $words] == 1 && $section eq "obstruction"} {
+              set section ""
+            } elseif {$section eq "pin" && [lindex $words 1] eq $pin} {
+              set section ""
+            }
           }
         }
-        END {
-          if {[llength $words] == 1 && $section eq "obstruction"} {
-            set section ""
-          } elseif {$section eq "pin" && [lindex $words 1] eq $pin} {
-            set section ""
-          }
+      }
+
+      set sides {}
+      set layers {}
+      set signal_pins {}
+      dict for {pin shapes} $pins {
+        if {[dict get $uses $pin] ne "SIGNAL"} {
+          continue
+        }
+        lappend signal_pins $pin
+        lassign [lindex $shapes 0] layer x1 y1 x2 y2
+        set side [expr {$y2 >= $height - 0.001 ? "N" : $y1 <= 0.001 ? "S" : $x1 <= 0.001 ? "W" : $x2 >= $width - 0.001 ? "E" : "inside"}]
+        dict incr sides "$side $layer"
+        dict set layers $layer 1
+        if {$side eq "inside"} {
+          lappend faults "abstract: pin $pin is not on the outline"
+        }
+        if {([string match host_* $pin] || [string match reg_* $pin]) && $side ne "N"} {
+          lappend faults "abstract: pin $pin is on side $side, not on the north edge"
         }
       }
-    }
+      set layer_names [lsort [dict keys $layers]]
+      set rows {}
+      foreach side {N E S W inside} {
+        set counts [lmap layer $layer_names {expr {[dict exists $sides "$side $layer"] ? [dict get $sides "$side $layer"] : 0}}]
+        if {[tcl::mathop::+ 0 {*}$counts]} {
+          lappend rows [list $side {*}$counts [tcl::mathop::+ {*}$counts]]
+        }
+      }
+      lappend report "mce_top abstract: [format %.2f $width] x [format %.2f $height] um, [llength $signal_pins] signal pins" "" \
+        [table [list side {*}$layer_names all] $rows] ""
 
-    set sides {}
-    set layers {}
-    set signal_pins {}
-    dict for {pin shapes} $pins {
-      if {[dict get $uses $pin] ne "SIGNAL"} {
-        continue
+      set model_pins_in [open $check_dir/mce_top_model_pins.txt]
+      set model_pins [split [string trim [read $model_pins_in]] "\n"]
+      close $model_pins_in
+      if {[lsort $signal_pins] ne $model_pins} {
+        lappend faults "abstract: its signal pins are not the timing model's pins"
       }
-      lappend signal_pins $pin
-      lassign [lindex $shapes 0] layer x1 y1 x2 y2
-      set side [expr {$y2 >= $height - 0.001 ? "N" : $y1 <= 0.001 ? "S" : $x1 <= 0.001 ? "W" : $x2 >= $width - 0.001 ? "E" : "inside"}]
-      dict incr sides "$side $layer"
-      dict set layers $layer 1
-      if {$side eq "inside"} {
-        lappend faults "abstract: pin $pin is not on the outline"
-      }
-      if {([string match host_* $pin] || [string match reg_* $pin]) && $side ne "N"} {
-        lappend faults "abstract: pin $pin is on side $side, not on the north edge"
-      }
-    }
-    set layer_names [lsort [dict keys $layers]]
-    set rows {}
-    foreach side {N E S W inside} {
-      set counts [lmap layer $layer_names {expr {[dict exists $sides "$side $layer"] ? [dict get $sides "$side $layer"] : 0}}]
-      if {[tcl::mathop::+ 0 {*}$counts]} {
-        lappend rows [list $side {*}$counts [tcl::mathop::+ {*}$counts]]
-      }
-    }
-    lappend report "mce_top abstract: [format %.2f $width] x [format %.2f $height] um, [llength $signal_pins] signal pins" "" \
-      [table [list side {*}$layer_names all] $rows] ""
 
-    set model_pins_in [open $check_dir/mce_top_model_pins.txt]
-    set model_pins [split [string trim [read $model_pins_in]] "\n"]
-    close $model_pins_in
-    if {[lsort $signal_pins] ne $model_pins} {
-      lappend faults "abstract: its signal pins are not the timing model's pins"
-    }
+      set rows {}
+      dict for {pin shapes} $pins {
+        if {[dict get $uses $pin] eq "SIGNAL"} {
+          continue
+        }
+        foreach layer [lsort -unique [lmap shape $shapes {lindex $shape 0}]] {
+          set straps [lsearch -all -inline -index 0 $shapes $layer]
+          lassign [lindex $straps 0] - x1 y1 x2 y2
+          set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
+          set centers [lsort -real [lmap strap $straps {
+            lassign $strap - x1 y1 x2 y2
+            expr {$horizontal ? ($y1 + $y2) / 2 : ($x1 + $x2) / 2}
+          }]]
+          set pitches [lsort -unique -real [lmap a [lrange $centers 0 end-1] b [lrange $centers 1 end] {format %.2f [expr {$b - $a}]}]]
+          set along [expr {$horizontal ? "x [format %.2f $x1] to [format %.2f $x2]" : "y [format %.2f $y1] to [format %.2f $y2]"}]
+          set across [expr {$horizontal ? "y" : "x"}]
+          lappend rows [list $pin [dict get $uses $pin] $layer [llength $straps] \
+            [expr {$horizontal ? "horizontal" : "vertical"}] [format %.2f [expr {$horizontal ? $y2 - $y1 : $x2 - $x1}]] \
+            "$across [format %.2f [lindex $centers 0]] to [format %.2f [lindex $centers end]]" [join $pitches " "] $along]
+        }
+      }
+      foreach use {POWER GROUND} {
+        if {$use ni [dict values $uses]} {
+          lappend faults "abstract: no [string tolower $use] pin"
+        }
+      }
+      lappend report "mce_top supply pins" "" \
+        [table {pin use layer straps direction width centers pitch extent} $rows] ""
 
-    set rows {}
-    dict for {pin shapes} $pins {
-      if {[dict get $uses $pin] eq "SIGNAL"} {
-        continue
+      set rows {}
+      foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+        set count [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : 0}]
+        lappend rows [list $layer $count]
+        if {!$count && $layer ne "TopMetal2"} {
+          lappend faults "abstract: no obstruction on $layer"
+        }
       }
-      foreach layer [lsort -unique [lmap shape $shapes {lindex $shape 0}]] {
-        set straps [lsearch -all -inline -index 0 $shapes $layer]
-        lassign [lindex $straps 0] - x1 y1 x2 y2
-        set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
-        set centers [lsort -real [lmap strap $straps {
-          lassign $strap - x1 y1 x2 y2
-          expr {$horizontal ? ($y1 + $y2) / 2 : ($x1 + $x2) / 2}
-        }]]
-        set pitches [lsort -unique -real [lmap a [lrange $centers 0 end-1] b [lrange $centers 1 end] {format %.2f [expr {$b - $a}]}]]
-        set along [expr {$horizontal ? "x [format %.2f $x1] to [format %.2f $x2]" : "y [format %.2f $y1] to [format %.2f $y2]"}]
-        set across [expr {$horizontal ? "y" : "x"}]
-        lappend rows [list $pin [dict get $uses $pin] $layer [llength $straps] \
-          [expr {$horizontal ? "horizontal" : "vertical"}] [format %.2f [expr {$horizontal ? $y2 - $y1 : $x2 - $x1}]] \
-          "$across [format %.2f [lindex $centers 0]] to [format %.2f [lindex $centers end]]" [join $pitches " "] $along]
-      }
+      lappend report "mce_top obstructions" "" [table {layer rectangles} $rows] ""
     }
-    foreach use {POWER GROUND} {
-      if {$use ni [dict values $uses]} {
-        lappend faults "abstract: no [string tolower $use] pin"
-      }
-    }
-    lappend report "mce_top supply pins" "" \
-      [table {pin use layer straps direction width centers pitch extent} $rows] ""
-
-    set rows {}
-    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-      set count [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : 0}]
-      lappend rows [list $layer $count]
-      if {!$count && $layer ne "TopMetal2"} {
-        lappend faults "abstract: no obstruction on $layer"
-      }
-    }
-    lappend report "mce_top obstructions" "" [table {layer rectangles} $rows] ""
 
     foreach fault $faults {
       lappend report "FAIL $fault"
     }
-    lappend report [expr {[llength $faults] ? "views check: FAIL, [llength $faults] faults" : "views check: PASS"}]
+    set verdict [expr {[llength $faults] ? "FAIL, [llength $faults] faults" : "PASS"}]
+    lappend report "views check of $::env(NAME) ($levels): $verdict"
     set report_out [open $check_dir/views_check.txt w]
     puts $report_out [join $report "\n"]
     close $report_out
