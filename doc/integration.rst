@@ -660,7 +660,7 @@ under the released constraints, which an ECO leaves as they are. ``make
 signoff`` names both ECO folders. Without them the check covers the release
 alone and says so, and a named folder without finished views fails it. On
 copies of the ECO layouts of run 022 the models agreed with their layouts
-within 6 ps at the top and 3 ps in the tile (run 023). The tile's example ECO
+within 6 ps at the top and 3 ps in the tile (run 024). The tile's example ECO
 delays ``res_valid`` by 0.175 ns at fast, so only its own views are right
 there. ``make handoff-check-shift-fault`` also swaps each ECO's fast shift
 model for the released functional one, and the check must then fail on that
