@@ -31,13 +31,50 @@ layout = kdb.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 
-# Every cell but the top and the vias takes its shapes from a GDS alone
+# Every cell but the top and the vias takes its shapes from a GDS alone.
+# The first GDS that holds a cell defines it, and later copies are skipped,
+# because the reader would otherwise add their shapes to the cell a second
+# time. Such copies are the tile's standard cells and vias, and the cells that
+# both banks share. Cleared cells are marked as ghosts, since the reader also
+# skips a GDS cell whose name an empty cell holds, and the tile stays empty.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+
+def flat_layers(source, cell):
+    layers = {}
+    for index in source.layer_indexes():
+        region = kdb.Region(cell.begin_shapes_rec(index))
+        if not region.is_empty():
+            info = source.get_info(index)
+            layers[(info.layer, info.datatype)] = region
+    return layers
+
+
+# A copy that is skipped must draw the same shapes as the cell it leaves in
+# place, or the merge would hide a difference, such as a tile via that shares
+# its name with another of the top's vias.
+faults = 0
+compared = 0
+gds_options = kdb.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = kdb.LoadLayoutOptions.SkipNewCell
 for gds in gds_files:
     print(f"reading {gds}")
-    layout.read(gds)
+    incoming = kdb.Layout()
+    incoming.read(gds)
+    for cell in incoming.each_cell():
+        held = layout.cell(cell.name)
+        if held is None or held.ghost_cell:
+            continue
+        compared += 1
+        mine, theirs = flat_layers(layout, held), flat_layers(incoming, cell)
+        if any(key not in mine or key not in theirs or not (mine[key] ^ theirs[key]).is_empty()
+               for key in set(mine) | set(theirs)):
+            print(f"ERROR: cell {cell.name} of {gds} differs from the one already read")
+            faults += 1
+    layout.read(gds, gds_options)
+print(f"{compared} cells read more than once, each compared with its first copy")
 
 final = kdb.Layout()
 final.dbu = layout.dbu
@@ -46,7 +83,6 @@ final.create_cell(top_name).copy_tree(top)
 # The kit's banks hold a few bit-cell frames that are empty in its own layout
 empty_frames = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
 
-faults = 0
 for cell in final.each_cell():
     if cell.is_empty() and empty_frames.match(cell.name):
         continue
