@@ -52,25 +52,31 @@ antenna-tile: $(antenna_deck)
 antenna-top: $(antenna_deck)
 	@$(call antenna_run,$(ANTENNA_DIR)/mce_top,mce_top,$(TOP_DIR)/final.gds,$(TOP_DIR)/final.def,$(TOP_LEFS),--block mce_tile=$(TILE_DIR)/final.def)
 
-# The tile's GDS without the port diode of one input must fail the check with
-# a marker on that input's net. In the tile alone no input reaches the limit
-# even with every port diode gone, because the port buffers sit beside the
-# pins, so the copy is judged where its diodes serve: in a copy of the top's
-# GDS, under the top's wires.
+# The top's GDS without the port diode of one tile input must fail the check
+# with a marker on that input's net. In the tile alone no input reaches the
+# limit even with every port diode gone, because the port buffers sit beside
+# the pins, so the fault is judged in a copy of the top's GDS, under the top's
+# wires. The input is the one with the highest ratio without its diode, as
+# the deck measures it on a first copy without any port diode, so the case
+# follows the top's routing instead of resting on one named net. The second
+# run needs the first one's choice, so the two runs go one after the other.
 antenna_fault_dir := $(ANTENNA_DIR)/fault
-
-# Without its diode this input broke the limit under the top's wires in three
-# tiles, at ratios of 285 to 341 on Metal4 (release 1.1 layouts)
-ANTENNA_FAULT_INPUT ?= cfg_data[21]
+antenna_fault_copy = $(ANTENNA_PYTHON) flow/antenna/antenna.py fault --def $(TILE_DIR)/final.def \
+	  --lef $(antenna_tile_lefs) --top-gds $(TOP_DIR)/final.gds --output $(1)/mce_top.gds
 
 antenna-fault: $(antenna_deck)
-	@mkdir -p $(antenna_fault_dir)
-	$(ANTENNA_PYTHON) flow/antenna/antenna.py fault --input '$(ANTENNA_FAULT_INPUT)' \
-	  --gds $(TILE_DIR)/final.gds --def $(TILE_DIR)/final.def --lef $(antenna_tile_lefs) --top-gds $(TOP_DIR)/final.gds \
-	  --output $(antenna_fault_dir)/mce_tile.gds --top-output $(antenna_fault_dir)/mce_top.gds --net-file $(antenna_fault_dir)/net.txt
-	@$(call antenna_run,$(antenna_fault_dir),mce_top,$(antenna_fault_dir)/mce_top.gds,$(TOP_DIR)/final.def,$(TOP_LEFS),--block mce_tile=$(TILE_DIR)/final.def); \
-	status=$$?; net=$$(cat $(antenna_fault_dir)/net.txt); \
-	if [ $$status -ne 1 ]; then echo "antenna fault: FAIL, the check exited $$status without the diode of $$net, not 1"; exit 1; fi; \
-	if ! awk -v net="$$net" '$$1 ~ /^Ant\./ && $$7 ~ /^u_tile[0-9]+\// && substr($$7, index($$7, "/") + 1) == net { found = 1 } \
-	  END { exit !found }' $(antenna_fault_dir)/report.txt; then echo "antenna fault: FAIL, no marker on $$net in a tile"; exit 1; fi; \
-	echo "antenna fault: PASS, the check fails with a marker on $$net"
+	@rm -rf $(antenna_fault_dir) && mkdir -p $(antenna_fault_dir)/query $(antenna_fault_dir)/final
+
+	$(call antenna_fault_copy,$(antenna_fault_dir)/query)
+	@$(call antenna_run,$(antenna_fault_dir)/query,mce_top,$(antenna_fault_dir)/query/mce_top.gds,$(TOP_DIR)/final.def,$(TOP_LEFS),--block mce_tile=$(TILE_DIR)/final.def) > /dev/null; \
+	status=$$?; grep -m1 '^Result:' $(antenna_fault_dir)/query/report.txt; \
+	if [ $$status -ne 1 ]; then echo "antenna fault: FAIL, the check exited $$status without any port diode, not 1"; exit 1; fi
+	$(ANTENNA_PYTHON) flow/antenna/antenna.py choose --report $(antenna_fault_dir)/query/report.txt \
+	  --def $(TILE_DIR)/final.def --lef $(antenna_tile_lefs) --top-def $(TOP_DIR)/final.def \
+	  --ranking $(antenna_fault_dir)/ratios.txt --output $(antenna_fault_dir)/chosen.txt
+
+	$(call antenna_fault_copy,$(antenna_fault_dir)/final) --input "$$(sed -n 's/^input //p' $(antenna_fault_dir)/chosen.txt)"
+	@$(call antenna_run,$(antenna_fault_dir)/final,mce_top,$(antenna_fault_dir)/final/mce_top.gds,$(TOP_DIR)/final.def,$(TOP_LEFS),--block mce_tile=$(TILE_DIR)/final.def); \
+	status=$$?; if [ $$status -eq 2 ]; then echo "antenna fault: FAIL, the check of the fault copy was not judged"; exit 1; fi; \
+	$(ANTENNA_PYTHON) flow/antenna/antenna.py confirm --report $(antenna_fault_dir)/final/report.txt \
+	  --chosen $(antenna_fault_dir)/chosen.txt

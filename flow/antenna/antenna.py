@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Strict antenna check of a routed level: the deck's edits, the markers' report and a fault copy."""
+"""Strict antenna check of a routed level: the deck's edits, the markers' report and the fault case."""
 
 import argparse
 import collections
@@ -415,44 +415,184 @@ def report(arguments):
 
 # Fault
 
+PORT_DIODE = re.compile(r"port_diode_\d+")
+
+
+def port_diodes(design, port):
+    net = design.net_of.get(("PIN", port))
+    return net, [instance for instance, _ in design.nets.get(net, []) if PORT_DIODE.fullmatch(instance)]
+
+
 def fault(arguments):
-    macros = read_lefs(arguments.lef)
-    design = Design(arguments.def_file, macros)
-    if design.ports.get(arguments.input) != "INPUT":
-        raise CheckError(f"{design.name} has no input {arguments.input}")
-    net = design.net_of[("PIN", arguments.input)]
-    diodes = [instance for instance, _ in design.nets[net] if re.fullmatch(r"port_diode_\d+", instance)]
-    if len(diodes) != 1:
-        raise CheckError(f"input {arguments.input} has {len(diodes)} port diodes, not one")
-    diode = diodes[0]
+    design = Design(arguments.def_file, read_lefs(arguments.lef))
+    if arguments.input is None:
+        diodes = sorted(name for name in design.components if PORT_DIODE.fullmatch(name))
+        if not diodes:
+            raise CheckError(f"{design.name} has no port diodes")
+        label = f"all {len(diodes)} port diodes"
+    else:
+        if design.ports.get(arguments.input) != "INPUT":
+            raise CheckError(f"{design.name} has no input {arguments.input}")
+        net, diodes = port_diodes(design, arguments.input)
+        if len(diodes) != 1:
+            raise CheckError(f"input {arguments.input} has {len(diodes)} port diodes, not one")
+        label = f"{diodes[0]} of net {net}"
 
-    # The diode goes from the tile's GDS, and from the tile's own cell in the
-    # top's GDS, which streams in the same layout
-    expected = design.components[diode].trans
-    for source, output in ((arguments.gds, arguments.output), (arguments.top_gds, arguments.top_output)):
-        layout = db.Layout()
-        layout.read(source)
-        remove_instance(layout, design.name, diode, expected, source)
-        layout.write(output)
-
-    with open(arguments.net_file, "w", encoding="utf-8") as handle:
-        handle.write(net + "\n")
-    print(f"removed {diode} ({expected}) from net {net} of {design.name}; "
-          f"copies in {arguments.output} and {arguments.top_output}")
+    layout = db.Layout()
+    layout.read(arguments.top_gds)
+    remove_instances(layout, design.name, {name: design.components[name].trans for name in diodes},
+                     arguments.top_gds)
+    layout.write(arguments.output)
+    print(f"removed {label} from {design.name} in a copy of {arguments.top_gds}: {arguments.output}")
 
 
-def remove_instance(layout, cell_name, name, expected, source):
+def remove_instances(layout, cell_name, expected, source):
     cell = layout.cell(cell_name)
     if cell is None:
         raise CheckError(f"{source} has no cell {cell_name}")
-    found = [instance for instance in cell.each_inst()
-             if name in dict(layout.properties(instance.prop_id)).values()]
-    if len(found) != 1:
-        raise CheckError(f"{cell_name} in {source} holds {len(found)} instances named {name}")
-    placed = found[0].dcplx_trans.s_trans()
-    if placed.rot != expected.rot or (placed.disp - expected.disp).length() > 0.001:
-        raise CheckError(f"{name} is at {placed} in {source} but at {expected} by the DEF")
-    found[0].delete()
+    found = collections.defaultdict(list)
+    for instance in cell.each_inst():
+        for value in dict(layout.properties(instance.prop_id)).values():
+            if value in expected:
+                found[value].append(instance)
+    for name, trans in expected.items():
+        if len(found[name]) != 1:
+            raise CheckError(f"{cell_name} in {source} holds {len(found[name])} instances named {name}")
+        placed = found[name][0].dcplx_trans.s_trans()
+        if placed.rot != trans.rot or (placed.disp - trans.disp).length() > 0.001:
+            raise CheckError(f"{name} is at {placed} in {source} but at {trans} by the DEF")
+    for instances in found.values():
+        instances[0].delete()
+
+
+# Fault net
+
+Listed = collections.namedtuple("Listed", "rule instance net ratio")
+
+
+def read_report(path):
+    """Markers of a level's report as written above, checked against its result line."""
+    lines = read_lines(path)
+    results = [line for line in lines if line.startswith("Result: ")]
+    if len(results) != 1:
+        raise CheckError(f"{path} has {len(results)} result lines, not one")
+    if results[0].startswith("Result: PASS"):
+        return []
+    counted = re.fullmatch(r"Result: FAIL, (\d+) markers on \d+ nets", results[0])
+    if not counted:
+        raise CheckError(f"{path} was not judged ({results[0]})")
+
+    headings = [number for number, line in enumerate(lines) if line.startswith("Markers (")]
+    if len(headings) != 1:
+        raise CheckError(f"{path} has no table of markers")
+    listed = []
+    for line in lines[headings[0] + 2:]:
+        if not line:
+            break
+        words = line.split()
+        if len(words) < 8 or not words[0].startswith("Ant."):
+            raise CheckError(f"{path}: cannot read the marker line '{line}'")
+        try:
+            ratio = float(words[7]) if len(words) == 8 else None
+        except ValueError:
+            raise CheckError(f"{path}: cannot read the ratio of '{line}'") from None
+        listed.append(Listed(words[0], words[3], words[6], ratio))
+    if len(listed) != int(counted.group(1)):
+        raise CheckError(f"{path} lists {len(listed)} markers but counts {counted.group(1)}")
+    return listed
+
+
+def input_ratios(listed, design):
+    """The highest metal ratio of each tile input, by tile instance."""
+    inputs = {design.net_of[("PIN", port)]: port for port, direction in design.ports.items()
+              if direction == "INPUT" and ("PIN", port) in design.net_of}
+    ratios = collections.defaultdict(dict)
+    for marker in listed:
+        block, _, net = marker.net.partition("/")
+        if not marker.rule.startswith("Ant.b_") or marker.ratio is None:
+            continue
+        if not re.fullmatch(r"u_tile\d+", block) or net not in inputs:
+            continue
+        port = inputs[net]
+        ratios[port][block] = max(ratios[port].get(block, 0.0), marker.ratio)
+    return ratios
+
+
+def choose(arguments):
+    listed = read_report(arguments.report)
+    design = Design(arguments.def_file, read_lefs(arguments.lef))
+
+    # Only the metal rule ranks, because the via rule has its own, far lower
+    # limit and a via ratio is not comparable with a metal one
+    ratios = input_ratios(listed, design)
+    if not ratios:
+        raise CheckError(f"{arguments.report} has no metal marker on a tile input "
+                         f"({len(listed)} markers in all), so no input breaks the limit without its diode")
+    ranking = sorted(ratios, key=lambda port: (-max(ratios[port].values()), port))
+
+    lines = [f"Tile inputs over the limit without their port diodes, from {arguments.report}", "",
+             f"{'rank':>4}  {'input':24} {'ratio':>7}  instances"]
+    for rank, port in enumerate(ranking, start=1):
+        instances = sorted(ratios[port].items(), key=lambda item: -item[1])
+        spread = ", ".join(f"{block} {ratio:.1f}" for block, ratio in instances)
+        lines.append(f"{rank:4}  {port:24} {instances[0][1]:7.1f}  {spread}")
+    with open(arguments.ranking, "w", encoding="utf-8") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines[:8]))
+    if len(ranking) > 5:
+        print(f"      and {len(ranking) - 5} more in {arguments.ranking}")
+
+    port = ranking[0]
+    block, ratio = max(ratios[port].items(), key=lambda item: item[1])
+    net, diodes = port_diodes(design, port)
+    if len(diodes) != 1:
+        raise CheckError(f"the highest input {port} has {len(diodes)} port diodes, not one")
+
+    # The query's ratio is the one without this diode alone only if no other
+    # input's diode can join the net. The top may join the same input of
+    # several tiles, which both copies leave without a diode.
+    others = other_inputs(arguments.top_def, design, port)
+    if others:
+        raise CheckError(f"the top joins {port} to the tile inputs {', '.join(sorted(others)[:4])}, "
+                         f"so its ratio without all port diodes is not its ratio without its own")
+    with open(arguments.output, "w", encoding="utf-8") as handle:
+        handle.write(f"input {port}\nnet {net}\ninstance {block}\nratio {ratio:.1f}\ndiode {diodes[0]}\n")
+    print(f"antenna fault: chose {port} ({block}/{net}, ratio {ratio:.1f}, {diodes[0]})")
+
+
+def other_inputs(path, tile, port):
+    """Tile inputs other than PORT on the top's nets into PORT of any tile instance."""
+    text = "\n".join(read_lines(path))
+    instances = set(re.findall(rf"^ *- (\S+) {re.escape(tile.name)} ", text, re.M))
+    if not instances:
+        raise CheckError(f"{path} places no {tile.name}")
+    others = set()
+    for statement in section(text, "NETS", path):
+        pins = re.findall(r"\( (\S+) (\S+) \)", statement.partition(" + ")[0])
+        if any(instance in instances and pin == port for instance, pin in pins):
+            others |= {f"{instance}/{pin}" for instance, pin in pins
+                       if instance in instances and pin != port and tile.ports.get(pin) == "INPUT"}
+    return others
+
+
+def confirm(arguments):
+    chosen = dict(line.split(" ", 1) for line in read_lines(arguments.chosen) if line)
+    if not {"input", "net", "instance", "ratio"} <= chosen.keys():
+        raise CheckError(f"{arguments.chosen} does not name the chosen input")
+    net = f"{chosen['instance']}/{chosen['net']}"
+    listed = read_report(arguments.report)
+    if not listed:
+        raise CheckError(f"the check passed without the port diode of {net}")
+    ratios = [marker.ratio for marker in listed
+              if marker.net == net and marker.rule.startswith("Ant.b_") and marker.ratio is not None]
+    if not ratios:
+        others = sorted({marker.net for marker in listed})
+        raise CheckError(f"no metal marker on {net}, only {len(listed)} on {', '.join(others[:4])}")
+    if abs(max(ratios) - float(chosen["ratio"])) > 0.05:
+        raise CheckError(f"{net} has ratio {max(ratios):.1f} without its own diode but {chosen['ratio']} "
+                         f"without all port diodes, so the query did not measure it alone")
+    print(f"antenna fault: PASS, the check fails with {len(ratios)} markers on {net} "
+          f"at ratio {max(ratios):.1f} (query {chosen['ratio']}), {len(listed)} markers in all")
 
 
 def main():
@@ -478,15 +618,24 @@ def main():
     level.add_argument("--threads", type=int, required=True)
     level.add_argument("--output", required=True)
 
-    copy = commands.add_parser("fault", help="copies of the tile's and the top's GDS without one port diode")
-    copy.add_argument("--input", required=True, help="the tile input whose port diode is removed")
-    copy.add_argument("--gds", required=True)
+    copy = commands.add_parser("fault", help="a copy of the top's GDS without port diodes of the tile")
+    copy.add_argument("--input", help="the tile input whose port diode is removed, every one without it")
     copy.add_argument("--def", dest="def_file", required=True)
     copy.add_argument("--lef", nargs="+", required=True)
     copy.add_argument("--top-gds", required=True)
     copy.add_argument("--output", required=True)
-    copy.add_argument("--top-output", required=True)
-    copy.add_argument("--net-file", required=True)
+
+    pick = commands.add_parser("choose", help="the tile input with the highest ratio in a report")
+    pick.add_argument("--report", required=True)
+    pick.add_argument("--def", dest="def_file", required=True)
+    pick.add_argument("--lef", nargs="+", required=True)
+    pick.add_argument("--top-def", required=True)
+    pick.add_argument("--ranking", required=True)
+    pick.add_argument("--output", required=True)
+
+    final = commands.add_parser("confirm", help="a marker on the chosen net in a report")
+    final.add_argument("--report", required=True)
+    final.add_argument("--chosen", required=True)
 
     arguments = parser.parse_args()
     try:
@@ -494,6 +643,10 @@ def main():
             check_deck(arguments.kit, arguments.derived)
         elif arguments.command == "fault":
             fault(arguments)
+        elif arguments.command == "choose":
+            choose(arguments)
+        elif arguments.command == "confirm":
+            confirm(arguments)
         else:
             return write_report(arguments)
     except CheckError as error:
