@@ -122,6 +122,17 @@ module mce_tb;
     return bench_random_state;
   endfunction
 
+  // Port inputs between accesses and the timed reads draw from a source of
+  // their own, so that they leave the runs' other random choices alone.
+  bit [31:0] idle_random_state = 32'h1234_5679;
+
+  function automatic bit [31:0] idle_random();
+    idle_random_state ^= idle_random_state << 13;
+    idle_random_state ^= idle_random_state >> 17;
+    idle_random_state ^= idle_random_state << 5;
+    return idle_random_state;
+  endfunction
+
   function automatic void fail(input string reason);
     failures++;
     $display("BENCH FAIL %s (%s, %0.1f ns)", reason, test_name, $realtime);
@@ -138,12 +149,22 @@ module mce_tb;
     return 1'b1;
   endfunction
 
+  // activity counts for the power windows
+  longint register_accesses = 0;
+  longint config_writes = 0;
+  longint host_beats = 0;
+
   // cycle count and stat_busy
   longint cycle = 0;
   longint busy_cycles = 0;
   longint busy_rise_cycle = 0;
   realtime busy_rise_time = 0;
   realtime busy_fall_time = 0;
+  longint busy_fall_cycle = 0;
+  longint accesses_at_busy_rise = 0;
+  longint accesses_at_busy_fall = 0;
+  longint beats_at_busy_rise = 0;
+  longint beats_at_busy_fall = 0;
   int busy_rises = 0;
   int busy_falls = 0;
   logic busy_last = 1'b0;
@@ -156,10 +177,15 @@ module mce_tb;
       busy_rises++;
       busy_rise_cycle = cycle;
       busy_rise_time = $realtime;
+      accesses_at_busy_rise = register_accesses;
+      beats_at_busy_rise = host_beats;
     end
     if (!stat_busy && busy_last) begin
       busy_falls++;
+      busy_fall_cycle = cycle;
       busy_fall_time = $realtime;
+      accesses_at_busy_fall = register_accesses;
+      beats_at_busy_fall = host_beats;
     end
     busy_last = stat_busy;
   end
@@ -174,15 +200,33 @@ module mce_tb;
   always @(posedge clk_reg) reg_reset_edges <= rst_reg_n ? 0 : reg_reset_edges + 1;
 
   always @(negedge clk) begin
-    if (core_reset_edges >= 4) begin
+    if (core_reset_edges >= 3) begin
       if (host_in_ready) fail("host_in_ready high in compute reset");
       if (host_out_valid) fail("host_out_valid high in compute reset");
       if (stat_busy || stat_done || stat_error) fail("stat outputs high in compute reset");
     end
   end
 
+  // DONE is set at the edge after the one at which BUSY falls, so
+  // stat_done rises one cycle after stat_busy falls. A START taken in that
+  // cycle keeps DONE low and raises BUSY again, and a compute reset clears
+  // both, so windows near either are not judged.
+  logic [1:0] busy_seen = '0;
+  logic done_at_fall = 1'b0;
+  int core_run_edges = 0;
+
+  always @(negedge clk) begin
+    core_run_edges = rst_n ? core_run_edges + 1 : 0;
+    if (monitors_on && core_run_edges >= 8 && busy_seen == 2'b10 && !stat_busy) begin
+      if (done_at_fall) fail("stat_done high in the cycle in which stat_busy fell");
+      if (!stat_done) fail("stat_done not high one cycle after stat_busy fell");
+    end
+    done_at_fall = stat_done;
+    busy_seen = {busy_seen[0], stat_busy};
+  end
+
   always @(negedge clk_reg) begin
-    if (reg_ack && reg_reset_edges >= 4) fail("reg_ack high in register reset");
+    if (reg_ack && reg_reset_edges >= 3) fail("reg_ack high in register reset");
     if (reg_ack && !rst_n && $realtime - core_reset_fall_time > 4 * period_ns + 4 * REG_PERIOD_NS)
       fail("reg_ack high in compute reset");
   end
@@ -200,6 +244,98 @@ module mce_tb;
     ack_last = reg_ack;
     req_last = reg_req;
     reg_reset_last = !rst_reg_n;
+  end
+
+  // reg_rdata is valid while reg_ack is high, so it holds until the fall
+  logic [31:0] rdata_last = '0;
+  logic rdata_ack_last = 1'b0;
+
+  always @(negedge clk_reg) begin
+    if (monitors_on && reg_ack && rdata_ack_last && reg_rdata != rdata_last)
+      fail($sformatf("reg_rdata changed from 0x%0h to 0x%0h while reg_ack was high", rdata_last, reg_rdata));
+    rdata_last = reg_rdata;
+    rdata_ack_last = reg_ack;
+  end
+
+  // Edge C0 of each access: the first clk edge after the clk_reg edge that
+  // follows the one at which reg_req is first sampled high. A read returns
+  // the register as held in the clk cycle from C2, or from C3. Cycle k runs
+  // from edge k, and the counter cycle holds k through it.
+  int access_stage = 0;
+  bit access_write = 1'b0;
+  bit [9:0] access_address = '0;
+  bit access_near_reset = 1'b0;
+  longint access_c0 = 0;
+  longint read_c0 = 0;
+  realtime reset_low_time = -1.0e9;
+
+  always @(posedge clk_reg) begin
+    if (!rst_n || !rst_reg_n) reset_low_time = $realtime;
+    if (!reg_req) begin
+      access_stage = 0;
+    end else if (access_stage == 0) begin
+      access_stage = 1;
+      access_write = reg_we;
+      access_address = reg_addr;
+      access_near_reset = $realtime - reset_low_time < 8 * REG_PERIOD_NS;
+    end else if (access_stage == 1) begin
+      access_stage = 2;
+    end
+  end
+
+  // An access that meets a reset, or follows one closely, may be taken at
+  // another edge or performed twice, so it is not timed.
+  always @(negedge rst_n or negedge rst_reg_n) begin
+    reset_low_time = $realtime;
+    access_near_reset = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (access_stage == 2) begin
+      access_c0 = cycle + 1;
+      access_stage = 3;
+    end
+  end
+
+  // stat_busy, stat_done and stat_error show STATUS one cycle late, so a
+  // STATUS read must match them in cycle C3 or C4.
+  localparam int STAT_HISTORY = 64;
+  logic [2:0] stat_history [STAT_HISTORY];
+  int status_reads_timed = 0;
+
+  always @(negedge clk) stat_history[cycle % STAT_HISTORY] = {stat_error, stat_done, stat_busy};
+
+  function automatic bit [2:0] status_outputs(input bit [31:0] status);
+    return {|status[10:8], status[1], status[0]};
+  endfunction
+
+  // accesses and beats counted for the power windows
+  function automatic bit is_table_address(input bit [9:0] address);
+    if (address[9:4] == ADDR_THRESHOLD[9:4]) return address[2:0] != 3'd7;
+    return address[9:8] == ADDR_SEED[9:8] && address[5:0] < 6'(STATE_WORDS);
+  endfunction
+
+  logic ack_counted_last = 1'b0;
+
+  always @(negedge clk)
+    if ((host_in_valid && host_in_ready) || (host_out_valid && host_out_ready)) host_beats++;
+
+  always @(negedge clk_reg) begin
+    if (reg_ack && !ack_counted_last && access_stage == 3) begin
+      register_accesses++;
+      if (access_write && is_table_address(access_address)) config_writes++;
+      read_c0 = access_c0;
+      if (monitors_on && !access_write && access_address == ADDR_STATUS && !access_near_reset
+          && cycle - access_c0 < STAT_HISTORY - 8) begin
+        status_reads_timed++;
+        if (status_outputs(reg_rdata) != stat_history[(access_c0 + 3) % STAT_HISTORY]
+            && status_outputs(reg_rdata) != stat_history[(access_c0 + 4) % STAT_HISTORY])
+          fail($sformatf("STATUS 0x%03h read with C0 at edge %0d, but stat_error/done/busy were %03b and %03b in cycles C3 and C4",
+                         reg_rdata, access_c0, stat_history[(access_c0 + 3) % STAT_HISTORY],
+                         stat_history[(access_c0 + 4) % STAT_HISTORY]));
+      end
+    end
+    ack_counted_last = reg_ack;
   end
 
   // host streams: a dump beat holds until taken, no beats outside a transfer
@@ -286,6 +422,11 @@ module mce_tb;
     reg_ack_time = $realtime;
     reg_req = 1'b0;
     if (write && read_data != 0) fail($sformatf("reg_rdata 0x%0h after a write to 0x%03h", read_data, address));
+
+    // the other inputs are free while reg_req is low
+    reg_we = idle_random() % 2 == 1;
+    reg_addr = 10'(idle_random());
+    reg_wdata = idle_random();
     waited = 0;
     while (reg_ack) begin
       @(negedge clk_reg);
@@ -699,11 +840,17 @@ module mce_tb;
   endtask
 
   // runs
+  longint spin_flips = 0;
+  spin_image_t previous_spins;
   int busy_falls_at_start = 0;
   int busy_rises_at_start = 0;
 
   task automatic start_run(input int sweeps, input bit [31:0] command = CTRL_START);
     reg_write(ADDR_SWEEPS, sweeps);
+    start_command(command);
+  endtask
+
+  task automatic start_command(input bit [31:0] command);
     busy_cycles = 0;
     busy_falls_at_start = busy_falls;
     busy_rises_at_start = busy_rises;
@@ -739,7 +886,13 @@ module mce_tb;
     check_status(status, what);
     reg_expect(ADDR_SWEEP_COUNT, sweeps, {what, ": SWEEP_COUNT"});
     reg_expect(ADDR_CTRL, 0, {what, ": CTRL after the run"});
-    repeat (sweeps) model.sweep(lanes);
+    repeat (sweeps) begin
+      previous_spins = model.spin_bank;
+      model.sweep(lanes);
+      for (int word = 0; word < SPIN_BANKS * BANK_WORDS; word++)
+        spin_flips += $countones(previous_spins[word / BANK_WORDS][word % BANK_WORDS]
+                                 ^ model.spin_bank[word / BANK_WORDS][word % BANK_WORDS]);
+    end
   endtask
 
   task automatic checked_run(input int sweeps, input string what);
@@ -747,6 +900,147 @@ module mce_tb;
     wait_run_end(sweeps * sweep_length * 3 + 2000);
     finish_run(sweeps, STATUS_DONE, what);
     check_spins(what);
+  endtask
+
+  // Timed STATUS reads. The clocks run free, so the edge C0 of a read is
+  // known before it is raised, from the time of the last clk edge.
+  realtime clk_rise_time = 0;
+  longint clk_rise_edge = 0;
+  int window_reads_old = 0;
+  int window_reads_new = 0;
+  int window_offsets [16] = '{default: 0};
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    clk_rise_edge = cycle + 1;
+  end
+
+  function automatic longint edge_after(input realtime moment);
+    return clk_rise_edge + longint'($floor((moment - clk_rise_time) / period_ns)) + 1;
+  endfunction
+
+  // C0 of a read posted at this rising edge of clk_reg, or periods later:
+  // the master raises the request at the falling edge, the port samples it
+  // at the next rising edge, and C0 follows the rising edge after that.
+  function automatic longint posted_read_c0(input int periods);
+    return edge_after($realtime + (2 + periods) * REG_PERIOD_NS);
+  endfunction
+
+  // A register that changes at edge C2 or earlier is read new, and one that
+  // changes at C4 or later is read old.
+  function automatic void judge_window(input bit value, input bit old_value, input longint c0, input longint change,
+                                       input string what);
+    if (change >= c0 - 4 && change < c0 + 12) window_offsets[change - c0 + 4]++;
+    if (change >= c0 + 4) begin
+      window_reads_old++;
+      if (value != old_value)
+        fail($sformatf("%s %0d read with C0 at edge %0d, before it changes at edge %0d", what, value, c0, change));
+    end else if (change <= c0 + 2) begin
+      window_reads_new++;
+      if (value == old_value)
+        fail($sformatf("%s %0d read with C0 at edge %0d, after it changes at edge %0d", what, value, c0, change));
+    end else begin
+      fail($sformatf("%s read with C0 at edge %0d is not clear of its change at edge %0d", what, c0, change));
+    end
+  endfunction
+
+  function automatic string window_summary();
+    string text = $sformatf("%0d before the change and %0d after it, at C0 plus", window_reads_old, window_reads_new);
+    foreach (window_offsets[offset])
+      if (window_offsets[offset] > 0) text = {text, $sformatf(" %0d (%0d)", offset - 4, window_offsets[offset])};
+    return text;
+  endfunction
+
+  // Posts a STATUS read at the last clk_reg edge whose C0 is at most target,
+  // or at the first whose C0 is at least target.
+  task automatic timed_status_read(input longint target, input bit at_least, output bit [31:0] status,
+                                   output longint c0);
+    longint planned;
+    forever begin
+      @(posedge clk_reg);
+      planned = posted_read_c0(0);
+      if (at_least ? planned >= target : posted_read_c0(1) > target) break;
+    end
+    reg_read_filled(ADDR_STATUS, idle_random(), status);
+    c0 = read_c0;
+    if (c0 != planned) fail($sformatf("STATUS read taken with C0 at edge %0d, planned %0d", c0, planned));
+  endtask
+
+  // Ends a run of known length with a STATUS read whose window ends margin + 1
+  // cycles before BUSY falls, or begins margin cycles after. The run's length
+  // gives the fall in advance, and stat_busy shows it a cycle late.
+  task automatic run_end_with_read(input int sweeps, input bit after, input int margin, input string what);
+    longint fall;
+    longint c0;
+    bit [31:0] status;
+    wait_busy_cycles(1);
+    fall = busy_rise_cycle + longint'(sweeps) * sweep_length + RUN_TAIL_CYCLES - 1;
+    timed_status_read(after ? fall - 2 + margin : fall - 4 - margin, after, status, c0);
+    wait_run_end(sweeps * sweep_length * 3 + 2000);
+    judge_window(status[0], 1'b1, c0, busy_fall_cycle - 1, {what, ": BUSY"});
+  endtask
+
+  // Moves one beat at the next edge at which the stream lets it, and gives
+  // that edge. The load beat's data goes into the model, the dump beat is
+  // compared with it.
+  task automatic move_beat(input bit dump, input int beat, input string what, output longint moved);
+    bit [63:0] data = {idle_random(), idle_random()};
+    int waited = 0;
+    moved = -1;
+    while (moved < 0 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+      if (dump) begin
+        host_out_ready = 1'b1;
+        if (host_out_valid) begin
+          moved = cycle + 1;
+          if (host_out_data != model.spin_beat(beat))
+            fail($sformatf("%s: beat %0d is %016h, expected %016h", what, beat, host_out_data, model.spin_beat(beat)));
+        end
+      end else begin
+        host_in_valid = 1'b1;
+        host_in_data = data;
+        if (host_in_ready) begin
+          moved = cycle + 1;
+          model.load_spin_beat(beat, data);
+        end
+      end
+    end
+    @(negedge clk);
+    host_out_ready = 1'b0;
+    host_in_valid = 1'b0;
+    if (moved < 0) fail({what, ": beat not moved"});
+  endtask
+
+  // Transfer whose last beat the bench moves at an edge chosen against a
+  // STATUS read. XFER falls two edges after that beat, margin + 1 cycles
+  // after the read's window or margin cycles before it.
+  task automatic status_at_transfer_end(input bit dump, input int count, input bit after, input int margin);
+    int base = int'(idle_random() % SPIN_BEATS);
+    string what = $sformatf("XFER at the end of a %s of %0d beats", dump ? "dump" : "load", count);
+    longint c0;
+    longint moved;
+    longint last_moved;
+    bit [31:0] status;
+    host_command(dump, 1'b0, base, count);
+    for (int index = 0; index < count - 1; index++) move_beat(dump, (base + index) % SPIN_BEATS, what, moved);
+
+    // the last beat waits at its edge
+    @(posedge clk_reg);
+    c0 = posted_read_c0(0);
+    moved = after ? c0 - margin : c0 + 2 + margin;
+    fork
+      reg_read_filled(ADDR_STATUS, idle_random(), status);
+      begin
+        while (cycle < moved - 2) @(negedge clk);
+        move_beat(dump, (base + count - 1) % SPIN_BEATS, what, last_moved);
+      end
+    join
+    if (last_moved != moved) fail($sformatf("%s: last beat moved at edge %0d, planned %0d", what, last_moved, moved));
+    if (read_c0 != c0) fail($sformatf("%s: STATUS read taken with C0 at edge %0d, planned %0d", what, read_c0, c0));
+    judge_window(status[2], 1'b1, read_c0, last_moved + 2, what);
+    load_window = 1'b0;
+    dump_window = 1'b0;
   endtask
 
   // After a compute reset in mid-sweep every row segment holds its word from
@@ -946,13 +1240,24 @@ module mce_tb;
     $display("workload: %0d busy cycles for %0d sweeps", busy_cycles, sweeps);
     if (per_sweep > ((lanes == 16) ? 1152 : 2304)) fail($sformatf("sweep takes %0d cycles", per_sweep));
     if (busy_rises != 1 || busy_falls != 1) fail("stat_busy did not stay high through the sweeps");
+    spin_flips = 0;
     finish_run(sweeps, STATUS_DONE, "workload");
+
+    // activity of the sustained window, for power
+    $display("FIGURE sustained_cycles %0d", busy_cycles);
+    $display("FIGURE sustained_site_updates %0d", longint'(sweeps) * 2 * SITES);
+    $display("FIGURE sustained_spin_flips %0d", spin_flips);
+    $display("FIGURE sustained_register_accesses %0d", accesses_at_busy_fall - accesses_at_busy_rise);
+    $display("FIGURE sustained_host_beats %0d", beats_at_busy_fall - beats_at_busy_rise);
     check_spins("workload");
   endtask
 
   // idle: configuration writes while stopped must land
   task automatic test_idle();
     longint idle_start;
+    longint accesses;
+    longint writes;
+    longint beats;
     power_on_reset(1'b0);
     read_config();
     prepare_problem(0.3, 0.7);
@@ -967,6 +1272,9 @@ module mce_tb;
 
     // swap the temperatures and back, as a host does between runs
     idle_start = cycle;
+    accesses = register_accesses;
+    writes = config_writes;
+    beats = host_beats;
     $display("FIGURE idle_begin_ns %0d", longint'($realtime));
     repeat (500) @(negedge clk);
     model.heat_bath_table(0, 0.15);
@@ -980,6 +1288,12 @@ module mce_tb;
     while (cycle - idle_start < 2200) @(negedge clk);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     $display("idle: %0d cycles stopped", cycle - idle_start);
+
+    // activity of the idle window, for power
+    $display("FIGURE idle_cycles %0d", cycle - idle_start);
+    $display("FIGURE idle_config_writes %0d", config_writes - writes);
+    $display("FIGURE idle_register_accesses %0d", register_accesses - accesses);
+    $display("FIGURE idle_host_beats %0d", host_beats - beats);
     if (busy_rises != 1) fail("engine ran while idle");
 
     checked_run(1, "idle, rewritten tables");
@@ -1109,6 +1423,27 @@ module mce_tb;
     finish_run(3, STATUS_DONE, "run across register resets");
     check_spins("run across register resets");
     read_across_register_reset(24);
+    transfers_across_register_reset();
+  endtask
+
+  // rst_reg_n in the middle of a load and of a dump, which carry on
+  task automatic transfers_across_register_reset();
+    fork
+      load(1'b0, int'(idle_random() % SPIN_BEATS), 300, 20, 1'b1);
+      begin
+        wait (load_window && beats_moved >= 100);
+        reg_reset_pulse(1'b0);
+      end
+    join
+    fork
+      dump(1'b1, int'(idle_random() % BOND_BEATS), 600, 50, 1'b1);
+      begin
+        wait (dump_window && beats_moved >= 200);
+        reg_reset_pulse(1'b0);
+      end
+    join
+    check_status(STATUS_DONE, "after transfers across register resets");
+    check_spins("load across a register reset");
   endtask
 
   // rst_reg_n in the first cycles of a read of SWEEPS. The master drops its
@@ -1483,18 +1818,22 @@ module mce_tb;
     reg_write(ADDR_STATUS, STATUS_ERR_XFER);
     check_status(STATUS_DONE, "ERR_XFER cleared");
 
+    // the SWEEPS written while busy serves the next START
+    start_command(CTRL_START);
+    run_end_with_read(1, 1'b0, 0, "run of the SWEEPS written while busy");
+    finish_run(1, STATUS_DONE, "run of the SWEEPS written while busy");
+
     // START and STOP together run one sweep
     reg_write(ADDR_SWEEPS, 7);
-    busy_cycles = 0;
-    busy_falls_at_start = busy_falls;
-    reg_write(ADDR_CTRL, CTRL_START | CTRL_STOP);
-    wait_run_end(3 * sweep_length + 2000);
+    start_command(CTRL_START | CTRL_STOP);
+    run_end_with_read(1, 1'b1, 0, "START and STOP in one write");
     finish_run(1, STATUS_DONE, "START and STOP in one write");
     check_spins("START and STOP in one write");
 
     // STOP in mid-sweep
     start_run(5);
     check_status(STATUS_BUSY, "START clears DONE");
+    reg_expect(ADDR_SWEEP_COUNT, 0, "SWEEP_COUNT cleared by START");
     wait_busy_cycles(sweep_length * 2 / 5);
     reg_write(ADDR_CTRL, CTRL_STOP);
     reg_read(ADDR_CTRL, control);
@@ -1502,6 +1841,16 @@ module mce_tb;
     wait_run_end(3 * sweep_length + 2000);
     finish_run(1, STATUS_DONE, "STOP in mid-sweep");
     check_spins("STOP in mid-sweep");
+
+    // START and STOP in one write while busy: the START is refused, the STOP acts
+    start_run(0);
+    wait_busy_cycles(sweep_length / 3);
+    reg_write(ADDR_CTRL, CTRL_START | CTRL_STOP);
+    reg_expect(ADDR_CTRL, CTRL_STOP, "CTRL after START and STOP while busy");
+    run_end_with_read(1, 1'b1, 1, "START and STOP while busy");
+    if (busy_rises != busy_rises_at_start + 1) fail("START and STOP while busy restarted the engine");
+    finish_run(1, STATUS_DONE | STATUS_ERR_START, "START and STOP while busy");
+    reg_write(ADDR_STATUS, STATUS_ERR_START);
 
     // collisions during a load: the transfer keeps its own base and count
     rises = busy_rises;
@@ -1512,9 +1861,22 @@ module mce_tb;
     check_status(STATUS_DONE | STATUS_XFER, "load started");
     reg_write(ADDR_HOST_CMD, 32'h3);
     reg_write(ADDR_CTRL, CTRL_START);
+    reg_write(ADDR_CTRL, CTRL_START | CTRL_STOP);
     reg_write(ADDR_HOST_BASE, 0);
     reg_write(ADDR_HOST_COUNT, SPIN_BEATS);
+    reg_write(ADDR_SWEEPS, 1);
+
+    // table writes during a transfer are performed
+    begin
+      int tile = int'(idle_random() % TILES);
+      int word = int'(idle_random() % STATE_WORDS);
+      model.threshold[1][3] ^= 32'h4000_0000;
+      model.set_seed_word(tile, word, idle_random());
+      write_table_word(7 + 3);
+      write_table_word(14 + tile * STATE_WORDS + word);
+    end
     check_status(STATUS_DONE | STATUS_XFER | STATUS_ERR_START | STATUS_ERR_XFER, "START and HOST_CMD during a load");
+    reg_expect(ADDR_CTRL, 0, "CTRL after START and STOP during a load");
     host_send(1'b0, 1020, 8, 30, 1'b1);
     check_status(STATUS_DONE | STATUS_ERR_START | STATUS_ERR_XFER, "load finished");
     if (busy_rises != rises) fail("START during a load started the engine");
@@ -1524,6 +1886,12 @@ module mce_tb;
     host_receive(1'b0, 0, SPIN_BEATS, 60, 1'b1);
     reg_write(ADDR_STATUS, 32'hffff_ffff);
     check_status(STATUS_DONE, "errors cleared");
+
+    // the SWEEPS and table words written during the load serve the next run
+    start_command(CTRL_START);
+    run_end_with_read(1, 1'b0, 1, "run after writes during a load");
+    finish_run(1, STATUS_DONE, "run after writes during a load");
+    check_spins("run after writes during a load");
 
     // transfers of zero beats move nothing and end at once
     reg_write(ADDR_HOST_BASE, 5);
@@ -1545,6 +1913,12 @@ module mce_tb;
     check_status(STATUS_DONE, "dump of zero beats");
     reg_expect(ADDR_HOST_CMD, 3, "HOST_CMD after a dump of zero beats");
 
+    // STATUS read against the last beat of a transfer
+    for (int trial = 0; trial < 12; trial++)
+      status_at_transfer_end(trial % 2 == 1, 1 + trial % 3, (trial / 2) % 2 == 1, trial / 4);
+    $display("STATUS reads placed at a change: %s; %0d STATUS reads matched to the status outputs", window_summary(),
+             status_reads_timed);
+    if (window_reads_old == 0 || window_reads_new == 0) fail("STATUS reads not placed on both sides of a change");
     status_at_last_beat(40);
     check_status(STATUS_DONE, "after one-beat loads");
   endtask
@@ -1940,7 +2314,7 @@ module mce_tb;
       write_sweep_tables(changed, seeds_changed, boundary_seed_word(sweep));
 
       start_run(1);
-      wait_run_end(3 * sweep_length + 2000);
+      run_end_with_read(1, sweep % 2 == 1, (sweep / 2) % 3, what);
       finish_run(1, STATUS_DONE, what);
 
       // rows 0 to 2 of color 0 in planes 0 to 3 hold every planned site
@@ -1951,6 +2325,8 @@ module mce_tb;
 
     $display("thresholds: %0d sweeps, %0d seed words rewritten, %0d tests left open", sweep, seed_writes,
              open_total());
+    $display("STATUS reads placed at the end of a run: %s", window_summary());
+    if (window_reads_old == 0 || window_reads_new == 0) fail("STATUS reads not placed on both sides of the end of a run");
     if (open_total() > 0) fail($sformatf("%0d threshold tests left open after %0d sweeps", open_total(), sweep));
     check_spins("thresholds");
   endtask

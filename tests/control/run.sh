@@ -2,7 +2,7 @@
 # Builds the control unit test and runs it at several clock phases and seeds
 set -e
 cd "$(dirname "$0")/../.."
-out=build/rc/control
+out=${CONTROL_TEST_DIR:-build/rc/control}
 mkdir -p "$out"
 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
   --x-assign unique --x-initial unique \
