@@ -130,7 +130,8 @@ carries and the test or run that covers it. Bench runs are named by their
        protects a gate only from the metal on which it joins the net. No
        net is over the ratio limit.
      - ``make antenna`` in ``make signoff`` (run 022); ``make
-       antenna-fault`` removes one port diode and must see the check fail
+       antenna-fault`` removes the port diode of the input with the
+       highest ratio without it and must see the check fail (run 024)
    * - S5
      - A stream input reached 64 register enables through a hold delay at
        its pin (``host_out_ready`` to ``host_out_data``, ``host_in_valid``
@@ -145,9 +146,67 @@ carries and the test or run that covers it. Bench runs are named by their
        each cycle.
      - ``backpressure`` and ``workload`` (function); top setup over three
        placements (run 021) and in the release run (run 022)
+   * - S6
+     - The specification did not say in which compute cycle a register
+       read takes its value. A read port that loads its data a few cycles
+       late (mutant 108, the read data register loaded in every cycle)
+       passed every bench run, because no run read a register while it
+       changed.
+     - minor
+     - The register port section gives the window: the value of the
+       ``clk`` cycle that begins at the second or third edge after the
+       request reaches ``clk``. The RTL already had it.
+     - ``collide`` (STATUS read with the last beat of a transfer placed so
+       that XFER falls two or four edges after C0, and every STATUS read
+       against the status outputs) and ``thresholds`` (STATUS read against
+       the end of a run); mutant 108 is caught (run 023)
+   * - S7
+     - The merged top's GDS held the shapes of 100 cells twice (the tile's
+       standard cells and vias, and the cells that both banks share),
+       because the merge read each file into cells already read from
+       another. Masks were unaffected, but every shape of those cells was
+       doubled for the chip's merge.
+     - minor
+     - Each GDS is read with later copies of a cell skipped, and the
+       stream stops if a skipped copy draws other shapes than the first.
+     - ``flow/reports/gds_compare.py``: 1.2's and the new GDS equal layer
+       by layer, one copy of each cell (run 024); DRC and LVS in the
+       release run
+   * - S8
+     - The antenna fault case removed the diode of one named tile input,
+       so a top that routed that input shorter would have left the check
+       without a fault that it must find.
+     - minor
+     - ``make antenna-fault`` measures every tile input without its diode
+       on the routed top and removes the diode of the highest.
+     - ``make antenna-fault`` (run 024 and the release run)
+   * - S9
+     - An ECO wrote the functional timing models of the changed level but
+       not its scan shift models, so a part mended by ECO came with shift
+       models of the release it replaced.
+     - minor
+     - ``make eco`` writes the shift models with the hand-off's scripts,
+       and ``make handoff-check`` times every ECO's models of both modes
+       against the ECO's layout.
+     - ``make handoff-check`` and ``handoff-check-shift-fault`` with both
+       ECO builds (run 024 and the release run)
+   * - S10
+     - DONE rises one ``clk`` cycle after BUSY falls, while the plan said
+       that it rises when BUSY falls. A STATUS read whose value is taken in
+       that cycle sees neither bit, and software that waits for BUSY to
+       fall and then takes the same read's DONE as the outcome would see a
+       run that neither runs nor has ended.
+     - minor
+     - The specification now gives the cycle, and tells software to poll
+       DONE. The design is unchanged.
+     - every bench run: ``stat_done`` must rise exactly one cycle after
+       ``stat_busy`` falls, and every STATUS read must match the status
+       outputs (run 023)
 
-Three pieces of logic survived every bench run as mutants, so no port shows
-them in those runs. Each is a finding of its own.
+Three pieces of logic of the top, and one of the tile, survive every bench
+run as mutants, so no port shows them in those runs. Each is a finding of its
+own. They were read again for release 1.3, after the register read window
+was specified, and none can yet be told apart at the ports (run 023).
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +223,9 @@ them in those runs. Each is a finding of its own.
        the idle-power target rests on.
      - minor
      - No change to the design. An own check counts the root gate's edges.
+       Every flop under the root gate either reloads a value that nothing
+       reads or waits for a valid bit, so only clock power changes. The
+       tile's own mutant of the same enable (106) is the same case.
      - ``clock-stop``: no edge of any tile's root clock in the idle window
        other than the two cycles that each configuration write opens, and
        edges while a sweep runs; its fault run holds the gate open and
@@ -172,7 +234,9 @@ them in those runs. Each is a finding of its own.
      - The register port's access pulse needs no reset of its own. Its next
        value is zero while the compute side is in reset, because the request
        synchronizer is reset too, and a compute reset lasts at least 16
-       cycles.
+       cycles. Without it, a stray pulse after reset would read CTRL, whose
+       address the reset sets, and its data is overwritten by the next
+       access before an acknowledge can carry it.
      - minor
      - The reset stays. It keeps the pulse defined from the start of a
        reset rather than from the first clock edge in it, at the cost of

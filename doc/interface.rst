@@ -211,10 +211,12 @@ REVISION gives the release of the design, with the major number in bits
 1.2), and release 1.1 reads 0x11. Release 1.0 has no such field and reads 0
 in bits 23:16, so software can tell the releases apart by that byte. Bits 31:24 of CONFIG read 0.
 
-STATUS bits BUSY and XFER follow the hardware. DONE is set when a run ends and
-cleared by START. ``stat_busy``, ``stat_done`` and ``stat_error`` show BUSY,
-DONE and the OR of the error bits one ``clk`` cycle later than STATUS holds
-them. The error bits are sticky and are set as follows.
+STATUS bits BUSY and XFER follow the hardware. DONE is set at the ``clk``
+edge after the one at which BUSY falls, and cleared by START. A read whose
+value is taken in the cycle between those edges sees neither bit, so
+software that waits for the end of a run should poll DONE. ``stat_busy``,
+``stat_done`` and ``stat_error`` show BUSY, DONE and the OR of the error
+bits one ``clk`` cycle later than STATUS holds them. The error bits are sticky and are set as follows.
 
 .. list-table::
    :header-rows: 1

@@ -220,8 +220,9 @@ Control
 START (with SWEEPS = N) begins a run of N sweeps, or an endless one for N = 0.
 STOP ends the run at the end of the current sweep. BUSY is high from START
 until the last write-back of the run, and the tiles' ``run`` input follows it.
-SWEEP_COUNT counts sweeps whose last update has been issued. DONE rises when
-BUSY falls. The outcome of every collision is in the interface document.
+SWEEP_COUNT counts sweeps whose last update has been issued. DONE rises one
+cycle after BUSY falls. The outcome of every collision is in the interface
+document.
 
 Threshold writes go to all four tiles at once, seed writes to one. Both are
 discarded while BUSY is high, so a table never changes inside a run.
