@@ -7,8 +7,10 @@ uncertainty; before the clock tree the clocks are ideal and the wires are
 placement estimates, so those figures are estimates. Area is standard-cell
 area without macros. ``signoff.csv`` holds the figures of the last whole
 sign-off runs, which later runs are compared with. Runs 005 (own checks),
-010 (mutants), 011 (power), 012 (hand-off views), 019 (power by group) and
-020 (antennas in the GDS) have no row of their own.
+010 (mutants), 011 (power), 012 (hand-off views), 019 (power by group),
+020 (antennas in the GDS), 023 (the register read window and the bench) and
+024 (the merged GDS, the antenna fault and the ECO's shift models) have no
+row of their own.
 Runs 013, 014, 017, 018 and 022 are each one ``make signoff`` from a clean
 checkout. Release 1.0 rests on run 014, release 1.1 on run 018, in which
 the rehearsed ECO of run 016 was signed off too, and release 1.2 on run 022,
