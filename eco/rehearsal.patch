@@ -1,6 +1,8 @@
 Rehearsal ECO of mce_top: CONFIG reports revision 8'h13, and stat_done is a
 one-cycle pulse in the cycle after STATUS.DONE rises. The bench's part checks
-the pulse in every run, and design.json gives every run +expected_revision=13.
+the pulse in every run and leaves stat_done out of the match of each STATUS
+read with the status outputs, and design.json gives every run
++expected_revision=13.
 Apply with patch -p1 from the project root.
 
 --- a/rtl/mce_pkg.sv
@@ -38,7 +40,7 @@ Apply with patch -p1 from the project root.
  
 --- a/tb/mce_tb.sv
 +++ b/tb/mce_tb.sv
-@@ -164,6 +164,24 @@
+@@ -190,6 +190,24 @@
      busy_last = stat_busy;
    end
  
@@ -63,7 +65,21 @@ Apply with patch -p1 from the project root.
    // ports held quiet in reset
    int core_reset_edges = 0;
    int reg_reset_edges = 0;
-@@ -436,7 +454,6 @@
+@@ -303,10 +321,11 @@
+   logic [2:0] stat_history [STAT_HISTORY];
+   int status_reads_timed = 0;
+ 
+-  always @(negedge clk) stat_history[cycle % STAT_HISTORY] = {stat_error, stat_done, stat_busy};
++  always @(negedge clk) stat_history[cycle % STAT_HISTORY] = {stat_error, 1'b0, stat_busy};
+ 
++  // stat_done is a pulse, which the monitor above checks
+   function automatic bit [2:0] status_outputs(input bit [31:0] status);
+-    return {|status[10:8], status[1], status[0]};
++    return {|status[10:8], 1'b0, status[0]};
+   endfunction
+ 
+   // accesses and beats counted for the power windows
+@@ -577,7 +596,6 @@
      reg_read(ADDR_STATUS, status);
      if (status != expected) fail($sformatf("%s: STATUS 0x%03h, expected 0x%03h", what, status, expected));
      @(negedge clk);
