@@ -170,8 +170,8 @@ carries and the test or run that covers it. Bench runs are named by their
      - Each GDS is read with later copies of a cell skipped, and the
        stream stops if a skipped copy draws other shapes than the first.
      - ``flow/reports/gds_compare.py``: 1.2's and the new GDS equal layer
-       by layer, one copy of each cell (run 024); DRC and LVS in the
-       release run
+       by layer, one copy of each cell (runs 024 and 025); DRC and LVS
+       in run 025
    * - S8
      - The antenna fault case removed the diode of one named tile input,
        so a top that routed that input shorter would have left the check
@@ -179,7 +179,7 @@ carries and the test or run that covers it. Bench runs are named by their
      - minor
      - ``make antenna-fault`` measures every tile input without its diode
        on the routed top and removes the diode of the highest.
-     - ``make antenna-fault`` (run 024 and the release run)
+     - ``make antenna-fault`` (runs 024 and 025)
    * - S9
      - An ECO wrote the functional timing models of the changed level but
        not its scan shift models, so a part mended by ECO came with shift
@@ -189,7 +189,7 @@ carries and the test or run that covers it. Bench runs are named by their
        and ``make handoff-check`` times every ECO's models of both modes
        against the ECO's layout.
      - ``make handoff-check`` and ``handoff-check-shift-fault`` with both
-       ECO builds (run 024 and the release run)
+       ECO builds (runs 024 and 025)
    * - S10
      - DONE rises one ``clk`` cycle after BUSY falls, while the plan said
        that it rises when BUSY falls. A STATUS read whose value is taken in

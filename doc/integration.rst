@@ -9,12 +9,17 @@ north edge and wires the host stream, register port, status, resets and scan
 to the same edge. What the ports do is in *Skowhegan-MCE interface*, and the
 floorplan and clocking are in *Skowhegan-MCE plan*.
 
-These notes cover release 1.2, which rests on run 022, a whole ``make
-signoff`` from a clean checkout at commit dd865e2 in which ``mce_tile``,
+These notes cover release 1.3, which rests on run 025, a whole ``make
+signoff`` from a clean checkout at commit 8065a9d in which ``mce_tile``,
 ``mce_top``, the rehearsed ECO of the top and the ECO example of the tile
 gave SIGNOFF PASS and every one of the project's own checks passed, the
-strict antenna deck on both GDS among them. Releases 1.1 and 1.2 keep
-release 1.0's outline and pins shape for shape. The sections from Views to
+strict antenna deck on both GDS among them. Release 1.3 has the masks of
+release 1.2 (both routed DEF are equal byte for byte, and both GDS equal
+1.2's layer by layer), so the figures of release 1.2 below hold for it too.
+It differs from 1.2 in its merged GDS, which now holds each cell once, in
+the scan shift models that an ECO writes, and in the specification of a
+register read's cycle and of DONE's. Releases 1.1 to 1.3 keep release 1.0's
+outline and pins shape for shape. The sections from Views to
 IR drop were written for release 1.0 and give its figures, from run 013.
 The figures of later releases that differ are below. The sections on spare
 cells, revision and ECOs (release 1.1), on antennas and on scan shift
@@ -743,9 +748,10 @@ Beside the sign-off's check of the database, ``make antenna`` runs a
 stricter form of the kit's antenna deck on the tile's GDS and on the merged
 top's. In it a diffusion protects a gate only from the metal on which it
 joins the net, so it also sees a tile input whose only diffusion is the
-top's driver, reached on a high metal. In release 1.2 it finds no marker
-at either level (run 022). Without the tile's port diodes the merged top
-would have 57 nets over the limit of 200, up to 810 (run 020).
+top's driver, reached on a high metal. In releases 1.2 and 1.3 it finds no
+marker at either level (runs 022 and 025). Without the tile's port diodes
+the merged top of release 1.3 would have 45 nets over the limit of 200, up
+to 576 on ``op_spin_zp[13]`` of ``u_tile1`` (run 025).
 
 Scan shift timing
 -----------------

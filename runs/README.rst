@@ -11,11 +11,12 @@ sign-off runs, which later runs are compared with. Runs 005 (own checks),
 020 (antennas in the GDS), 023 (the register read window and the bench) and
 024 (the merged GDS, the antenna fault and the ECO's shift models) have no
 row of their own.
-Runs 013, 014, 017, 018 and 022 are each one ``make signoff`` from a clean
-checkout. Release 1.0 rests on run 014, release 1.1 on run 018, in which
-the rehearsed ECO of run 016 was signed off too, and release 1.2 on run 022,
-in which the tile's ECO example was signed off as well. The top's area counts the spare
-cells from run 015 on.
+Runs 013, 014, 017, 018, 022 and 025 are each one ``make signoff`` from a
+clean checkout. Release 1.0 rests on run 014, release 1.1 on run 018, in
+which the rehearsed ECO of run 016 was signed off too, release 1.2 on run
+022, in which the tile's ECO example was signed off as well, and release 1.3
+on run 025, whose layouts are those of run 022. The top's area counts the
+spare cells from run 015 on.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +333,26 @@ cells from run 015 on.
      - 331,442
    * - `022 <022_make_signoff_release_1_2.rst>`_
      - dd865e2
+     - top
+     - make signoff, PASS
+     - +0.597
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 430,840
+   * - `025 <025_make_signoff_release_1_3.rst>`_
+     - 8065a9d
+     - tile
+     - make signoff, PASS
+     - +0.545
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 331,442
+   * - `025 <025_make_signoff_release_1_3.rst>`_
+     - 8065a9d
      - top
      - make signoff, PASS
      - +0.597

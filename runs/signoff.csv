@@ -1,8 +1,17 @@
 name,figure,value
 mce_tile,bench_idle_begin_ns,148822
+mce_tile,bench_idle_config_writes,28
+mce_tile,bench_idle_cycles,2290
 mce_tile,bench_idle_end_ns,168292
+mce_tile,bench_idle_host_beats,0
+mce_tile,bench_idle_register_accesses,28
 mce_tile,bench_sustained_begin_ns,84643
+mce_tile,bench_sustained_cycles,4363
 mce_tile,bench_sustained_end_ns,121729
+mce_tile,bench_sustained_host_beats,0
+mce_tile,bench_sustained_register_accesses,1
+mce_tile,bench_sustained_site_updates,262144
+mce_tile,bench_sustained_spin_flips,59825
 mce_tile,bench_sweep_cycles,1090
 mce_tile,cell_area_um2,331442
 mce_tile,core_area_um2,569609
@@ -17,9 +26,18 @@ mce_tile,synth_cells,17142
 mce_tile,timed_endpoints,11005
 mce_tile,wire_length_um,1.26184e+06
 mce_tile_eco,bench_idle_begin_ns,148822
+mce_tile_eco,bench_idle_config_writes,28
+mce_tile_eco,bench_idle_cycles,2290
 mce_tile_eco,bench_idle_end_ns,168292
+mce_tile_eco,bench_idle_host_beats,0
+mce_tile_eco,bench_idle_register_accesses,28
 mce_tile_eco,bench_sustained_begin_ns,84643
+mce_tile_eco,bench_sustained_cycles,4363
 mce_tile_eco,bench_sustained_end_ns,121729
+mce_tile_eco,bench_sustained_host_beats,0
+mce_tile_eco,bench_sustained_register_accesses,1
+mce_tile_eco,bench_sustained_site_updates,262144
+mce_tile_eco,bench_sustained_spin_flips,59825
 mce_tile_eco,bench_sweep_cycles,1090
 mce_tile_eco,cell_area_um2,331442
 mce_tile_eco,core_area_um2,569609
@@ -34,9 +52,18 @@ mce_tile_eco,synth_cells,17159
 mce_tile_eco,timed_endpoints,11005
 mce_tile_eco,wire_length_um,1.26446e+06
 mce_top,bench_idle_begin_ns,148822
+mce_top,bench_idle_config_writes,28
+mce_top,bench_idle_cycles,2290
 mce_top,bench_idle_end_ns,168292
+mce_top,bench_idle_host_beats,0
+mce_top,bench_idle_register_accesses,28
 mce_top,bench_sustained_begin_ns,84643
+mce_top,bench_sustained_cycles,4363
 mce_top,bench_sustained_end_ns,121729
+mce_top,bench_sustained_host_beats,0
+mce_top,bench_sustained_register_accesses,1
+mce_top,bench_sustained_site_updates,262144
+mce_top,bench_sustained_spin_flips,59825
 mce_top,bench_sweep_cycles,1090
 mce_top,cell_area_um2,430840
 mce_top,core_area_um2,3.3847e+06
@@ -46,15 +73,24 @@ mce_top,exceptions,18
 mce_top,hold_slack_ns,0.069124
 mce_top,max_delays_ns,68.5
 mce_top,period_ns,8.5
-mce_top,power_mw,195.555
+mce_top,power_mw,195.556
 mce_top,setup_slack_ns,0.596661
 mce_top,synth_cells,8804
 mce_top,timed_endpoints,21738
 mce_top,wire_length_um,2.60266e+06
 mce_top_eco,bench_idle_begin_ns,148822
+mce_top_eco,bench_idle_config_writes,28
+mce_top_eco,bench_idle_cycles,2290
 mce_top_eco,bench_idle_end_ns,168292
+mce_top_eco,bench_idle_host_beats,0
+mce_top_eco,bench_idle_register_accesses,28
 mce_top_eco,bench_sustained_begin_ns,84643
+mce_top_eco,bench_sustained_cycles,4363
 mce_top_eco,bench_sustained_end_ns,121729
+mce_top_eco,bench_sustained_host_beats,0
+mce_top_eco,bench_sustained_register_accesses,1
+mce_top_eco,bench_sustained_site_updates,262144
+mce_top_eco,bench_sustained_spin_flips,59825
 mce_top_eco,bench_sweep_cycles,1090
 mce_top_eco,cell_area_um2,430840
 mce_top_eco,core_area_um2,3.3847e+06
@@ -64,7 +100,7 @@ mce_top_eco,exceptions,18
 mce_top_eco,hold_slack_ns,0.069124
 mce_top_eco,max_delays_ns,68.5
 mce_top_eco,period_ns,8.5
-mce_top_eco,power_mw,195.561
+mce_top_eco,power_mw,195.562
 mce_top_eco,setup_slack_ns,0.596756
 mce_top_eco,synth_cells,8814
 mce_top_eco,timed_endpoints,21741
