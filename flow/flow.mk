@@ -48,7 +48,7 @@ $(eval $(call stamp_rule,mce_tile-3_scan,flow/mce_tile/scan.tcl flow/common/scan
 $(TILE_DIR)/3_scan.odb : $(TILE_DIR)/2_pdn.odb $(STAMP_DIR)/mce_tile-3_scan.sha
 	$(call pnr,mce_tile,$(TILE_NETLIST),$(TILE_SDC),scan)
 
-$(eval $(call stamp_rule,mce_tile-4_gplace,$(TILE_SDC) flow/mce_tile/gplace.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/stage_gate.tcl))
+$(eval $(call stamp_rule,mce_tile-4_gplace,$(TILE_SDC) flow/mce_tile/gplace.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/stage_gate.tcl tools/hooks/placement_groups.tcl))
 $(TILE_DIR)/4_gplace.odb : $(TILE_DIR)/3_scan.odb $(STAMP_DIR)/mce_tile-4_gplace.sha
 	$(call pnr,mce_tile,$(TILE_NETLIST),$(TILE_SDC),gplace)
 	$(call no_unmatched,mce_tile,gplace)

@@ -2,7 +2,8 @@
 // words. Every tap is at least 24 words back, so one advance makes LANES new
 // words from the current state and shifts the state by LANES. State word 0 is
 // the oldest and word 60 the newest, and the LANES newest go to the lanes.
-// Each word has its own clock gate, opened by an advance or by its seed write.
+// Each byte of each word has its own clock gate, opened by an advance or by
+// the word's seed write, so that a gate's flops can be placed together.
 module mce_lfg
   import mce_pkg::*;
 (
@@ -29,7 +30,6 @@ module mce_lfg
   for (genvar j = 0; j < LFG_WORDS; j++) begin : g_word
     logic [31:0] shifted;
     logic seed_write;
-    logic word_clk;
     logic [31:0] word;
 
     if (j < FRESH_BASE) begin : g_shift
@@ -40,15 +40,21 @@ module mce_lfg
 
     assign seed_write = seed_valid && seed_index == 6'(j);
 
-    mce_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (advance || seed_write),
-      .test_enable(test_mode),
-      .gclk       (word_clk)
-    );
+    // The state is placed in bit slices, which spread a word over the whole
+    // generator, while the eight flops of a byte can stand together.
+    for (genvar k = 0; k < 4; k++) begin : g_byte
+      logic byte_clk;
 
-    always_ff @(posedge word_clk)
-      word <= seed_write ? seed_data : shifted;
+      mce_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (advance || seed_write),
+        .test_enable(test_mode),
+        .gclk       (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk)
+        word[8*k +: 8] <= seed_write ? seed_data[8*k +: 8] : shifted[8*k +: 8];
+    end
 
     assign state[j] = word;
   end

@@ -6,6 +6,27 @@ read_sdc $::env(SDC)
 wire_estimates
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_*_16}
 
+# The generator's state is placed in bit slices, which spread each word over
+# the whole generator. Each byte of a word has its own clock gate, and the
+# gate and its eight flops are placed as one group, so that its leaf wire
+# stays short. Grouping whole words cut the tree further but lengthened the
+# data wires by more.
+set placement_groups {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match "u_lfg.*" [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set group [list [$inst getName]]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend group [[$iterm getInst] getName]
+    }
+  }
+  lappend placement_groups $group
+}
+puts "generator placement groups: [llength $placement_groups]"
+tool_hook placement_groups
+
 global_placement -density 0.62 -timing_driven -routability_driven
 
 set scan_chains {{0 clk} {1 clk} {2 clk}}
