@@ -8,7 +8,7 @@ module control_tb;
   localparam int SWEEP_CYCLES = 200;
 
   // revision 1.2 in bits 23:16, written out so that a wrong package value fails
-  localparam logic [31:0] CONFIG_WORD = {8'd0, 8'h12, 8'(TILES), 8'(LANES)};
+  localparam logic [31:0] CONFIG_WORD = {8'd0, 8'h14, 8'(TILES), 8'(LANES)};
 
   // clocks, with the register clock started at a chosen phase
   logic clk = 1'b0;
