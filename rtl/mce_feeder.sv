@@ -304,23 +304,28 @@ module mce_feeder
   // Host read data. A beat's words sit in the capture registers three cycles
   // after hr_valid, and only the banks that the beat read have their capture
   // valid bit set, so an AND-OR picks them. A beat of bond banks 6 or 7 reads
-  // no bank and returns 0.
+  // no bank and returns 0. The AND-OR also waits for the host read, because
+  // the capture valid bits are set by every sweep read too, and the sweep's
+  // data would otherwise ripple through it in every cycle.
   logic host_data_clk;
+  logic host_pick;
   logic [63:0] host_word;
+
+  assign host_pick = host_read_q[HOST_READ_LATENCY-1];
 
   always_comb begin
     host_word = '0;
     for (int b = 0; b < SPIN_BANKS; b++) begin
-      host_word[16*(b%4) +: 16] = host_word[16*(b%4) +: 16] | (spin_capture[b] & {16{spin_captured_q[b]}});
+      host_word[16*(b%4) +: 16] = host_word[16*(b%4) +: 16] | (spin_capture[b] & {16{spin_captured_q[b] && host_pick}});
     end
     for (int d = 0; d < BOND_BANKS; d++) begin
-      host_word = host_word | (bond_capture[d] & {BOND_BITS{bond_captured_q[d]}});
+      host_word = host_word | (bond_capture[d] & {BOND_BITS{bond_captured_q[d] && host_pick}});
     end
   end
 
   mce_clock_gate u_host_data_gate (
     .clk        (clk),
-    .enable     (host_read_q[HOST_READ_LATENCY-1]),
+    .enable     (host_pick),
     .test_enable(test_mode),
     .gclk       (host_data_clk)
   );

@@ -272,6 +272,20 @@ module mce_network
     always_ff @(posedge operand_clk) begin
       replica_q <= tag.replica;
       spin_q <= spin_lanes;
+    end
+
+    // A row's bonds serve both replicas, so at 16 lanes they load with
+    // replica 0 and stay for replica 1. At 8 lanes each half has its own.
+    logic bond_clk;
+
+    mce_clock_gate u_bond_gate (
+      .clk        (clk),
+      .enable     (write_valid_chain[0] && (HALVES > 1 || !tag.replica)),
+      .test_enable(test_mode),
+      .gclk       (bond_clk)
+    );
+
+    always_ff @(posedge bond_clk) begin
       bond_q <= bond_lanes;
     end
 
@@ -345,6 +359,12 @@ module mce_network
   for (genvar t = 0; t < TILES; t++) begin : g_check
     tile_latency : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       res_valid[t] == write_valid_chain[WRITE_STAGES-1]);
+
+    // the bonds held for replica 1 are those that it would have loaded
+    if (HALVES == 1) begin : g_bond_check
+      bond_held : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+        write_valid_chain[0] && tag.replica |-> g_tile[t].bond_q == g_tile[t].bond_lanes);
+    end
   end
 `endif
 

@@ -77,7 +77,18 @@ module mce_tile
     else
       config_valid <= cfg_valid;
 
-  always_ff @(posedge root_clk) begin
+  // Address and data are read only while config_valid is high, so they load
+  // only with a write.
+  logic config_clk;
+
+  mce_clock_gate u_config_gate (
+    .clk        (root_clk),
+    .enable     (cfg_valid),
+    .test_enable(test_mode),
+    .gclk       (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     config_addr <= cfg_addr;
     config_data <= cfg_data;
   end
