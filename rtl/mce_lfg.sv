@@ -44,6 +44,7 @@ module mce_lfg
     // generator, while the eight flops of a byte can stand together.
     for (genvar k = 0; k < 4; k++) begin : g_byte
       logic byte_clk;
+      logic [7:0] byte_q;
 
       mce_clock_gate u_gate (
         .clk        (clk),
@@ -53,7 +54,9 @@ module mce_lfg
       );
 
       always_ff @(posedge byte_clk)
-        word[8*k +: 8] <= seed_write ? seed_data[8*k +: 8] : shifted[8*k +: 8];
+        byte_q <= seed_write ? seed_data[8*k +: 8] : shifted[8*k +: 8];
+
+      assign word[8*k +: 8] = byte_q;
     end
 
     assign state[j] = word;

@@ -12,7 +12,8 @@ POWER_COLUMNS = ["internal_w", "switching_w", "leakage_w", "total_w"]
 FLOP = re.compile(r"^sg13g2_(s?df|dl[hl])")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)")
-STATE_FLOP = re.compile(r"^u_lfg\.g_word\[\d+\]\.word\[\d+\]")
+# Release 1.3 named them word[b], later releases g_byte[k].byte_q[b]
+STATE_FLOP = re.compile(r"^u_lfg\.g_word\[\d+\]\.(word|g_byte\[\d+\]\.byte_q)\[\d+\]")
 
 
 def fail(message):
