@@ -8,6 +8,7 @@ module mce_control
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        acc_valid,
   input  logic        acc_we,
@@ -106,11 +107,59 @@ module mce_control
   assign err_set[2] = cmd_write & ~cmd_ok;
   assign err_clear = (write & hit_status) ? acc_wdata[10:8] : 3'b000;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // SWEEPS, HOST_BASE and HOST_COUNT are clocked only by their writes,
+  // through gates that take the place of their flops' enables.
+  logic sweeps_clk;
+  logic base_clk;
+  logic count_clk;
+
+  mce_clock_gate u_sweeps_gate (
+    .clk        (clk),
+    .enable     (write && hit_sweeps),
+    .test_enable(test_mode),
+    .gclk       (sweeps_clk)
+  );
+
+  mce_clock_gate u_base_gate (
+    .clk        (clk),
+    .enable     (write && hit_base),
+    .test_enable(test_mode),
+    .gclk       (base_clk)
+  );
+
+  mce_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (write && hit_count),
+    .test_enable(test_mode),
+    .gclk       (count_clk)
+  );
+
+  always_ff @(posedge sweeps_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweeps <= '0;
+    end else begin
+      sweeps <= acc_wdata;
+    end
+  end
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_base <= '0;
+    end else begin
+      host_base <= acc_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_count <= '0;
+    end else begin
+      host_count <= acc_wdata[12:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_cmd <= '0;
       done <= 1'b0;
       err_cfg <= 1'b0;
@@ -121,15 +170,6 @@ module mce_control
       eng_stop <= 1'b0;
       xfer_start <= 1'b0;
     end else begin
-      if (write && hit_sweeps) begin
-        sweeps <= acc_wdata;
-      end
-      if (write && hit_base) begin
-        host_base <= acc_wdata[11:0];
-      end
-      if (write && hit_count) begin
-        host_count <= acc_wdata[12:0];
-      end
       if (cmd_ok) begin
         host_cmd <= acc_wdata[1:0];
       end
@@ -167,15 +207,29 @@ module mce_control
     if (!rst_n) begin
       cfg_wake <= '0;
       cfg_valid <= '0;
-      cfg_addr <= '0;
-      cfg_data <= '0;
     end else begin
       cfg_wake <= cfg_ok ? wake_mask : 4'b0000;
       cfg_valid <= cfg_wake;
-      if (cfg_ok) begin
-        cfg_addr <= hit_threshold ? {3'b000, acc_addr[3:0]} : {1'b1, acc_addr[5:0]};
-        cfg_data <= acc_wdata;
-      end
+    end
+  end
+
+  // address and data of a configuration write, clocked only by it
+  logic cfg_clk;
+
+  mce_clock_gate u_cfg_gate (
+    .clk        (clk),
+    .enable     (cfg_ok),
+    .test_enable(test_mode),
+    .gclk       (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr <= '0;
+      cfg_data <= '0;
+    end else begin
+      cfg_addr <= hit_threshold ? {3'b000, acc_addr[3:0]} : {1'b1, acc_addr[5:0]};
+      cfg_data <= acc_wdata;
     end
   end
 

@@ -74,8 +74,12 @@ module mce_feeder
   logic [BOND_BANKS-1:0] bond_en_q;
   logic [BOND_BANKS-1:0] bond_read_q;
   logic [BOND_BANKS-1:0] bond_captured_q;
-  logic [BOND_BANKS-1:0] bond_hauled_q;
   logic [BOND_BANKS-1:0][BOND_BITS-1:0] bond_capture;
+
+  // A row's bonds are read a cycle after the sequencer asks for them, so that
+  // with a single haul they reach the operand registers at edge 4.
+  logic bond_read_late;
+  logic [BANK_ADDR_BITS-1:0] bond_read_addr_late;
 
   logic [BANK_ADDR_BITS-1:0] host_addr;
   logic [BANK_ADDR_BITS-1:0] write_back_addr;
@@ -93,7 +97,7 @@ module mce_feeder
   for (genvar d = 0; d < BOND_BANKS; d++) begin : g_bond_request
     localparam logic [2:0] BANK = 3'(d);
     assign bond_write[d] = hw_valid && hw_bonds && hw_beat[11:9] == BANK;
-    assign bond_request[d] = bond_read || bond_write[d] || (hr_valid && hr_bonds && hr_beat[11:9] == BANK);
+    assign bond_request[d] = bond_read_late || bond_write[d] || (hr_valid && hr_bonds && hr_beat[11:9] == BANK);
   end
 
   // enables and valid bits
@@ -116,7 +120,8 @@ module mce_feeder
       bond_we <= '0;
       bond_read_q <= '0;
       bond_captured_q <= '0;
-      bond_hauled_q <= '0;
+      bond_read_late <= 1'b0;
+      bond_read_addr_late <= '0;
       host_write_q <= 1'b0;
       host_read_q <= '0;
       hr_data_valid <= 1'b0;
@@ -129,7 +134,8 @@ module mce_feeder
       bond_we <= bond_write;
       bond_read_q <= bond_en_q & ~bond_we;
       bond_captured_q <= bond_read_q;
-      bond_hauled_q <= bond_captured_q;
+      bond_read_late <= bond_read;
+      bond_read_addr_late <= bond_read_addr;
       host_write_q <= hw_valid;
       host_read_q <= {host_read_q[HOST_READ_LATENCY-2:1], hr_valid};
       hr_data_valid <= host_read_q[HOST_READ_LATENCY-1];
@@ -228,14 +234,10 @@ module mce_feeder
   for (genvar d = 0; d < BOND_BANKS; d++) begin : g_bond
     logic pin_clk;
     logic data_pin_clk;
-    logic capture_clk;
-    logic first_haul_clk;
-    logic second_haul_clk;
     logic [BANK_ADDR_BITS-1:0] addr_q;
     logic [BOND_BITS-1:0] wdata_q;
     logic [BOND_BITS-1:0] capture_q;
-    logic [BOND_BITS-1:0] first_haul_q;
-    logic [BOND_BITS-1:0] second_haul_q;
+    logic [BOND_BITS-1:0] haul_q;
 
     mce_clock_gate u_pin_gate (
       .clk        (clk),
@@ -251,30 +253,9 @@ module mce_feeder
       .gclk       (data_pin_clk)
     );
 
-    mce_clock_gate u_capture_gate (
-      .clk        (clk),
-      .enable     (bond_read_q[d]),
-      .test_enable(test_mode),
-      .gclk       (capture_clk)
-    );
-
-    mce_clock_gate u_first_haul_gate (
-      .clk        (clk),
-      .enable     (bond_captured_q[d]),
-      .test_enable(test_mode),
-      .gclk       (first_haul_clk)
-    );
-
-    mce_clock_gate u_second_haul_gate (
-      .clk        (clk),
-      .enable     (bond_hauled_q[d]),
-      .test_enable(test_mode),
-      .gclk       (second_haul_clk)
-    );
-
     // pins
     always_ff @(posedge pin_clk) begin
-      addr_q <= (hw_valid || hr_valid) ? host_addr : bond_read_addr;
+      addr_q <= (hw_valid || hr_valid) ? host_addr : bond_read_addr_late;
     end
 
     always_ff @(posedge data_pin_clk) begin
@@ -284,21 +265,43 @@ module mce_feeder
     assign bond_addr[d] = addr_q;
     assign bond_wdata[d] = wdata_q;
 
-    // capture and two hauls
-    always_ff @(posedge capture_clk) begin
-      capture_q <= bond_rdata[d];
-    end
+    // Capture and haul, with gates for each tile's slice. A word spreads over
+    // the bank's whole pin edge and then parts for the four tiles, while a
+    // slice's registers lie together.
+    for (genvar t = 0; t < TILES; t++) begin : g_slice
+      logic capture_clk;
+      logic haul_clk;
+      logic [ROW_BITS-1:0] capture_slice_q;
+      logic [ROW_BITS-1:0] haul_slice_q;
 
-    always_ff @(posedge first_haul_clk) begin
-      first_haul_q <= capture_q;
-    end
+      mce_clock_gate u_capture_gate (
+        .clk        (clk),
+        .enable     (bond_read_q[d]),
+        .test_enable(test_mode),
+        .gclk       (capture_clk)
+      );
 
-    always_ff @(posedge second_haul_clk) begin
-      second_haul_q <= first_haul_q;
+      mce_clock_gate u_haul_gate (
+        .clk        (clk),
+        .enable     (bond_captured_q[d]),
+        .test_enable(test_mode),
+        .gclk       (haul_clk)
+      );
+
+      always_ff @(posedge capture_clk) begin
+        capture_slice_q <= bond_rdata[d][ROW_BITS*t +: ROW_BITS];
+      end
+
+      always_ff @(posedge haul_clk) begin
+        haul_slice_q <= capture_slice_q;
+      end
+
+      assign capture_q[ROW_BITS*t +: ROW_BITS] = capture_slice_q;
+      assign haul_q[ROW_BITS*t +: ROW_BITS] = haul_slice_q;
     end
 
     assign bond_capture[d] = capture_q;
-    assign bond_haul[d] = second_haul_q;
+    assign bond_haul[d] = haul_q;
   end
 
   // Host read data. A beat's words sit in the capture registers three cycles

@@ -178,26 +178,31 @@ module mce_network
   logic [1:0][TILES-1:0][15:0] window_row;
   logic [1:0][TILES-1:0][15:0] window_previous;
 
+  // Each plane's window has its own gate, since the four planes' windows lie
+  // apart across the band.
   for (genvar r = 0; r < 2; r++) begin : g_window
     localparam logic REPLICA = 1'(r);
-    logic window_clk;
-    logic [TILES-1:0][15:0] row_q;
-    logic [TILES-1:0][15:0] previous_q;
 
-    mce_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (slot_valid_chain[SLOT_STAGES] && tag.replica == REPLICA && (!tag.update || last_half)),
-      .test_enable(test_mode),
-      .gclk       (window_clk)
-    );
+    for (genvar t = 0; t < TILES; t++) begin : g_plane
+      logic window_clk;
+      logic [15:0] row_q;
+      logic [15:0] previous_q;
 
-    always_ff @(posedge window_clk) begin
-      previous_q <= row_q;
-      row_q <= arriving;
+      mce_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (slot_valid_chain[SLOT_STAGES] && tag.replica == REPLICA && (!tag.update || last_half)),
+        .test_enable(test_mode),
+        .gclk       (window_clk)
+      );
+
+      always_ff @(posedge window_clk) begin
+        previous_q <= row_q;
+        row_q <= arriving[t];
+      end
+
+      assign window_row[r][t] = row_q;
+      assign window_previous[r][t] = previous_q;
     end
-
-    assign window_row[r] = row_q;
-    assign window_previous[r] = previous_q;
   end
 
   // rows of the slot's replica
@@ -209,7 +214,6 @@ module mce_network
 
   // operands per tile
   for (genvar t = 0; t < TILES; t++) begin : g_tile
-    logic operand_clk;
     logic parity;
     logic [15:0] x_plus;
     logic [15:0] x_minus;
@@ -262,31 +266,47 @@ module mce_network
       end
     end
 
-    mce_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (write_valid_chain[0]),
-      .test_enable(test_mode),
-      .gclk       (operand_clk)
-    );
+    // Operand registers, with gates for each direction, whose registers lie
+    // together while a tile's operands spread over the band's end. A row's
+    // bonds serve both replicas, so at 16 lanes they load with replica 0 and
+    // stay for replica 1. At 8 lanes each half has its own.
+    for (genvar d = 0; d < 6; d++) begin : g_operand
+      logic spin_clk;
+      logic bond_clk;
 
-    always_ff @(posedge operand_clk) begin
-      replica_q <= tag.replica;
-      spin_q <= spin_lanes;
-    end
+      mce_clock_gate u_spin_gate (
+        .clk        (clk),
+        .enable     (write_valid_chain[0]),
+        .test_enable(test_mode),
+        .gclk       (spin_clk)
+      );
 
-    // A row's bonds serve both replicas, so at 16 lanes they load with
-    // replica 0 and stay for replica 1. At 8 lanes each half has its own.
-    logic bond_clk;
+      mce_clock_gate u_bond_gate (
+        .clk        (clk),
+        .enable     (write_valid_chain[0] && (HALVES > 1 || !tag.replica)),
+        .test_enable(test_mode),
+        .gclk       (bond_clk)
+      );
 
-    mce_clock_gate u_bond_gate (
-      .clk        (clk),
-      .enable     (write_valid_chain[0] && (HALVES > 1 || !tag.replica)),
-      .test_enable(test_mode),
-      .gclk       (bond_clk)
-    );
+      logic [LANES-1:0] spin_direction_q;
+      logic [LANES-1:0] bond_direction_q;
 
-    always_ff @(posedge bond_clk) begin
-      bond_q <= bond_lanes;
+      always_ff @(posedge spin_clk) begin
+        spin_direction_q <= spin_lanes[LANES*d +: LANES];
+      end
+
+      always_ff @(posedge bond_clk) begin
+        bond_direction_q <= bond_lanes[LANES*d +: LANES];
+      end
+
+      assign spin_q[LANES*d +: LANES] = spin_direction_q;
+      assign bond_q[LANES*d +: LANES] = bond_direction_q;
+
+      if (d == 0) begin : g_replica
+        always_ff @(posedge spin_clk) begin
+          replica_q <= tag.replica;
+        end
+      end
     end
 
     assign op_replica[t] = replica_q;
@@ -326,18 +346,24 @@ module mce_network
     end
   end
 
-  // results, edge 8
-  logic result_clk;
+  // results, edge 8, with a gate for each tile's
+  for (genvar t = 0; t < TILES; t++) begin : g_result
+    logic result_clk;
 
-  mce_clock_gate u_result_gate (
-    .clk        (clk),
-    .enable     (write_valid_chain[WRITE_STAGES-1]),
-    .test_enable(test_mode),
-    .gclk       (result_clk)
-  );
+    mce_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write_valid_chain[WRITE_STAGES-1]),
+      .test_enable(test_mode),
+      .gclk       (result_clk)
+    );
 
-  always_ff @(posedge result_clk) begin
-    result_spin <= res_spin;
+    logic [LANES-1:0] result_q;
+
+    always_ff @(posedge result_clk) begin
+      result_q <= res_spin[t];
+    end
+
+    assign result_spin[t] = result_q;
   end
 
   assign result_valid = write_valid_chain[WRITE_STAGES];

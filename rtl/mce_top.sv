@@ -156,6 +156,7 @@ module mce_top
   mce_control u_control (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .test_mode       (test_mode),
     .acc_valid       (acc_valid),
     .acc_we          (acc_we),
     .acc_addr        (acc_addr),

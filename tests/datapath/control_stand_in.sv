@@ -4,6 +4,7 @@ module mce_control
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        acc_valid,
   input  logic        acc_we,
