@@ -52,9 +52,10 @@ extract_parasitics -for_timing -ext_model_file $rules
 
 # A bank output is limited to 64 fF, and repair may put its buffer by the
 # loads, which leaves the long wire on the bank's pin (66.7 fF at sign-off on
-# one bond bank output). A bank output that loads more than 85% of the limit
-# once scaled by the slow corner's 1.12 gets a buffer at its pin first.
-set bank_pin_limit [expr {0.85 * 0.064 / 1.12}]
+# one bond bank output). A bank output that loads more than 75% of the limit
+# once scaled by the slow corner's 1.12 gets a buffer at its pin first. At
+# 85% one output that the check passed read 64.5 fF at sign-off.
+set bank_pin_limit [expr {0.75 * 0.064 / 1.12}]
 set bank_pin_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
