@@ -135,6 +135,7 @@ signoff:
 	step metal-density $(MAKE) metal-density; \
 	step regport-mutants $(MAKE) regport-mutants; \
 	step clock-stop $(MAKE) clock-stop; \
+	step clock-stop-gate-fault $(MAKE) clock-stop-gate-fault; \
 	step bench-revision-fault $(MAKE) bench-revision-fault; \
 	wait $$antenna_job; \
 	for name in antenna antenna-fault; do \

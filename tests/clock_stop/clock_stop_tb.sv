@@ -1,10 +1,18 @@
-// Testbench of mce_top with a probe on each tile's root clock
+// Testbench of mce_top with a probe on each tile's root clock and on every clock gate
 module clock_stop_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
   mce_tb bench ();
+
+  bind mce_clock_gate clock_gate_probe u_gate_probe (
+    .clk   (clk),
+    .enable(enable),
+    .gclk  (gclk)
+  );
+
+  final $display("CLOCK_GATES probes %0d stray_edges %0d", clock_gate_probe_pkg::probes, clock_gate_probe_pkg::strays);
 
   clock_stop_probe #(.TILE(0)) u_probe0 (
     .clk      (bench.dut.u_tile0.clk),

@@ -1,9 +1,12 @@
 #!/bin/bash
-# Root clock edges of the four tiles in the testbench's idle run
-# run.sh FOLDER [TILE_SOURCE]: exit 0 pass, 1 fail, 2 could not run
+# Root clock edges of the four tiles, and edges that any clock gate passes
+# without its enable, in the testbench's idle run
+# run.sh FOLDER [SOURCE...]: exit 0 pass, 1 fail, 2 could not run. Each
+# SOURCE takes the place of the design file of the same name.
 
 out=$1
-tile_source=${2:-rtl/mce_tile.sv}
+shift
+replacements=("$@")
 threads=${CLOCK_STOP_THREADS:-4}
 timeout_s=${CLOCK_STOP_TIMEOUT:-600}
 start=$SECONDS
@@ -14,10 +17,13 @@ mkdir -p "$out"
 rm -f "$out/run.log"
 
 # sources, plusargs and period as the sign-off runs the bench
-read -r sources plusargs period_ns < <(python3 - "$tile_source" <<'PYTHON'
-import json, sys
+read -r sources plusargs period_ns < <(python3 - "${replacements[@]}" <<'PYTHON'
+import json, os, sys
 design = json.load(open("design.json"))
-files = [sys.argv[1] if f == "rtl/mce_tile.sv" else f for f in design["files"]]
+replacing = {os.path.basename(path): path for path in sys.argv[1:]}
+files = [replacing.pop(os.path.basename(f), f) for f in design["files"]]
+if replacing:
+    sys.exit(f"no design file to replace with {', '.join(replacing.values())}")
 files += design["bench"]["files"]
 idle = [p for p in design["bench"]["plusargs"] if "+test=idle" in p.split()]
 print(",".join(files), ",".join(idle[0].split()) if idle else "-", design["clocks"][0]["period_ns"])
@@ -27,7 +33,8 @@ PYTHON
 sources=(${sources//,/ })
 plusargs=(${plusargs//,/ })
 cells=(tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_tiehi.v tb/cells/sg13g2_tielo.v)
-for file in "${sources[@]}" "${cells[@]}" tests/clock_stop/clock_stop_probe.sv tests/clock_stop/clock_stop_tb.sv; do
+probes=(tests/clock_stop/clock_stop_probe.sv tests/clock_stop/clock_gate_probe.sv tests/clock_stop/clock_stop_tb.sv)
+for file in "${sources[@]}" "${cells[@]}" "${probes[@]}"; do
   [ -s "$file" ] || cannot_run "missing $file"
 done
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -41,8 +48,7 @@ done
 rm -rf "$out/obj"
 verilator --binary --timing -j "$threads" --threads 1 --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module clock_stop_tb -Mdir "$out/obj" \
-  "${banks[@]}" "${cells[@]}" "${sources[@]}" \
-  tests/clock_stop/clock_stop_probe.sv tests/clock_stop/clock_stop_tb.sv > "$out/build.log" 2>&1 \
+  "${banks[@]}" "${cells[@]}" "${sources[@]}" "${probes[@]}" > "$out/build.log" 2>&1 \
   || cannot_run "the testbench did not build (see $out/build.log)"
 
 # idle run
@@ -59,9 +65,14 @@ awk -v seconds=$((SECONDS - start)) '
   $1 == "FIGURE" && $2 == "idle_begin_ns" { window_begin = $3 }
   $1 == "FIGURE" && $2 == "idle_end_ns" { window_end = $3 }
   $1 == "CLOCK_STOP" { stretch[++stretches] = $0 }
+  $1 == "CLOCK_GATES" && $2 == "probes" && $4 == "stray_edges" { gates = $3; gate_strays = $5 }
+  $1 == "CLOCK_GATE_STRAY" && shown < 3 { shown++; gate_examples = gate_examples " " $2 }
   END {
     if (window_begin == "" || window_end == "" || window_end + 0 <= window_begin + 0) {
       print "clock stop: FAIL, no idle window found"; exit 2
+    }
+    if (gates == "" || gates + 0 == 0) {
+      print "clock stop: FAIL, no clock gate was probed"; exit 2
     }
     for (s = 1; s <= stretches; s++) {
       split(stretch[s], field, " ")
@@ -82,7 +93,8 @@ awk -v seconds=$((SECONDS - start)) '
       insides = insides (tile ? "/" : "") inside[tile] + 0
       sweeps = sweeps (tile ? "/" : "") sweep[tile] + 0
     }
-    printf "clock stop: %s, idle window %d to %d ns, root clock edges of tiles 0/1/2/3: %s outside configuration writes (%s in the window), %s in sweeps, %d s\n", \
-      failed ? "FAIL" : "PASS", window_begin, window_end, strays, insides, sweeps, seconds
+    if (gate_strays + 0 > 0) failed = 1
+    printf "clock stop: %s, idle window %d to %d ns, root clock edges of tiles 0/1/2/3: %s outside configuration writes (%s in the window), %s in sweeps; %d clock gates, %d edges passed without enable%s; %d s\n", \
+      failed ? "FAIL" : "PASS", window_begin, window_end, strays, insides, sweeps, gates, gate_strays, gate_examples, seconds
     exit failed
   }' "$out/run.log"
