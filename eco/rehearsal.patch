@@ -17,7 +17,7 @@ Apply with patch -p1 from the project root.
  endpackage
 --- a/rtl/mce_control.sv
 +++ b/rtl/mce_control.sv
-@@ -200,15 +200,19 @@
+@@ -254,15 +254,19 @@
    end
  
    // status outputs

@@ -25,7 +25,7 @@ Apply with patch -p1 from the project root.
      .test_enable(test_mode),
      .gclk       (root_clk)
    );
-@@ -146,9 +148,9 @@
+@@ -157,9 +159,9 @@
  
    cfg_valid_needs_wake: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) cfg_valid |-> config_wake);
  
