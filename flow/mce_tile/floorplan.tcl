@@ -17,22 +17,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# The clock tree, port buffers and timing repair added 7% to the tile's cells
-# with scan (run 003), so we size the core for 58% once they are in.
-set utilization 0.58
-set growth 0.07
-set core_area [expr {$cell_area * (1.0 + $growth) / $utilization}]
-
-# outline: height from the column, width from the area, both on the track grid
+# The outline was fixed at RTL freeze. Its core was sized then for 58% once
+# the clock tree, port buffers and timing repair had added 7% to the cells
+# with scan (run 003), which gave a core 462.24 um wide. Later netlists keep
+# it, so the height comes from the column and the width is fixed.
 set margin_x 7.68
 set margin_y 7.56
-set site_width 0.48
+set core_width 462.24
 set core_height [expr {$tile_height - 2 * $margin_y}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set tile_width [expr {$core_width + 2 * $margin_x}]
-puts [format "tile: cells %.0f um2 with scan, core %.2f x %.2f um, outline %.2f x %.2f um, %.1f%% now and %.0f%% with growth" \
+puts [format "tile: cells %.0f um2 with scan, core %.2f x %.2f um, outline %.2f x %.2f um, %.1f%% before the tree and repair" \
   $cell_area $core_width $core_height $tile_width $tile_height \
-  [expr {100.0 * $cell_area / ($core_width * $core_height)}] [expr {100.0 * $utilization}]]
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $tile_width $tile_height] \
