@@ -93,7 +93,7 @@ $(eval $(call stamp_rule,mce_top-3_scan,flow/mce_top/scan.tcl flow/common/scan_s
 $(TOP_DIR)/3_scan.odb : $(TOP_DIR)/2_pdn.odb $(STAMP_DIR)/mce_top-3_scan.sha
 	$(call pnr,mce_top,$(TOP_NETLIST),$(TOP_SDC),scan)
 
-$(eval $(call stamp_rule,mce_top-4_gplace,$(TOP_SDC) flow/mce_top/gplace.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/stage_gate.tcl))
+$(eval $(call stamp_rule,mce_top-4_gplace,$(TOP_SDC) flow/mce_top/gplace.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/stage_gate.tcl tools/hooks/placement_groups.tcl))
 $(TOP_DIR)/4_gplace.odb : $(TOP_DIR)/3_scan.odb $(TILE_DIR)/handoff.done $(STAMP_DIR)/mce_top-4_gplace.sha
 	$(call pnr,mce_top,$(TOP_NETLIST),$(TOP_SDC),gplace)
 	$(call no_unmatched,mce_top,gplace)

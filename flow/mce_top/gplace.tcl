@@ -20,6 +20,34 @@ set place_density 0.6
 if {[info exists ::env(TOP_PLACE_DENSITY)]} {
   set place_density $::env(TOP_PLACE_DENSITY)
 }
+# A gate that clocks a slice of at most 16 registers (a tile's share of a
+# bond word, a direction of a tile's operands, a plane's window, a tile's
+# results, the port registers) is placed as one group with them, so that its
+# leaf stays short. Larger groups lengthened the data wires by more than
+# the tree gained (run 028).
+set placement_groups {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set group [list [$inst getName]]
+  set registers_only 1
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    if {![string match "sg13g2_*" [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+    lappend group [[$iterm getInst] getName]
+  }
+  if {$registers_only && [llength $group] <= 17} {
+    lappend placement_groups $group
+  }
+}
+puts "placement groups: [llength $placement_groups]"
+tool_hook placement_groups
+
 global_placement -density $place_density -timing_driven -routability_driven
 
 # seven chains in the clk domain, one in clk_reg
