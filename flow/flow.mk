@@ -36,7 +36,7 @@ tile-place: $(TILE_DIR)/5_dplace.odb
 tile-timing: $(TILE_DIR)/reports/timing_placed.rpt
 tile: tile-timing
 
-$(eval $(call stamp_rule,mce_tile-1_floorplan,flow/mce_tile/floorplan.tcl flow/common/setup.tcl flow/common/kit_views.tcl flow/common/column.tcl flow/common/tracks.tcl))
+$(eval $(call stamp_rule,mce_tile-1_floorplan,flow/mce_tile/floorplan.tcl flow/common/setup.tcl flow/common/kit_views.tcl flow/common/column.tcl flow/common/tracks.tcl flow/handoff/release_1.0/mce_tile.pins))
 $(TILE_DIR)/1_floorplan.odb : $(TILE_NETLIST) $(STAMP_DIR)/mce_tile-1_floorplan.sha
 	$(call pnr,mce_tile,$(TILE_NETLIST),$(TILE_SDC),floorplan)
 

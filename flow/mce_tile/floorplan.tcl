@@ -54,4 +54,31 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -region right:$pin_window_low-$pin_window_high -pin_names $window_pins
 place_pins -hor_layers {Metal3 Metal5} -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
+# Pins frozen at release 1.0. The pin placer follows the netlist, which moved
+# most pins once the generator's gates changed, and a later release must
+# drop into the top in the tile's place, so every signal pin takes the layer
+# and shape that the 1.0 abstract gives it, and a pin that the table lacks
+# stops the flow.
+set pin_table [open $::env(FLOW_DIR)/handoff/release_1.0/mce_tile.pins]
+set pin_name {}
+set frozen_pins {}
+foreach line [split [read $pin_table] "\n"] {
+  if {[regexp {^pin (\S+) \S+ SIGNAL$} $line -> name]} {
+    set pin_name $name
+  } elseif {$pin_name ne "" && [regexp {^  (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> layer x1 y1 x2 y2]} {
+    place_pin -pin_name $pin_name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    lappend frozen_pins $pin_name
+    set pin_name {}
+  }
+}
+close $pin_table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $frozen_pins} {
+    error "pin [$bterm getName] has no place in the release 1.0 pin table"
+  }
+}
+puts "pins frozen at release 1.0: [llength $frozen_pins]"
+
 save_stage 1_floorplan
