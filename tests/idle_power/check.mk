@@ -89,12 +89,13 @@ $(IDLE_POWER_DIR)/fault/top.v: $(IDLE_POWER_TOP_NETLIST) tests/idle_power/ungate
 # The testbench around the netlists, with the tile built once for its four
 # instances
 $(IDLE_POWER_DIR)/%/obj/Vmce_tb: $(IDLE_POWER_DIR)/%/tile.v $(IDLE_POWER_DIR)/%/top.v $(IDLE_POWER_DIR)/cells.v \
-		tests/idle_power/tile_block.vlt tests/idle_power/window_main.cpp tb/cells/sg13g2_slgcp_1.v $(idle_bench)
+		tests/idle_power/tile_block.vlt tests/idle_power/bench_trace.vlt tests/idle_power/window_main.cpp \
+		tb/cells/sg13g2_slgcp_1.v $(idle_bench)
 	verilator --cc --exe --build --timing --hierarchical -j $(IDLE_POWER_THREADS) --threads 1 \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module mce_tb -DFUNCTIONAL \
 	  --x-initial unique --x-assign unique --trace-vcd --trace-underscore \
 	  -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1 OPT_GLOBAL=-O1" -Mdir $(@D) \
-	  tests/idle_power/tile_block.vlt $(IDLE_POWER_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v $(idle_banks) \
+	  tests/idle_power/tile_block.vlt tests/idle_power/bench_trace.vlt $(IDLE_POWER_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v $(idle_banks) \
 	  $(IDLE_POWER_DIR)/$*/tile.v $(IDLE_POWER_DIR)/$*/top.v $(idle_bench) tests/idle_power/window_main.cpp \
 	  > $(IDLE_POWER_DIR)/$*/build.log 2>&1 \
 	  || { tail -20 $(IDLE_POWER_DIR)/$*/build.log; echo "idle power: FAIL, the gate-level bench did not build"; exit 1; }
