@@ -202,11 +202,56 @@ carries and the test or run that covers it. Bench runs are named by their
      - every bench run: ``stat_done`` must rise exactly one cycle after
        ``stat_busy`` falls, and every STATUS read must match the status
        outputs (run 023)
+   * - S11
+     - With a gate for each byte of a generator word, a seed write or an
+       update could clock some bytes of a word and not others, which would
+       split the word between two states, or a byte gate could pass edges
+       in cycles without an update and let its byte take the word above.
+       Either would change random words that the model predicts.
+     - minor
+     - The four gates of a word share one enable, and the flops hold their
+       RTL names by byte. Placement keeps each gate with its eight flops.
+     - ``idle`` (all 244 seed words written while stopped, then a checked
+       sweep) and every sweep of the bench; equivalence of the placed tile
+       with the RTL; ``clock-stop``'s gate probe, no edge without an enable
+       at any of the 1,211 gates (runs 026 and 029)
+   * - S12
+     - A row's bonds now take one haul, with the read one cycle later. The
+       cases looked for: the first update of a group or a replica-1 update
+       taking another row's bonds, a bond read meeting a host access at the
+       end of a run, and the haul from bond bank 0 missing its cycle.
+     - minor
+     - The read request is registered once more in the feeder, so the
+       words reach the operand registers at edge 4 as before. Bonds are
+       read only while the engine runs, and host accesses only while it is
+       stopped. The top's setup at slow stays positive.
+     - every bench run, bit-exact against the model; ``tests/datapath`` at
+       16 and 8 lanes; the top's sign-off timing (runs 028 and 029)
+   * - S13
+     - Registers that reloaded data that was unused or unchanged now hold:
+       the network's bond operands at replica 1, the tile's configuration
+       address and data between writes, the feeder's host read AND-OR
+       outside a host read, and SWEEPS, HOST_BASE, HOST_COUNT and the
+       configuration address and data between their writes. The case looked
+       for in each: a cycle that reads the held value where the old design
+       had loaded a new one.
+     - minor
+     - Replica 1's bonds are those of replica 0 by the sweep order, which
+       an RTL assertion checks at every replica-1 update (it fails when the
+       gate opens for replica 1 in place of replica 0). The tile's address
+       and data are read only with ``config_valid``. ``hr_data`` loads only
+       in a host read. The port registers' gates replace their enables, so
+       a write loads them as before.
+     - every bench run with the assertion; ``tests/datapath`` at 16 and 8
+       lanes; ``tests/control`` (runs 027, 028 and 029)
 
 Three pieces of logic of the top, and one of the tile, survive every bench
 run as mutants, so no port shows them in those runs. Each is a finding of its
 own. They were read again for release 1.3, after the register read window
-was specified, and none can yet be told apart at the ports (run 023).
+was specified, and none can yet be told apart at the ports (run 023). In
+release 1.4 the sign-off draws them again under new numbers (top 0, 24 and
+101, tile 108), and the tile's draw adds its root gate's test enable held
+high (18), which is M1 again (run 029).
 
 .. list-table::
    :header-rows: 1
@@ -225,11 +270,15 @@ was specified, and none can yet be told apart at the ports (run 023).
      - No change to the design. An own check counts the root gate's edges.
        Every flop under the root gate either reloads a value that nothing
        reads or waits for a valid bit, so only clock power changes. The
-       tile's own mutant of the same enable (106) is the same case.
+       tile's own mutant of the same enable (106 in release 1.3, 108 in
+       1.4) is the same case, and so is its mutant of the root gate's test
+       enable held high (18 in 1.4).
      - ``clock-stop``: no edge of any tile's root clock in the idle window
        other than the two cycles that each configuration write opens, and
        edges while a sweep runs; its fault run holds the gate open and
-       fails
+       fails. Its gate probe counts edges passed without an enable at every
+       gate, and ``clock-stop-gate-fault`` holds the root gate's test
+       enable high and fails (run 029)
    * - M2
      - The register port's access pulse needs no reset of its own. Its next
        value is zero while the compute side is in reset, because the request

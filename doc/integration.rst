@@ -9,59 +9,71 @@ north edge and wires the host stream, register port, status, resets and scan
 to the same edge. What the ports do is in *Skowhegan-MCE interface*, and the
 floorplan and clocking are in *Skowhegan-MCE plan*.
 
-These notes cover release 1.3, which rests on run 025, a whole ``make
-signoff`` from a clean checkout at commit 8065a9d in which ``mce_tile``,
+These notes cover release 1.4, which rests on run 029, a whole ``make
+signoff`` from a clean checkout at commit 6f5f771 in which ``mce_tile``,
 ``mce_top``, the rehearsed ECO of the top and the ECO example of the tile
 gave SIGNOFF PASS and every one of the project's own checks passed, the
-strict antenna deck on both GDS among them. Release 1.3 has the masks of
-release 1.2 (both routed DEF are equal byte for byte, and both GDS equal
-1.2's layer by layer), so the figures of release 1.2 below hold for it too.
-It differs from 1.2 in its merged GDS, which now holds each cell once, in
-the scan shift models that an ECO writes, and in the specification of a
-register read's cycle and of DONE's. Releases 1.1 to 1.3 keep release 1.0's
-outline and pins shape for shape. The sections from Views to
-IR drop were written for release 1.0 and give its figures, from run 013.
-The figures of later releases that differ are below. The sections on spare
-cells, revision and ECOs (release 1.1), on antennas and on scan shift
+strict antenna deck on both GDS among them. Release 1.4 keeps the ports,
+registers and function of 1.3 and draws less power at full load: the tiles'
+generator has a clock gate for each byte of a state word, the top's gates
+follow where their registers lie, a row's bonds take one haul instead of
+two, and registers that reloaded unused or unchanged data hold
+(*Skowhegan-MCE plan*, Clocking and power). Its masks are new, and REVISION
+reads 0x14.
+Releases 1.1 to 1.4 keep release 1.0's outline and pins shape for shape.
+The sections from Views to IR drop were written for release 1.0 and give
+its figures, from run 013. The figures of later releases that differ are
+below. The sections on spare cells, revision and ECOs (release 1.1), on
+antennas and on scan shift
 timing (release 1.2) are new. The scan shift figures come from the layouts
-of run 018, whose tile is that of release 1.2 byte for byte.
+of run 018, whose tile is that of release 1.2 byte for byte. They were not
+read again on release 1.4's layouts, whose shift models the hand-off check
+of run 029 held to the layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - figure
      - release 1.0 (run 013)
      - release 1.1 (run 018)
      - release 1.2 (run 022)
+     - release 1.4 (run 029)
    * - top, setup at slow / hold at fast (ns)
      - +0.994 / +0.085
      - +0.290 / +0.104
      - +0.597 / +0.069
+     - +0.844 / +0.084
    * - tile, setup at slow / hold at fast (ns)
      - +0.462 / +0.102
      - +0.545 / +0.086
      - +0.545 / +0.086
+     - +0.539 / +0.077
    * - flat timing, setup / hold (ns)
      - +0.182 / +0.071
      - +0.124 / +0.065
      - +0.407 / +0.061
+     - +0.486 / +0.076
    * - power at full load, top with tiles (mW)
      - 198.3 (estimate)
      - 195.5 (estimate)
      - 195.6 (estimate)
+     - 173.9 (estimate)
    * - static IR drop, top, VDD / VSS
      - 0.314% / 0.337%
      - 0.301% / 0.315%
      - 0.292% / 0.304%
+     - 0.269% / 0.283%
    * - static IR drop, tile, VDD / VSS
      - 0.118% / 0.108%
      - 0.145% / 0.140%
      - 0.145% / 0.140%
+     - 0.063% / 0.049%
    * - standard-cell idle ratio
      - 2.33% (3.46 of 148.50 mW)
      - 2.36% (3.44 of 145.72 mW)
      - 2.48% (3.61 of 145.80 mW)
+     - 2.76% (3.46 of 125.31 mW)
 
 In release 1.1 the top's worst setup path ran from the ``host_out_ready``
 pin to the 64 ``host_out_data`` registers. In release 1.2 ``host_out_data``
@@ -70,6 +82,14 @@ reaches only the FIFO's pointer, count and valid flops (+1.435 ns at slow),
 and the worst path is internal (run 021). The chip's budgets are unchanged:
 3.8 ns outside for every host stream port, inputs and outputs alike. XFER
 in STATUS now falls two cycles after the last beat of a transfer.
+
+In release 1.4 the top's worst setup path at slow runs from the load beat's
+bank number to the gate of bond bank 5's write data pins (+0.844 ns), again
+a path of the host stream inside the block. Full-load power falls from
+195.6 to 173.9 mW (estimates at typical, runs 025 and 029), nearly all of it
+in clock power: the tiles' trees draw 3.32 mW each against 8.23, and the
+top's 4.31 mW against 6.98 (runs 025 and 028). The ports, their budgets and
+the register map are those of release 1.3.
 
 Views
 -----
@@ -620,8 +640,9 @@ No register is more than 179 um (tile) or 154 um (top) from a cluster (run
 in reset with their clocks tied and are in no scan chain.
 
 CONFIG bits 23:16 read REVISION, the major release in the high nibble and the
-minor in the low one: 0x12 in release 1.2, 0x11 in release 1.1, and 0 in
-release 1.0, which had no such field. Every bit is wired to one of its own pair of tie cells
+minor in the low one: 0x14 in release 1.4, 0x12 in releases 1.2 and 1.3,
+which share their masks, 0x11 in release 1.1, and 0 in release 1.0, which had
+no such field. Every bit is wired to one of its own pair of tie cells
 (``u_revision.u_high_N`` and ``u_revision.u_low_N``), placed side by side, so
 an ECO sets a new code by moving short wires.
 
@@ -641,7 +662,8 @@ Metal1 to Metal5 and Via1 to Via4 only. The rehearsal of run 016 (REVISION
 one spare flop) changed 15 nets on nine masks, Metal1 to Metal5 and Via1 to
 Via4, and no cell, and its sign-off with the base layers, pins, pin order and
 outline frozen passed. In release 1.2 the rehearsal moves REVISION from 0x12
-to 0x13 with the same pulse (12 nets, nine masks, run 022), and the tile has
+to 0x13 with the same pulse (12 nets, nine masks, run 022), in release 1.4
+from 0x14 to 0x15, and the tile has
 an example of its own (``eco/tile_example.patch``: six spare gates, 20
 nets, the same nine masks). Both run in ``make signoff`` with a sign-off of
 their own that freezes the base layers, pins, pin order and outline, and

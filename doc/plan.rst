@@ -123,9 +123,9 @@ slots and then has 64 update slots (at 16 lanes):
 
 Plane 4g + t lives in bank 4 (g mod 2) + t, plane 4g - 1 in bank 7 or 3 and
 plane 4g + 4 in bank 4 or 0, so the six reads of an update always hit six
-different banks. The bond words of row y (address {c, g, y} in all six bond
-banks) are read once, in the cycle before update (y, 0), and serve both
-replicas.
+different banks. The sequencer asks for the bond words of row y (address {c,
+g, y} in all six bond banks) once, in the cycle before update (y, 0), and
+they serve both replicas.
 
 The row windows keep, for each replica and each of the four planes, the two
 rows read before the current one (rows y - 1 and y at update y), 256 flops in
@@ -162,8 +162,8 @@ Edges are counted from the edge at which a slot's bank address is registered.
      - stage
      - where
    * - -1
-     - slot registered in the sequencer; bond address registered
-     - north of the band, bond pins
+     - slot registered in the sequencer; bond read request registered
+     - north of the band
    * - 0
      - bank address and enables registered
      - beside the bank pins
@@ -199,9 +199,15 @@ Edges are counted from the edge at which a slot's bank address is registered.
      - bank
 
 A bank read at edge 1 is written back at edge 10, nine cycles against the
-bound of 13, so one more haul stage each way still fits. The bond words take a
-second haul register (edges 0 to 3 for their read, capture and two hauls), so
-they reach the operand registers at edge 4 with the spin words.
+bound of 13, so one more haul stage each way still fits. The bond words go
+through the same edges as the spin words: the feeder registers the
+sequencer's request once more at edge -1, so the bond address is registered
+at edge 0, and one haul register brings the words to the operand registers
+at edge 4. Up to release 1.3 the bond address was registered at edge -1 and
+the words took a second haul register, which held 384 flops for no timing
+need: the longest haul, from bond bank 0's capture registers to the band's
+end, is about 1 mm, and the top's worst setup at slow is +0.84 ns with one
+haul (run 029).
 
 Read-after-write distance. Within a color every read is of the other color,
 so reads and write-backs never meet on one address. The first reads of a color
@@ -242,7 +248,7 @@ that the port does not depend on the ratio of two asynchronous clocks
 Revision code
 -------------
 
-CONFIG bits 23:16 carry the revision of the design, 0x12 in release 1.2
+CONFIG bits 23:16 carry the revision of the design, 0x14 in release 1.4
 (``REVISION`` in ``mce_pkg``). The interface document gives the field. Each
 bit comes from ``mce_revision``, which holds a tie-high cell (sg13g2_tiehi,
 ``u_high_0`` to ``u_high_7``) and a tie-low cell (sg13g2_tielo, ``u_low_0``
@@ -252,7 +258,7 @@ the nets from them, so the value never enters the read logic as a constant and
 each bit stays a single wire from its tie cell to a gate of the CONFIG read.
 The layout places the two cells of a pair side by side.
 
-A new revision is then a change of metal and vias alone. For 0x13, bit 0
+A new revision is then a change of metal and vias alone. For 0x15, bit 0
 moves from ``u_low_0`` to ``u_high_0``. Only the wires from those tie cells
 to their read gates are routed again, and no cell moves. ``REVISION``
 changes with them, so the changed netlist still checks equal to the RTL, and
@@ -280,17 +286,28 @@ sg13g2_slgcp_1) enabled by the valid bit of the stage that feeds it.
        configuration write
    * - tile threshold word (14)
      - its decoded configuration write
-   * - tile generator word (61)
-     - an update, or its decoded seed write
+   * - tile configuration address and data
+     - ``cfg_valid``
+   * - tile generator byte (244, four to a word)
+     - an update, or the word's decoded seed write
    * - top pipeline stages
-     - the valid bit of the stage before
+     - the valid bit of the stage before, with a gate for each tile's slice
+       of the bond capture and haul registers, for each direction of a
+       tile's operands, for each plane's row window and for each tile's
+       results
+   * - network bond operands (one for each direction and tile)
+     - an update of replica 0 (at 16 lanes), since a row's bonds serve both
+       replicas; every update at 8 lanes
    * - bank-pin registers
      - a slot or a host access
    * - host path
      - an active transfer
+   * - SWEEPS, HOST_BASE, HOST_COUNT, configuration address and data
+     - their register writes
 
-With the engine stopped only the trunk, the control state, the register file,
-the synchronizers and the register port are clocked, plus a few cycles for
+With the engine stopped only the trunk, the control state, the status and
+command bits of the register file, the synchronizers and the register port
+are clocked, plus a few cycles for
 each configuration write. That is what keeps standard-cell power at idle under
 15% of full load, measured on the testbench's idle and sustained runs.
 
@@ -302,6 +319,86 @@ bank clock pins. The tree of run 013 clocks each bank 0.90 to 1.10 ns
 ahead of its capture registers at slow (late arrivals on the flow's
 extraction), with slews of 0.10 to 0.20 ns at the bank clock pins, for which
 the input hold is about 0.82 to 1.0 ns, and no delay cells are needed.
+
+Clock trees
+~~~~~~~~~~~
+
+Liberty's fanout limit of 8 holds on clock nets too, so a leaf of either
+tree drives at most eight clock pins, and the register groups below a gate
+need a leaf of their own. Each tree is built by the tree builder from the
+gates' positions, aiming at 140 ps at the registers at slow, which keeps the
+sign-off's bound of 150 ps at typical with room for the routed wires.
+
+In the tile the root gate drives the 244 generator byte gates and their
+1,952 flops, the 14 threshold word gates and their 448 flops, the
+configuration gate and about 300 flops of the lanes. The generator's state
+is placed in bit slices: bit b of every word stands with the adders of bit
+b, so that the shift from word j + 16 to word j and the lanes' taps stay
+short. A word therefore spans the generator, about 1,000 um, and with one
+gate a word the 61 gated nets each ran across it. In release 1.3 the word
+buffers below those gates and their leaves, 295 of them sg13g2_buf_8, drew
+7.1 of the tree's 8.6 mW. Each byte now has its own gate, and placement keeps
+a gate with its eight flops, so a gate drives a single leaf buffer over a few
+tens of microns, and the tree above the gates reaches 244 gate pins in place
+of 1,952 flop pins. A byte's gate could drive its flops itself only at about
+200 ps at slow, so the leaf buffer stays. Grouping whole words in placement
+cut the tree further but lengthened the data wires by more (run 026).
+
+The tile's tree by level, from the ``clk`` pin, with the power of each level
+at typical (tree buffers and gates):
+
+=========  ==================================  =====  =================================  =====
+level      release 1.3                         mW     release 1.4                        mW
+=========  ==================================  =====  =================================  =====
+1 to 4     16 (buf_8 9, root gate)             0.21   20 (buf_8 14, root gate)           0.38
+5          44 (buf_8 11, 18 gates)             0.30   55 (buf_8 36, 15 gates)            0.80
+6          88 (buf_8 18, 57 gates)             0.96   270 (buf_8 21, 244 gates)          1.13
+7          169 (buf_8 105, buf_4 31)           3.40   349 (buf_2 280, buf_8 65)          2.02
+8 to 10    286 (buf_8 190, buf_4 62)           3.71   3                                  0.03
+all        603                                 8.58   697                                4.35
+=========  ==================================  =====  =================================  =====
+
+The builder gives an insertion delay of 1.53 to 1.62 ns at slow before and
+1.54 to 1.62 ns after, a skew of 92 and 80 ps, and 169 and 57 mm of clock
+wire. The worst register clock pin reads 148, 95 and 62 ps at slow, typical
+and fast before, and 148, 93 and 60 ps after, on the flow's extraction
+(runs 025 and 029).
+
+At the top ``clk`` enters at the north edge and runs down the center column.
+Its sinks are the 22 clock pins of the 14 banks, which the tree builds about
+0.8 ns early as skew, the four tile clock pins, behind which the tiles' own
+trees add about 1.5 ns, and 3,922 flops in the feeders beside the banks, in
+the network band and in the north strip. The flops are balanced against the
+tiles' inner flops, which puts them about 2.5 ns down the tree at slow, 13 to
+15 levels deep. In release 1.3 each bond bank's 64-bit capture and haul
+registers, each tile's operand registers and each replica's row windows had
+one gate for registers up to 1.1 mm apart, because a word spreads along the
+bank's pin edge and then parts for the four tiles, and each such gate built
+a tree of its own across that span. The gates now follow where their
+registers lie (see the table above), and placement keeps each gate of at
+most 16 registers with them, as in the tile, which holds 138 of the 171
+gates. The builder's own settings, such as the slew aim, load ratio, buffer
+list and wire rules, moved the tree by under 0.5 mW and broke the slew aim
+where they gained, and groups of up to 32 registers lengthened the data
+wires by more than the tree gained (run 028).
+
+=========  ==================================  =====  =================================  =====
+level      release 1.3                         mW     release 1.4                        mW
+=========  ==================================  =====  =================================  =====
+1 to 8     63 (buf_8 41, 1 gate)               1.05   70 (buf_8 45, 8 gates)             1.19
+9, 10      99 (buf_8 41, 35 gates)             1.01   291 (buf_8 80, 163 gates)          2.02
+11         106 (buf_8 74, 12 gates)            1.00   527 (buf_2 346, buf_4 164)         2.00
+12         315 (buf_4 136, 25 gates)           2.08   17 (buf_4 9, buf_2 8)              0.00
+13 to 15   428 (buf_2 216, buf_4 160)          2.19   none                               0
+all        1,011                               7.33   905                                5.21
+=========  ==================================  =====  =================================  =====
+
+The builder gives 1.11 to 2.71 ns at slow before and 0.83 to 2.44 ns after,
+the spread being the banks' early clock, with 194 and 105 mm of clock wire.
+The worst flop clock pin reads 155, 94 and 60 ps at slow, typical and fast
+before, and 144, 90 and 59 ps after, and the worst bank clock pin 317, 189
+and 113 ps before and 148, 93 and 62 ps after, on the flow's extraction
+(runs 025 and 029).
 
 Scan
 ----
@@ -407,7 +504,9 @@ The RTL is frozen as of the commit that adds this section: both levels have
 been routed and signed off against it, and no run calls for a change. The
 tile outline is 477.60 x 1,247.40 um and the top's die 2,344.00 x 2,547.72
 um. A later RTL change needs a reason from a report, a review or a failing
-test.
+test. Release 1.4 changed the RTL for power, each change on the reason that
+its run record gives (runs 026 to 028), and both floorplans hold the
+outlines and pins of release 1.0.
 
 Size
 ----
@@ -418,23 +517,25 @@ own logic, 77,117 in all against the estimate of 78,000. At 8 lanes a tile
 would have 12,379 and the whole 58,226, so ``LANES`` is 16. About 3,900 of a
 tile's cells are the seed write muxes in front of the generator's 1,952 flops.
 
-The synthesis of run 022 (release 1.2) gives these counts. The top's includes
-the sixteen tie cells of the revision code. Spare cells are placed later by the layout
-and are not counted here (see Spare cells).
+The synthesis of run 029 (release 1.4) gives these counts, with the tile's
+260 clock gates and the top's 171, and without the second bond haul. The
+top's includes the sixteen tie cells of the revision code. Spare cells are
+placed later by the layout and are not counted here (see Spare cells).
 
 ================  ========  ========  ======
 level             estimate  measured   flops
 ================  ========  ========  ======
-``mce_tile``        16,500    17,142   2,702
-``mce_top`` own     12,000     8,804   4,429
-whole design        78,000    77,372  15,237
+``mce_tile``        16,500    17,222   2,702
+``mce_top`` own     12,000     8,278   4,049
+whole design        78,000    77,166  14,857
 ================  ========  ========  ======
 
-The tile is within 4% of its estimate. The top's own logic comes out at 73%
-of its estimate, and half of it is flops: 2,249 in the feeders' read and
-write-back pipelines, 1,199 in the network, 571 in the host stream, 208 in
-the register port and 200 in control and the sequencer. The network is
-registers and wiring more than gates, because each tile's operands are
+The tile is within 5% of its estimate. The top's own logic comes out at 69%
+of its estimate, and half of it is flops. In release 1.2 these were 2,249 in
+the feeders' read and write-back pipelines, 1,199 in the network, 571 in
+the host stream, 208 in the register port and 200 in control and the
+sequencer. Release 1.4 has 380 fewer, as the second bond haul held 384.
+The network is registers and wiring more than gates, because each tile's operands are
 picked by position and registered with little logic between them, and the
 feeders' pipelines are wide but shallow. No logic was added to reach the
 estimate and no function was cut. The cell limit of each level's sign-off

@@ -8,14 +8,15 @@ placement estimates, so those figures are estimates. Area is standard-cell
 area without macros. ``signoff.csv`` holds the figures of the last whole
 sign-off runs, which later runs are compared with. Runs 005 (own checks),
 010 (mutants), 011 (power), 012 (hand-off views), 019 (power by group),
-020 (antennas in the GDS), 023 (the register read window and the bench) and
-024 (the merged GDS, the antenna fault and the ECO's shift models) have no
-row of their own.
-Runs 013, 014, 017, 018, 022 and 025 are each one ``make signoff`` from a
-clean checkout. Release 1.0 rests on run 014, release 1.1 on run 018, in
+020 (antennas in the GDS), 023 (the register read window and the bench),
+024 (the merged GDS, the antenna fault and the ECO's shift models), and 026
+to 028 (the three attempts at release 1.4's power, whose last layouts are
+those of run 029) have no row of their own.
+Runs 013, 014, 017, 018, 022, 025 and 029 are each one ``make signoff`` from
+a clean checkout. Release 1.0 rests on run 014, release 1.1 on run 018, in
 which the rehearsed ECO of run 016 was signed off too, release 1.2 on run
-022, in which the tile's ECO example was signed off as well, and release 1.3
-on run 025, whose layouts are those of run 022. The top's area counts the
+022, in which the tile's ECO example was signed off as well, release 1.3 on
+run 025, whose layouts are those of run 022, and release 1.4 on run 029. The top's area counts the
 spare cells from run 015 on.
 
 .. list-table::
@@ -361,3 +362,23 @@ spare cells from run 015 on.
      - 0
      - 0
      - 430,840
+   * - `029 <029_make_signoff_release_1_4.rst>`_
+     - 4a47278
+     - tile
+     - make signoff, PASS
+     - +0.539
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 331,094
+   * - `029 <029_make_signoff_release_1_4.rst>`_
+     - 4a47278
+     - top
+     - make signoff, PASS
+     - +0.844
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 385,264

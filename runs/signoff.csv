@@ -13,18 +13,18 @@ mce_tile,bench_sustained_register_accesses,1
 mce_tile,bench_sustained_site_updates,262144
 mce_tile,bench_sustained_spin_flips,59825
 mce_tile,bench_sweep_cycles,1090
-mce_tile,cell_area_um2,331442
+mce_tile,cell_area_um2,331094
 mce_tile,core_area_um2,569609
 mce_tile,die_area_um2,595758
 mce_tile,excepted_endpoints,0
 mce_tile,exceptions,5
-mce_tile,hold_slack_ns,0.085967
+mce_tile,hold_slack_ns,0.076859
 mce_tile,period_ns,8.5
-mce_tile,power_mw,34.427
-mce_tile,setup_slack_ns,0.54464
-mce_tile,synth_cells,17142
-mce_tile,timed_endpoints,11005
-mce_tile,wire_length_um,1.26184e+06
+mce_tile,power_mw,30.4572
+mce_tile,setup_slack_ns,0.539203
+mce_tile,synth_cells,17222
+mce_tile,timed_endpoints,11373
+mce_tile,wire_length_um,1.19618e+06
 mce_tile_eco,bench_idle_begin_ns,148822
 mce_tile_eco,bench_idle_config_writes,28
 mce_tile_eco,bench_idle_cycles,2290
@@ -39,18 +39,18 @@ mce_tile_eco,bench_sustained_register_accesses,1
 mce_tile_eco,bench_sustained_site_updates,262144
 mce_tile_eco,bench_sustained_spin_flips,59825
 mce_tile_eco,bench_sweep_cycles,1090
-mce_tile_eco,cell_area_um2,331442
+mce_tile_eco,cell_area_um2,331094
 mce_tile_eco,core_area_um2,569609
 mce_tile_eco,die_area_um2,595758
 mce_tile_eco,excepted_endpoints,0
 mce_tile_eco,exceptions,5
-mce_tile_eco,hold_slack_ns,0.086398
+mce_tile_eco,hold_slack_ns,0.076864
 mce_tile_eco,period_ns,8.5
-mce_tile_eco,power_mw,34.4368
-mce_tile_eco,setup_slack_ns,0.295768
-mce_tile_eco,synth_cells,17159
-mce_tile_eco,timed_endpoints,11005
-mce_tile_eco,wire_length_um,1.26446e+06
+mce_tile_eco,power_mw,30.4621
+mce_tile_eco,setup_slack_ns,0.103643
+mce_tile_eco,synth_cells,17104
+mce_tile_eco,timed_endpoints,11373
+mce_tile_eco,wire_length_um,1.19873e+06
 mce_top,bench_idle_begin_ns,148822
 mce_top,bench_idle_config_writes,28
 mce_top,bench_idle_cycles,2290
@@ -65,19 +65,19 @@ mce_top,bench_sustained_register_accesses,1
 mce_top,bench_sustained_site_updates,262144
 mce_top,bench_sustained_spin_flips,59825
 mce_top,bench_sweep_cycles,1090
-mce_top,cell_area_um2,430840
+mce_top,cell_area_um2,385264
 mce_top,core_area_um2,3.3847e+06
 mce_top,die_area_um2,5.97186e+06
 mce_top,excepted_endpoints,324
 mce_top,exceptions,18
-mce_top,hold_slack_ns,0.069124
+mce_top,hold_slack_ns,0.083891
 mce_top,max_delays_ns,68.5
 mce_top,period_ns,8.5
-mce_top,power_mw,195.556
-mce_top,setup_slack_ns,0.596661
-mce_top,synth_cells,8804
-mce_top,timed_endpoints,21738
-mce_top,wire_length_um,2.60266e+06
+mce_top,power_mw,173.926
+mce_top,setup_slack_ns,0.843852
+mce_top,synth_cells,8278
+mce_top,timed_endpoints,20396
+mce_top,wire_length_um,2.53994e+06
 mce_top_eco,bench_idle_begin_ns,148822
 mce_top_eco,bench_idle_config_writes,28
 mce_top_eco,bench_idle_cycles,2290
@@ -92,16 +92,16 @@ mce_top_eco,bench_sustained_register_accesses,1
 mce_top_eco,bench_sustained_site_updates,262144
 mce_top_eco,bench_sustained_spin_flips,59825
 mce_top_eco,bench_sweep_cycles,1090
-mce_top_eco,cell_area_um2,430840
+mce_top_eco,cell_area_um2,385264
 mce_top_eco,core_area_um2,3.3847e+06
 mce_top_eco,die_area_um2,5.97186e+06
 mce_top_eco,excepted_endpoints,324
 mce_top_eco,exceptions,18
-mce_top_eco,hold_slack_ns,0.069124
+mce_top_eco,hold_slack_ns,0.083916
 mce_top_eco,max_delays_ns,68.5
 mce_top_eco,period_ns,8.5
-mce_top_eco,power_mw,195.562
-mce_top_eco,setup_slack_ns,0.596756
-mce_top_eco,synth_cells,8814
-mce_top_eco,timed_endpoints,21741
-mce_top_eco,wire_length_um,2.60286e+06
+mce_top_eco,power_mw,173.936
+mce_top_eco,setup_slack_ns,0.843885
+mce_top_eco,synth_cells,8292
+mce_top_eco,timed_endpoints,20399
+mce_top_eco,wire_length_um,2.54014e+06
