@@ -9,9 +9,10 @@ modes = ["func"]
 period_ns = 8.5
 uncertainty_ns = [0.05, 0.26]
 
+# Scan shift and the capture cycle run on the tester's clock, 25 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
