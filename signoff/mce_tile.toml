@@ -27,6 +27,10 @@ sdc = ["constraints/mce_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/mce_tile.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/mce_tile.capture.sdc"]
+
 # Port budgets of the tile, derived from the top's network band timing
 [[timing.port]]
 name = "op_*"
@@ -79,7 +83,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"

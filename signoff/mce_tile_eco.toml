@@ -37,6 +37,10 @@ sdc = ["constraints/mce_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/mce_tile.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/mce_tile.capture.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -89,7 +93,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"

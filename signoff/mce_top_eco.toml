@@ -30,6 +30,10 @@ sdc = ["constraints/mce_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/mce_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/mce_top.capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
@@ -83,10 +87,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are swapped in and stitched after floorplan and placement"
 
-# The same budgets in scan shift, where the tester drives the ports
+# The same budgets in scan shift and capture, where the tester drives the ports
 [[timing.port]]
 name = "host_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.8]
 output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_4"
@@ -94,7 +98,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "reg_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
@@ -102,7 +106,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "stat_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -118,7 +122,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
