@@ -45,6 +45,7 @@ flat_inputs = STAGE=$(FLAT_TIMING_STAGE) CLOCK_TREES=$(FLAT_TIMING_CLOCK_TREES) 
 
 flat-timing: $(FLAT_TIMING_TILE_NETLIST) $(FLAT_TIMING_TOP_NETLIST)
 	@$(flat_inputs) SDC_FUNC=constraints/mce_top.func.sdc SDC_SHIFT=constraints/mce_top.shift.sdc \
+	  SDC_CAPTURE=constraints/mce_top.capture.sdc \
 	  tests/flat_timing/run.sh $(FLAT_TIMING_DIR)/design
 
 # The same views with the compute clock at FLAT_TIMING_FAULT_PERIOD in
@@ -56,9 +57,10 @@ flat-timing-fault: $(FLAT_TIMING_TILE_NETLIST) $(FLAT_TIMING_TOP_NETLIST)
 	@grep -q '^set compute_period $(FLAT_TIMING_FAULT_PERIOD)$$' $(FLAT_TIMING_DIR)/fault/mce_top.func.sdc \
 	  || { echo "flat timing fault: FAIL, the compute period was not found in the constraints"; exit 1; }
 	@$(flat_inputs) SDC_FUNC=$(FLAT_TIMING_DIR)/fault/mce_top.func.sdc SDC_SHIFT=constraints/mce_top.shift.sdc \
+	  SDC_CAPTURE=constraints/mce_top.capture.sdc \
 	  tests/flat_timing/run.sh $(FLAT_TIMING_DIR)/fault | tee $(FLAT_TIMING_DIR)/fault/result.txt; \
 	status=$${PIPESTATUS[0]}; \
-	if [ $$status -eq 1 ] && grep -q '^func   slow  *-' $(FLAT_TIMING_DIR)/fault/result.txt; then \
+	if [ $$status -eq 1 ] && grep -q '^func  *slow  *-' $(FLAT_TIMING_DIR)/fault/result.txt; then \
 	  echo "flat timing fault: PASS, setup fails in func at slow with clk at $(FLAT_TIMING_FAULT_PERIOD) ns"; \
 	else echo "flat timing fault: FAIL, no setup failure with clk at $(FLAT_TIMING_FAULT_PERIOD) ns (exit $$status)"; exit 1; fi
 

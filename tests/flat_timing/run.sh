@@ -1,11 +1,11 @@
 #!/bin/bash
-# Flat timing in both modes at both corners; usage: run.sh FOLDER
+# Flat timing in every mode at both corners; usage: run.sh FOLDER
 folder=$1
 mkdir -p "$folder"
 start=$SECONDS
 
 for file in "$TILE_NETLIST" "$TOP_NETLIST" "$TILE_SPEF_SLOW" "$TILE_SPEF_FAST" "$TOP_SPEF_SLOW" "$TOP_SPEF_FAST" \
-            "$SDC_FUNC" "$SDC_SHIFT"; do
+            "$SDC_FUNC" "$SDC_SHIFT" "$SDC_CAPTURE"; do
   [ -s "$file" ] || { echo "flat timing: FAIL, missing $file"; exit 2; }
 done
 
@@ -13,15 +13,19 @@ case $STAGE in
   routed) echo "flat timing on the routed netlists and extracted wires, propagated clocks" ;;
   *) echo "flat timing pre-route: placed netlists, wires estimated from placement, ideal clocks" ;;
 esac
-printf '%-6s %-6s %10s %10s\n' mode corner setup_ns hold_ns
+printf '%-7s %-6s %10s %10s\n' mode corner setup_ns hold_ns
 
 # The banks are characterized at -55 C for the fast corner, the cells at -40 C
 worst_setup=
 worst_hold=
 failed=0
-for mode in func shift; do
-  sdc=$SDC_FUNC
-  [ $mode = shift ] && sdc=$SDC_SHIFT
+modes="func shift capture"
+for mode in $modes; do
+  case $mode in
+    func) sdc=$SDC_FUNC ;;
+    shift) sdc=$SDC_SHIFT ;;
+    capture) sdc=$SDC_CAPTURE ;;
+  esac
   for corner in slow fast; do
     if [ $corner = slow ]; then
       cells=slow_1p08V_125C; banks=slow_1p08V_125C; tile_spef=$TILE_SPEF_SLOW; top_spef=$TOP_SPEF_SLOW
@@ -49,7 +53,7 @@ for mode in func shift; do
       echo "flat timing: FAIL, $unannotated driven nets without parasitics in $mode at $corner (see $log)"
       exit 2
     fi
-    printf '%-6s %-6s %10s %10s\n' $mode $corner "$setup" "$hold"
+    printf '%-7s %-6s %10s %10s\n' $mode $corner "$setup" "$hold"
     if [ -z "$worst_setup" ] || awk "BEGIN { exit !($setup < $worst_setup) }"; then
       worst_setup=$setup; setup_at="$mode $corner"
     fi
@@ -62,11 +66,11 @@ done
 
 # Worst setup and hold of each port group, setup/hold in ns
 printf '\n%-10s' group
-for mode in func shift; do for corner in slow fast; do printf ' %17s' "$mode/$corner"; done; done
+for mode in $modes; do for corner in slow fast; do printf ' %17s' "$mode/$corner"; done; done
 echo
 for group in $(awk '{print $1}' "$folder/func_slow.rpt.ports"); do
   printf '%-10s' "$group"
-  for mode in func shift; do for corner in slow fast; do
+  for mode in $modes; do for corner in slow fast; do
     printf ' %17s' "$(awk -v group="$group" '$1 == group {print $2 "/" $3}' "$folder/${mode}_$corner.rpt.ports")"
   done; done
   echo
