@@ -124,20 +124,19 @@ endif
 # The level's abstract and a timing view for each mode and corner, written by
 # the level's own hand-off scripts from the ECO's database and parasitics. The
 # abstract must still match the pins and outline of the release it mends. The
-# top's shift views read the shift views of the tiles it was built on. The
+# top's shift and capture views read those of the tiles it was built on. The
 # views stamp names the level, so that handoff-check knows what to hold them to.
 ECO_RELEASE ?= 1.0
-eco_shift_views := $(foreach role,$(handoff_roles),$(ECO_DIR)/$(ECO_LEVEL)_shift_$(role).lib)
-eco_tile_shift_views := $(if $(filter mce_top,$(ECO_LEVEL)),\
-  $(foreach role,$(handoff_roles),$(ECO_TILE_DIR)/mce_tile_shift_$(role).lib))
+eco_test_views := $(call test_view_files,$(ECO_LEVEL),$(ECO_DIR))
+eco_tile_test_views := $(if $(filter mce_top,$(ECO_LEVEL)),$(call test_view_files,mce_tile,$(ECO_TILE_DIR)))
 
-$(eco_shift_views) &: $(ECO_DIR)/final.def $(eco_tile_shift_views) $(STAMP_DIR)/shift-views.sha
-	$(call eco_begin,shift-views)
-	$(call shift_views,$(ECO_LEVEL),$(ECO_DIR),$(ECO_TILE_DIR),$(ECO_DIR)/logs)
-	$(call eco_end,shift-views)
+$(eco_test_views) &: $(ECO_DIR)/final.def $(eco_tile_test_views) $(STAMP_DIR)/test-views.sha
+	$(call eco_begin,test-views)
+	$(call test_views,$(ECO_LEVEL),$(ECO_DIR),$(ECO_TILE_DIR),$(ECO_DIR)/logs)
+	$(call eco_end,test-views)
 
 ifeq ($(ECO_LEVEL),mce_tile)
-$(ECO_DIR)/views.done: $(ECO_DIR)/final.def $(eco_shift_views) flow/mce_tile/abstract.tcl flow/mce_tile/views_final.tcl
+$(ECO_DIR)/views.done: $(ECO_DIR)/final.def $(eco_test_views) flow/mce_tile/abstract.tcl flow/mce_tile/views_final.tcl
 	$(call eco_begin,views)
 	FLOW_DIR=$(CURDIR)/flow RESULTS=$(abspath $(ECO_DIR)) \
 	$(PNR) $(PNR_FLAGS) -no_init -no_splash -threads $(ECO_THREADS) -exit \
@@ -150,7 +149,7 @@ $(ECO_DIR)/views.done: $(ECO_DIR)/final.def $(eco_shift_views) flow/mce_tile/abs
 	echo $(ECO_LEVEL) > $@
 	$(call eco_end,views)
 else
-$(ECO_DIR)/views.done: $(ECO_DIR)/final.def $(eco_shift_views) flow/mce_top/handoff.tcl
+$(ECO_DIR)/views.done: $(ECO_DIR)/final.def $(eco_test_views) flow/mce_top/handoff.tcl
 	$(call eco_begin,views)
 	@for corner in $(top_corners); do \
 	  CORNER=$$corner FLOW_DIR=$(CURDIR)/flow RESULTS=$(abspath $(ECO_DIR)) TILE_DIR=$(abspath $(ECO_TILE_DIR)) \

@@ -3,16 +3,18 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-handoff_modes := func shift
+handoff_modes := func shift capture
+test_modes := shift capture
 handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_roles := $(foreach corner,$(handoff_corners),$(firstword $(subst _, ,$(corner))))
 
 .PHONY: handoff handoff-check handoff-check-eco handoff-pins handoff-check-fault handoff-check-shift-fault \
-  handoff-check-eco-fault metal-density
+  handoff-check-eco-fault handoff-check-capture-fault metal-density
 
 handoff: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
 
 $(eval $(call stamp_rule,handoff,flow/handoff/read_level.tcl flow/handoff/netlist.tcl flow/handoff/sdc.tcl \
+  flow/handoff/capture_figures.tcl \
   flow/handoff/readme.py flow/common/kit_views.tcl $(wildcard constraints/*.sdc)))
 
 # $(call handoff_session,LEVEL,LAYOUT_FOLDER,SCRIPT,LOG,SETTINGS[,TILE_FOLDER,LOG_FOLDER]) runs
@@ -35,11 +37,14 @@ define handoff_views
 	cp $(2)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	for role in $(handoff_roles); do \
 	  cp $(2)/$(1)_$$role.lib $(HANDOFF_DIR)/$(1)/$(1)_$$role.lib || exit 1; \
-	  cp $(2)/$(1)_shift_$$role.lib $(HANDOFF_DIR)/$(1)/$(1)_shift_$$role.lib || exit 1; \
+	  for mode in $(test_modes); do \
+	    cp $(2)/$(1)_$${mode}_$$role.lib $(HANDOFF_DIR)/$(1)/$(1)_$${mode}_$$role.lib || exit 1; done; \
 	  cp $(2)/final_$$role.spef $(HANDOFF_DIR)/$(1)/$(1)_$$role.spef || exit 1; done
 	for mode in $(handoff_modes); do \
 	  { echo 'set ::clock_tree_built 1'; cat constraints/$(1).$$mode.sdc; } > $(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc || exit 1; done
 	$(call handoff_session,$(1),$(2),netlist,$(1)_netlist,NETLIST=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).pwr.v)
+	$(call handoff_session,$(1),$(2),capture_figures,$(1)_capture_figures,CORNER=slow_1p08V_125C \
+	  REPORT=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).capture.txt)
 	@for mode in $(handoff_modes); do for corner in $(handoff_corners); do \
 	  role=$${corner%%_*}; \
 	  sdc=$(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc; resolved=$(HANDOFF_DIR)/$(1)/$(1).$$mode.$$role.sdc; \
@@ -55,42 +60,45 @@ define handoff_views
 	$(HANDOFF_PYTHON) flow/handoff/readme.py $(1) $(2) $(HANDOFF_DIR)/$(1)
 endef
 
-# Scan shift views of each level, written as the functional ones are, one
-# corner a session from the routed layout. They stay in the layout folder
-# beside the functional views, and the top reads the tiles' shift views. The
-# ECO writes its level's shift views in the same way.
-$(eval $(call stamp_rule,shift-views,flow/handoff/shift_view.tcl flow/handoff/read_level.tcl \
-  flow/common/kit_views.tcl constraints/mce_tile.shift.sdc constraints/mce_top.shift.sdc))
+# Scan shift and capture views of each level, written as the functional ones
+# are, one corner a session from the routed layout. They stay in the layout
+# folder beside the functional views, and the top reads the tiles' views of
+# the same mode. The ECO writes its level's test views in the same way.
+$(eval $(call stamp_rule,test-views,flow/handoff/test_view.tcl flow/handoff/read_level.tcl \
+  flow/common/kit_views.tcl $(foreach mode,$(test_modes),constraints/mce_tile.$(mode).sdc constraints/mce_top.$(mode).sdc)))
 
-# $(call shift_views,LEVEL,LAYOUT_FOLDER[,TILE_FOLDER,LOG_FOLDER])
-define shift_views
+# $(call test_views,LEVEL,LAYOUT_FOLDER[,TILE_FOLDER,LOG_FOLDER])
+define test_views
 	@mkdir -p $(or $(4),$(HANDOFF_DIR)/logs)
-	@for corner in $(handoff_corners); do \
-	  role=$${corner%%_*}; echo "$(1) shift $$corner: timing view"; \
-	  $(call handoff_session,$(1),$(2),shift_view,$(1)_shift_view_$$role,MODE=shift CORNER=$$corner \
-	    SDC=$(CURDIR)/constraints/$(1).shift.sdc,$(3),$(4)); done
+	@for mode in $(test_modes); do for corner in $(handoff_corners); do \
+	  role=$${corner%%_*}; echo "$(1) $$mode $$corner: timing view"; \
+	  $(call handoff_session,$(1),$(2),test_view,$(1)_$${mode}_view_$$role,MODE=$$mode CORNER=$$corner \
+	    SDC=$(CURDIR)/constraints/$(1).$$mode.sdc,$(3),$(4)); done; done
 endef
 
-tile_shift_views := $(foreach role,$(handoff_roles),$(TILE_DIR)/mce_tile_shift_$(role).lib)
-$(tile_shift_views) &: $(TILE_DIR)/final.odb $(tile_spefs) $(STAMP_DIR)/shift-views.sha
-	$(call shift_views,mce_tile,$(TILE_DIR))
+# $(call test_view_files,LEVEL,LAYOUT_FOLDER)
+test_view_files = $(foreach mode,$(test_modes),$(foreach role,$(handoff_roles),$(2)/$(1)_$(mode)_$(role).lib))
+
+tile_test_views := $(call test_view_files,mce_tile,$(TILE_DIR))
+$(tile_test_views) &: $(TILE_DIR)/final.odb $(tile_spefs) $(STAMP_DIR)/test-views.sha
+	$(call test_views,mce_tile,$(TILE_DIR))
 
 top_spefs := $(foreach role,$(handoff_roles),$(TOP_DIR)/final_$(role).spef)
-top_shift_views := $(foreach role,$(handoff_roles),$(TOP_DIR)/mce_top_shift_$(role).lib)
-$(top_shift_views) &: $(TOP_DIR)/final.odb $(top_spefs) $(TILE_DIR)/handoff.done $(tile_shift_views) \
-  $(STAMP_DIR)/shift-views.sha
-	$(call shift_views,mce_top,$(TOP_DIR))
+top_test_views := $(call test_view_files,mce_top,$(TOP_DIR))
+$(top_test_views) &: $(TOP_DIR)/final.odb $(top_spefs) $(TILE_DIR)/handoff.done $(tile_test_views) \
+  $(STAMP_DIR)/test-views.sha
+	$(call test_views,mce_top,$(TOP_DIR))
 
 $(HANDOFF_DIR)/mce_tile/README.txt : $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds $(TILE_DIR)/final.v $(tile_spefs) \
-  $(TILE_DIR)/handoff.done $(tile_shift_views) $(STAMP_DIR)/handoff.sha
+  $(TILE_DIR)/handoff.done $(tile_test_views) $(STAMP_DIR)/handoff.sha
 	$(call handoff_views,mce_tile,$(TILE_DIR))
 
 $(HANDOFF_DIR)/mce_top/README.txt : $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(top_spefs) \
-  $(TOP_DIR)/handoff.done $(TILE_DIR)/handoff.done $(top_shift_views) $(STAMP_DIR)/handoff.sha
+  $(TOP_DIR)/handoff.done $(TILE_DIR)/handoff.done $(top_test_views) $(STAMP_DIR)/handoff.sha
 	$(call handoff_views,mce_top,$(TOP_DIR))
 
 # One-time check of the views against the routed layouts: port checks of each
-# level's timing models in both modes, clock insertion delays and the top's
+# level's timing models in every mode, clock insertion delays and the top's
 # abstract
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 handoff_check_corners := slow_1p08V_125C fast_1p32V_m40C
@@ -103,7 +111,7 @@ define check_sessions
 	@mkdir -p $(1) $(HANDOFF_DIR)/logs
 	@for mode in $(handoff_modes); do \
 	  for level in $(3); do for corner in $(handoff_check_corners); do for step in model routed insertion; do \
-	  session=$$level; if [ $$mode = shift ]; then session=$${level}_shift; fi; \
+	  session=$$level; if [ $$mode != func ]; then session=$${level}_$$mode; fi; \
 	  echo "$$level $$mode $$corner: $$step"; \
 	  $(call handoff_session,$$level,$(5),check_views,$(2)check_$${session}_$${step}_$${corner%%_*},STEP=$$step \
 	    MODE=$$mode CORNER=$$corner VIEWS=$(4) CONSTRAINTS=$(abspath $(HANDOFF_DIR))/$$level CHECK_DIR=$(abspath $(1))); \
@@ -111,7 +119,7 @@ define check_sessions
 endef
 
 # $(call check_tables,CHECK_FOLDER,LEVELS,TOP_ABSTRACT,NAME) compares the results and exits 1 on a fault
-check_tables = STEP=tables FLOW_DIR=$(CURDIR)/flow CHECK_DIR=$(abspath $(1)) LEVELS='$(2)' \
+check_tables = STEP=tables FLOW_DIR=$(CURDIR)/flow CHECK_DIR=$(abspath $(1)) LEVELS='$(2)' MODES='$(handoff_modes)' \
 	ABSTRACT=$(abspath $(3)) NAME='$(4)' tclsh flow/handoff/check_views.tcl
 
 # ECO builds whose views are held to their own layouts as the released ones
@@ -203,7 +211,7 @@ handoff-check-shift-fault: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce
 	for level in mce_tile mce_top; do \
 	  if ! grep -q "^FAIL $$level shift fast " $(handoff_shift_fault_dir)/views_check.txt; then \
 	    echo "handoff-check-shift-fault: FAIL, the check passed the bad shift view of $$level"; exit 1; fi; done; \
-	if grep -q '^FAIL mce_t[a-z]* \(slow\|fast\)\|^FAIL mce_t[a-z]* shift slow' $(handoff_shift_fault_dir)/views_check.txt; then \
+	if grep -q '^FAIL mce_t[a-z]* \(slow\|fast\|capture\)\|^FAIL mce_t[a-z]* shift slow' $(handoff_shift_fault_dir)/views_check.txt; then \
 	  echo "handoff-check-shift-fault: FAIL, the check faulted a view that was not changed"; exit 1; fi; \
 	echo "handoff-check-shift-fault: PASS, the check failed both bad shift views and no other"
 	$(call for_eco_builds,handoff-check-eco-fault)
@@ -227,6 +235,33 @@ handoff-check-eco-fault:
 	if grep '^FAIL' $(handoff_eco_fault_dir)/views_check.txt | grep -vq '^FAIL $(handoff_eco_level) shift fast '; then \
 	  echo "$@: FAIL, the check faulted a view that was not changed"; exit 1; fi; \
 	echo "$@: PASS, the check failed the bad shift view of the ECO in $(HANDOFF_ECO_DIR) and no other"
+
+# The views check on a copy of the views in which the tile's fast capture view
+# is its slow one (wrong corner) and the top's slow capture view is its slow
+# functional one (wrong mode). It passes only where the check fails on both
+# capture views and on no other view. A tile's shift view would not serve as
+# the wrong view, since the tile's ports have the same arcs in both modes.
+handoff_capture_fault_dir := $(HANDOFF_DIR)/capture_fault
+
+handoff-check-capture-fault: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
+	rm -rf $(handoff_capture_fault_dir)
+	@mkdir -p $(handoff_capture_fault_dir)/mce_tile $(handoff_capture_fault_dir)/mce_top
+	cp $(HANDOFF_DIR)/mce_tile/*.lib $(handoff_capture_fault_dir)/mce_tile
+	cp $(HANDOFF_DIR)/mce_top/*.lib $(HANDOFF_DIR)/mce_top/mce_top.lef $(handoff_capture_fault_dir)/mce_top
+	cp $(HANDOFF_DIR)/mce_tile/mce_tile_capture_slow.lib $(handoff_capture_fault_dir)/mce_tile/mce_tile_capture_fast.lib
+	cp $(HANDOFF_DIR)/mce_top/mce_top_slow.lib $(handoff_capture_fault_dir)/mce_top/mce_top_capture_slow.lib
+	$(call check_sessions,$(handoff_capture_fault_dir)/check,capture_fault_,mce_top mce_tile,$(abspath $(handoff_capture_fault_dir))/$$level,$(abspath $(PNR_DIR))/$$level)
+	@$(call check_tables,$(handoff_capture_fault_dir)/check,mce_top mce_tile,$(handoff_capture_fault_dir)/mce_top/mce_top.lef,a faulted copy of the release) \
+	  > $(handoff_capture_fault_dir)/views_check.txt; status=$$?; \
+	grep '^FAIL' $(handoff_capture_fault_dir)/views_check.txt | head -8; tail -1 $(handoff_capture_fault_dir)/views_check.txt; \
+	if [ $$status -ne 1 ]; then echo "$@: FAIL, the check exited $$status, not 1"; exit 1; fi; \
+	for bad in 'mce_tile capture fast' 'mce_top capture slow'; do \
+	  if ! grep -q "^FAIL $$bad " $(handoff_capture_fault_dir)/views_check.txt; then \
+	    echo "$@: FAIL, the check passed the bad view of $$bad"; exit 1; fi; done; \
+	if grep '^FAIL' $(handoff_capture_fault_dir)/views_check.txt \
+	  | grep -vq '^FAIL mce_tile capture fast \|^FAIL mce_top capture slow '; then \
+	  echo "$@: FAIL, the check faulted a view that was not changed"; exit 1; fi; \
+	echo "$@: PASS, the check failed both bad capture views and no other"
 
 # Metal density of the top's layout, for the chip owner's fill
 METAL_DENSITY_GDS ?= $(HANDOFF_DIR)/mce_top/mce_top.gds

@@ -4,17 +4,19 @@ set step $::env(STEP)
 set check_dir $::env(CHECK_DIR)
 file mkdir $check_dir
 
-# The shift views and their results carry the mode in their names
+# The test modes' views and their results carry the mode in their names
 set mode func
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
 }
 if {[info exists ::env(LEVEL)]} {
-  set prefix [expr {$mode eq "shift" ? "$::env(LEVEL)_shift" : $::env(LEVEL)}]
+  set prefix [expr {$mode eq "func" ? $::env(LEVEL) : "$::env(LEVEL)_$mode"}]
 }
 
 # Ports compared between a level's timing model and its layout. In shift
 # every scan port is compared, with a few functional ports that stay timed.
+# Capture compares the functional ports, and the scan ports, of which only
+# the outputs are timed there.
 set probes {
   mce_top {
     inputs {host_in_valid host_in_data[0] host_in_data[63] host_out_ready reg_req reg_we reg_addr[0]
@@ -70,18 +72,18 @@ proc read_port_constraints {sdc} {
     if {[string match *at_mean_arrival* $line]} {
       continue
     }
-    # A shift view is written with scan_en, test_mode and the resets held, so
-    # it has no arcs at them. Its wrapper is timed without the case analysis,
-    # and a view written in another mode then shows checks at those pins that
-    # the layout does not have.
-    if {$::mode eq "shift" && $::step eq "model" && $command eq "set_case_analysis"} {
+    # A test mode's view is written with scan_en, test_mode and the resets
+    # held, so it has no arcs at them. Its wrapper is timed without the case
+    # analysis, and a view written in another mode then shows checks at those
+    # pins that the layout does not have.
+    if {$::mode ne "func" && $::step eq "model" && $command eq "set_case_analysis"} {
       continue
     }
     lappend kept $line
   }
   set port_sdc $::check_dir/$::level.ports_$::step.sdc
-  if {$::mode eq "shift"} {
-    set port_sdc $::check_dir/$::level.shift.ports_$::step.sdc
+  if {$::mode ne "func"} {
+    set port_sdc $::check_dir/$::level.$::mode.ports_$::step.sdc
   }
   set sdc_out [open $port_sdc w]
   puts $sdc_out [join $kept "\n"]
@@ -322,10 +324,11 @@ switch $step {
 
     # Port checks of each level and mode, model against layout
     set levels $::env(LEVELS)
-    foreach mode {func shift} {
+    set modes $::env(MODES)
+    foreach mode $modes {
       foreach level $levels {
-        set name [expr {$mode eq "shift" ? "${level}_shift" : $level}]
-        set label [expr {$mode eq "shift" ? "$level shift" : $level}]
+        set name [expr {$mode eq "func" ? $level : "${level}_$mode"}]
+        set label [expr {$mode eq "func" ? $level : "$level $mode"}]
         foreach role {slow fast} {
           set model [read_rows $check_dir/${name}_model_$role.tsv]
           set routed [read_rows $check_dir/${name}_routed_$role.tsv]
@@ -365,11 +368,11 @@ switch $step {
     }
 
     # Clock insertion delay in each mode
-    foreach mode {func shift} {
+    foreach mode $modes {
       set rows {}
       foreach level $levels {
-        set name [expr {$mode eq "shift" ? "${level}_shift" : $level}]
-        set label [expr {$mode eq "shift" ? "$level shift" : $level}]
+        set name [expr {$mode eq "func" ? $level : "${level}_$mode"}]
+        set label [expr {$mode eq "func" ? $level : "$level $mode"}]
         foreach role {slow fast} {
           set found {}
           foreach row [read_rows $check_dir/${name}_insertion_$role.tsv] {
@@ -381,7 +384,7 @@ switch $step {
           }
           # The tile's registers in the top, from its pins and the routed tile alone
           if {$level eq "mce_tile" && "mce_top" in $levels} {
-            set top_name [expr {$mode eq "shift" ? "mce_top_shift" : "mce_top"}]
+            set top_name [expr {$mode eq "func" ? "mce_top" : "mce_top_$mode"}]
             set tile_pin [lsearch -inline -index 1 [read_rows $check_dir/${top_name}_insertion_$role.tsv] tile_pin]
             set tile_register [lsearch -inline -index 1 [read_rows $check_dir/${name}_insertion_$role.tsv] register]
             lappend rows [list mce_top $role clk tile_register_routed [lindex $tile_register 2] \
@@ -398,22 +401,25 @@ switch $step {
           }
         }
       }
-      set title [expr {$mode eq "shift" ? "Clock insertion delay from the clock port in scan shift, ns" \
-        : "Clock insertion delay from the clock port, ns"}]
+      set title [dict get {func "Clock insertion delay from the clock port, ns"
+        shift "Clock insertion delay from the clock port in scan shift, ns"
+        capture "Clock insertion delay from the clock port in scan capture, ns"} $mode]
       lappend report $title "" \
         [table {level corner clock sinks count min mean max spread "earliest early" "latest late" note} $rows] ""
     }
 
-    # The shift models must have the functional models' pins
+    # The test modes' models must have the functional models' pins
     foreach level $levels {
-      set pin_lists {}
-      foreach name [list $level ${level}_shift] {
-        set pins_in [open $check_dir/${name}_model_pins.txt]
-        lappend pin_lists [string trim [read $pins_in]]
+      set pins_in [open $check_dir/${level}_model_pins.txt]
+      set functional_pins [string trim [read $pins_in]]
+      close $pins_in
+      foreach mode [lsearch -all -inline -not $modes func] {
+        set pins_in [open $check_dir/${level}_${mode}_model_pins.txt]
+        set pins [string trim [read $pins_in]]
         close $pins_in
-      }
-      if {[lindex $pin_lists 0] ne [lindex $pin_lists 1]} {
-        lappend faults "$level shift: the shift model's pins are not the functional model's"
+        if {$pins ne $functional_pins} {
+          lappend faults "$level $mode: the $mode model's pins are not the functional model's"
+        }
       }
     }
 

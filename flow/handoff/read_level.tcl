@@ -19,10 +19,10 @@ if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
   set role [lindex [split $corner _] 0]
 
-  # In scan shift the tiles enter as their shift views
+  # In scan shift and capture the tiles enter as their views of that mode
   set tile_view $tile_dir/mce_tile_$role.lib
-  if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
-    set tile_view $tile_dir/mce_tile_shift_$role.lib
+  if {[info exists ::env(MODE)] && $::env(MODE) ne "func"} {
+    set tile_view $tile_dir/mce_tile_$::env(MODE)_$role.lib
   }
 
   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib

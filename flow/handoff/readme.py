@@ -6,7 +6,8 @@ import sys
 from pathlib import Path
 
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
+TEST_MODES = ["shift", "capture"]
 
 
 def commit():
@@ -26,14 +27,17 @@ def rows(level, layout):
         (f"{level}.v", "netlist", "", "", f"{layout}/final.v"),
         (f"{level}.pwr.v", "netlist with supply connections, without fill cells", "", "",
          f"{layout}/final.odb"),
+        (f"{level}.capture.txt", "registers to mask after capture, scan_en arrivals", "slow_1p08V_125C",
+         "capture", f"{layout}/final.odb"),
     ]
     for corner in CORNERS:
         role = corner.split("_")[0]
         found.append((f"{level}_{role}.lib", "timing model", corner, "func", f"{layout}/{level}_{role}.lib"))
-    for corner in CORNERS:
-        role = corner.split("_")[0]
-        found.append((f"{level}_shift_{role}.lib", "timing model", corner, "shift",
-                      f"{layout}/{level}_shift_{role}.lib"))
+    for mode in TEST_MODES:
+        for corner in CORNERS:
+            role = corner.split("_")[0]
+            found.append((f"{level}_{mode}_{role}.lib", "timing model", corner, mode,
+                          f"{layout}/{level}_{mode}_{role}.lib"))
     for corner in CORNERS:
         role = corner.split("_")[0]
         found.append((f"{level}_{role}.spef", "parasitics", corner, "", f"{layout}/final_{role}.spef"))
@@ -63,13 +67,14 @@ def check(level, folder, table):
     if not re.search(r"^\s*OBS\b", abstract, re.MULTILINE):
         faults.append(f"{level}.lef has no obstructions")
 
-    for corner in CORNERS:
-        role = corner.split("_")[0]
-        name = f"{level}_shift_{role}.lib"
-        with open(folder / name) as view:
-            head = view.read(400)
-        if f"library ({level}_shift_{role})" not in head:
-            faults.append(f"{name} is not the shift model of {level} at {corner}")
+    for mode in TEST_MODES:
+        for corner in CORNERS:
+            role = corner.split("_")[0]
+            name = f"{level}_{mode}_{role}.lib"
+            with open(folder / name) as view:
+                head = view.read(400)
+            if f"library ({level}_{mode}_{role})" not in head:
+                faults.append(f"{name} is not the {mode} model of {level} at {corner}")
 
     supplied = (folder / f"{level}.pwr.v").read_text()
     if not re.search(r"\.VDD\(VDD\)", supplied) or not re.search(r"\.VSS\(VSS\)", supplied):
@@ -104,8 +109,10 @@ The timing models are written one corner a session from the routed layout
 and its extracted parasitics, with the constraints of their mode less the
 driving cells, which would otherwise be counted into every arc. The shift
 models hold scan_en, test_mode and the resets high, as the shift
-constraints do, so those pins have no arcs there. Neither mode times the
-capture cycle."""]
+constraints do, so those pins have no arcs there. The capture models hold
+scan_en low and test_mode and the resets high, as the capture constraints
+do, and time the one capture pulse of a stuck-at pattern at 25 MHz. Launch
+and capture at 117.6 MHz are not timed."""]
     if level == "mce_top":
         lines += ["", """\
 The kit has no -40 C view of the banks, so the fast corner times them with
@@ -119,7 +126,12 @@ The constraints bound the paths from rst_n and rst_reg_n with set_max_delay
 -ignore_clock_latency. A Liberty setup arc can only count from the clock
 pin, so the model's arcs at these two pins are smaller by the clock latency
 of their synchronizers. The chip must time these inputs against the bounds
-in the constraints rather than against the arcs."""]
+in the constraints rather than against the arcs.
+
+In capture the tester pulses clk or clk_reg, never both in one cycle. The
+constraints bound the paths between the two clocks by half the tester
+period and give them no hold check, so the capture models have no arcs
+between clk and clk_reg."""]
     else:
         lines += ["", """\
 The kit's extraction rules are nominal. The tile's parasitics scale their
