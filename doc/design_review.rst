@@ -244,6 +244,53 @@ carries and the test or run that covers it. Bench runs are named by their
        a write loads them as before.
      - every bench run with the assertion; ``tests/datapath`` at 16 and 8
        lanes; ``tests/control`` (runs 027, 028 and 029)
+   * - S14
+     - The capture cycle was timed nowhere. Pulsed together in one capture
+       cycle, ``clk`` and ``clk_reg`` fail hold at the 44 register-port
+       crossings from ``clk_reg`` into ``clk`` (request, write enable,
+       address and write data) by up to 1.727 ns at slow, 1.055 ns at
+       typical and 0.673 ns at fast, because ``clk`` reaches the top's
+       registers 2.2 ns later than ``clk_reg`` reaches its own.
+     - serious
+     - The tester pulses one clock in each capture cycle, so a crossing is
+       launched a tester period before it is captured. The capture
+       constraints bound each crossing to half a tester period with no
+       hold check. The masks are unchanged.
+     - the sign-off's capture mode at ``mce_top``, ``mce_top_eco``,
+       ``mce_tile`` and ``mce_tile_eco``, and flat timing in capture
+       (runs 030 and 031)
+   * - S15
+     - After a capture pulse on ``clk`` the 512 registers that take a
+       bank's output hold what the bank drove before the pulse, which no
+       pattern sets. Compared at unload, they would fail on good parts.
+     - serious
+     - The tester masks them. ``make handoff`` lists them from the routed
+       top (384 bond capture slices, 128 spin capture registers).
+     - ``mce_top.capture.txt`` in the hand-off (runs 030 and 031)
+   * - S16
+     - With ``test_mode`` on every gate's test enable, no pattern sees a
+       functional enable: 4,764 stuck-at sites of enable-only logic and
+       about 1,700 on the test enable pins and their buffers are not
+       observed. Held-released resets leave the clear network unobserved
+       too.
+     - minor
+     - No change in this release. The plan's Scan section counts the
+       logic at each level and says what ``scan_en`` on the test enable
+       would change in coverage, capture power and the clock-stop check.
+     - ``flow/reports/clock_gate_enables.py`` on the routed netlists (run
+       030)
+   * - S17
+     - ``scan_en`` is held by case analysis in every mode, so its own
+       delay is timed nowhere, and a tester that changes it a few ns
+       before a pulse would shift or capture with some flops in the wrong
+       mode.
+     - minor
+     - The tester procedure changes ``scan_en`` a tester period before the
+       next pulse. Its latest arrival is measured from the routed layouts
+       (9.99 ns at a top register, 8.00 ns at a tile pin plus 5.44 ns
+       inside the tile, at slow).
+     - ``mce_top.capture.txt`` and ``mce_tile.capture.txt`` in the
+       hand-off (runs 030 and 031)
 
 Three pieces of logic of the top, and one of the tile, survive every bench
 run as mutants, so no port shows them in those runs. Each is a finding of its

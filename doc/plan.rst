@@ -409,6 +409,213 @@ top's ``clk`` domain and one in its ``clk_reg`` domain, 20 in all. Under
 ``test_mode`` every clock gate is transparent and both reset synchronizers are
 bypassed. The bank enables are held off while ``scan_en`` is high.
 
+Tester procedure
+~~~~~~~~~~~~~~~~
+
+A stuck-at pattern is a load of the chains, one capture pulse and an
+unload, which overlaps the next load. ``test_mode`` stays high and both
+resets stay released from the first load to the last unload. The tester
+runs at 25 MHz (40 ns), the clock that the specification gives for scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - pin
+     - functional
+     - load and unload
+     - capture
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``rst_n``, ``rst_reg_n``
+     - as the chip drives them
+     - 1
+     - 1
+   * - ``clk``, ``clk_reg``
+     - 117.6 and 50 MHz
+     - both at 25 MHz, at least 901 pulses
+     - one pulse on ``clk`` or on ``clk_reg``, the other held low
+   * - other inputs
+     - operating
+     - any value
+     - the pattern's values, within the port budgets below
+
+``scan_en`` changes at least one tester period before the next pulse of
+either clock, in both directions. It is held by case analysis in every
+mode, so no mode times it. Its latest arrival at slow is 9.99 ns at a
+register of the top and 5.44 ns inside a tile from the tile's pin, which
+the top reaches at 8.00 ns (run 030), so a period leaves more than 26 ns.
+
+**Resets.** Both resets are held released. Under ``test_mode`` they
+bypass their synchronizers and reach the clear pins straight from the
+pins, so a pulse would clear the chains and a release would need recovery
+and removal budgets against both trees. Held at 1, they create no path in
+capture, and the constraints hold them there. The cost is coverage: stuck-at
+faults of the clear network (the synchronizers, their bypass multiplexers
+and the reset buffers) are not observed by these patterns.
+
+**Clocks.** Each capture cycle pulses ``clk`` or ``clk_reg``, never both.
+Pulsed together, the 44 crossings of the register port from ``clk_reg``
+into ``clk`` (``cross_req``, ``hold_we``, ``hold_addr``, ``hold_wdata``)
+miss hold by up to 1.727 ns at slow and 0.673 ns at fast (run 030),
+because ``clk`` reaches the top's registers 2.77 ns after its pin at slow
+and ``clk_reg`` 0.53 ns after its own. Fixing that hold would take about
+2 ns of delay on 44 paths for the sake of one test cycle, and a change of
+the masks. With one clock a cycle, a crossing is launched by the other
+clock's last shift edge, at least a tester period before the capture edge.
+The capture constraints bound each crossing to half a tester period
+(20 ns) and give it no hold check, which leaves the other half for the
+difference in insertion delay.
+
+**Masks.** The domain that is not pulsed receives no edge, so its
+registers keep their loaded values and unload them unchanged. Nothing
+there needs a mask. After a pulse on ``clk`` the 512 registers that take a
+bank's output (384 bond capture slices and 128 spin capture registers)
+hold whatever the bank drove, which no pattern sets, so the tester masks
+them. ``make handoff`` lists them in ``mce_top.capture.txt``. The banks
+are clocked and enabled as the loaded state decides, so a capture may
+write them, and their contents belong to no pattern. A pulse on
+``clk_reg`` clocks the 127 registers of chain 19 only, and needs no mask.
+
+**Port budgets in capture.** In the node chip's capture cycle our ports
+come from and go to its scan registers on the same tester clock. They keep
+their functional budgets, as in shift, and the scan ports keep the shift
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports
+     - clock
+     - input (ns)
+     - output (ns)
+   * - ``host_*``
+     - ``clk``
+     - 3.8
+     - 3.8
+   * - ``reg_*``
+     - ``clk_reg``
+     - 8.0
+     - 8.0
+   * - ``stat_*``
+     - ``clk``
+     -
+     - 3.4
+   * - ``scan_in``, ``scan_out``
+     - their chain's clock
+     - 10.0
+     - 10.0
+   * - tile ``op_*``, ``res_*``
+     - ``clk``
+     - 4.0
+     - 4.0
+   * - tile ``cfg_*``, ``run``
+     - ``clk``
+     - 5.5
+     -
+
+Capture is signed off as its own mode at both levels and both ECOs, and
+flat timing runs it at both corners. Its constraints are the levels' files
+named ``capture``, and the hand-off carries its timing models. A scan
+flop's setup at its data and scan pins does not depend on its scan enable
+in the kit's Liberty, so the tile's capture models have the same arcs as
+its shift models.
+
+Clock gates in test
+~~~~~~~~~~~~~~~~~~~
+
+Every clock gate has ``test_mode`` on its test enable, so in capture every
+gate is open and no stuck-at pattern sees a functional enable. The table
+counts the logic that feeds only the enables in the routed netlists of the
+1.4 layouts (run 029), with ``flow/reports/clock_gate_enables.py``. A cone
+runs back from a gate's enable pin to flops and ports, a cell is
+enable-only when it reaches nothing but enable pins and other such cells,
+and a pin counts as two fault sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - routed netlists of run 029
+     - tile
+     - top, own cells
+     - four tiles and top
+   * - clock gates
+     - 260
+     - 171
+     - 1,211
+   * - enables (nets on the gates' enable pins)
+     - 77
+     - 68 (98 after buffering)
+     - 376
+   * - cells in the enable cones
+     - 312
+     - 209
+     - 1,457
+   * - cells that feed only enables
+     - 94
+     - 45
+     - 421
+   * - their stuck-at sites, enable pins included
+     - 1,054
+     - 548
+     - 4,764
+   * - flops behind a gate, spares left out
+     - 2,701 of 2,702
+     - 3,818 of 4,049
+     - 14,622 of 14,857
+
+These 4,764 sites are not observed by the patterns, and neither are the
+stuck-at-1 faults of the test enable pins and the buffers that carry
+``test_mode`` to them (about 1,700 sites), since ``test_mode`` never falls
+during the test.
+
+With ``scan_en`` on the test enable instead, the gates would still be open
+in shift and would follow their enables in capture. A wrong enable would
+then load or hold the registers behind its gate wrongly, which a pattern
+sees whenever their data differs from their loaded value. Every cone starts
+at flops or ports (10 flops and the ``run`` and ``cfg_valid`` pins in a
+tile, 80 flops in the top), so the patterns control them all, and only
+faults whose sole effect is to reload unchanged data would stay unseen. The
+register write decodes open their gates in under 2% of random states, so
+their patterns would have to set the address bits. A capture pulse would
+also draw less. By a hand estimate from run 029's power tables (typical,
+estimate), one pulse on ``clk`` takes about 2.1 nJ with ``test_mode`` on
+the gates, against 1.5 nJ for a full-load cycle, and about 1.0 nJ on
+average with ``scan_en``, up to 1.7 nJ when the loaded state opens most
+gates (all 244 generator byte gates of a tile share the operand valid
+bit). No dynamic drop analysis was run for a capture edge.
+
+The clock-stop check would still fail on a root gate whose test enable is
+held high, since it runs the idle testbench with both test inputs low. Its
+fault target finds the gate by the text of its ``test_mode`` connection and
+would need the new name. Neither it nor the scan shift simulation would
+see a gate wired to the wrong test input. Functional timing would not
+change, because ``scan_en`` is held at 0 there, but the fall of
+``scan_en`` would then have to reach 1,211 more pins before the capture
+pulse, which the tester's period covers as it does for the flops' own scan
+enables. We keep ``test_mode`` on the gates in this release, since no
+sign-off check or target asks for the change and it would change the
+masks.
+
+At-speed capture
+~~~~~~~~~~~~~~~~
+
+Launch-off-capture at 117.6 MHz is not part of this release and is not
+timed. It would need two ``clk`` pulses 8.5 ns apart, from an on-chip clock
+controller or a tester that can place them, a mode timed at 8.5 ns with
+``test_mode`` high (the functional constraints with open gates and the
+resets held), ``scan_en`` settled before the launch pulse, since its
+arrivals above are longer than a period, masks for the bank outputs after
+both pulses, and ``clk_reg`` in patterns of its own at 20 ns.
+
 Spare cells
 -----------
 
