@@ -459,7 +459,7 @@ The power of a bank is then the clock rate times the sum over its ports of
 the enable's duty times the energy of that port's operation. For a bond bank
 at typical this is 117.6 MHz x 0.4694 x 68.90 pJ = 3.80 mW, so 22.83 mW for
 all six. The duties are those of run 027, and the activity of the release
-1.4 sign-off run (run 029) holds the same ones. The sign-off's power step
+run (run 031) holds the same ones. The sign-off's power step
 prices a clock state by multiplying the duties of its pins, as if MEN and
 REN were unrelated signals. A bond bank then reads on 22% of cycles instead
 of 47%. That rule reproduces the sign-off's bank figure to within the 0.52 mW
@@ -469,7 +469,7 @@ that the sign-off adds for the banks' data and address pins and output nets.
    :header-rows: 1
 
    * - full load (mW)
-     - sign-off, run 029
+     - sign-off, run 031
      - Liberty, enables tied (run 027's count)
      - datasheet figure per access
    * - bond banks 0 to 5, typical
@@ -567,10 +567,10 @@ Spare inputs are tied low, outputs are open, and spare flops are held in reset
 with their clocks tied and are in no scan chain.
 
 CONFIG bits 23:16 read REVISION, the major release in the high nibble and the
-minor in the low one: 0x14 in release 1.4, 0x12 in releases 1.2 and 1.3,
-which share their masks, 0x11 in release 1.1, and 0 in release 1.0, which had
-no such field. Release 1.5 reads the value in the table of the release run
-above. Every bit is wired to one of its own pair of tie cells
+minor in the low one: 0x14 in releases 1.4 and 1.5, which share their
+masks, 0x12 in releases 1.2 and 1.3, which share theirs, 0x11 in release
+1.1, and 0 in release 1.0, which had no such field. The table of the release
+run above gives the value that the testbench read. Every bit is wired to one of its own pair of tie cells
 (``u_revision.u_high_N`` and ``u_revision.u_low_N``), placed side by side, so
 an ECO sets a new code by moving short wires.
 
@@ -864,7 +864,7 @@ Every clock gate is open in test, because its test enable is ``test_mode``,
 so no pattern observes the gates' enable logic: 4,764 stuck-at sites in
 the whole design (*Skowhegan-MCE plan*, Scan). A chip that counts coverage
 over the block should count these as untestable. By a hand estimate from
-the typical power tables of run 029 (estimate), a capture pulse on ``clk``
+the typical power tables of run 031 (estimate), a capture pulse on ``clk``
 draws about 2.1 nJ, 1.4 times a full-load cycle.
 
 The timing of both test modes at the block's pins is under Scan shift and

@@ -207,9 +207,9 @@ writes. Fields not listed read 0, and so do the write-only registers.
      - word j (0 to 60) of the generator state of tile t (0 to 3)
 
 REVISION gives the release of the design, with the major number in bits
-23:20 and the minor number in bits 19:16. This release reads 0x14 (release
-1.4), releases 1.2 and 1.3, which share their masks, read 0x12, and release
-1.1 reads 0x11. Release 1.0 has no such field and reads 0
+23:20 and the minor number in bits 19:16. This release reads 0x14
+(releases 1.4 and 1.5, which share their masks), releases 1.2 and 1.3, which
+share theirs, read 0x12, and release 1.1 reads 0x11. Release 1.0 has no such field and reads 0
 in bits 23:16, so software can tell the releases apart by that byte. Bits 31:24 of CONFIG read 0.
 
 STATUS bits BUSY and XFER follow the hardware. DONE is set at the ``clk``

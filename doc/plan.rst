@@ -248,8 +248,8 @@ that the port does not depend on the ratio of two asynchronous clocks
 Revision code
 -------------
 
-CONFIG bits 23:16 carry the revision of the design, 0x14 in release 1.4
-(``REVISION`` in ``mce_pkg``). The interface document gives the field. Each
+CONFIG bits 23:16 carry the revision of the design, 0x14 in releases 1.4
+and 1.5, which share their masks (``REVISION`` in ``mce_pkg``). The interface document gives the field. Each
 bit comes from ``mce_revision``, which holds a tie-high cell (sg13g2_tiehi,
 ``u_high_0`` to ``u_high_7``) and a tie-low cell (sg13g2_tielo, ``u_low_0``
 to ``u_low_7``) for every bit. The bit is joined to one cell of its pair and
@@ -533,8 +533,8 @@ Clock gates in test
 
 Every clock gate has ``test_mode`` on its test enable, so in capture every
 gate is open and no stuck-at pattern sees a functional enable. The table
-counts the logic that feeds only the enables in the routed netlists of the
-1.4 layouts (run 029), with ``flow/reports/clock_gate_enables.py``. A cone
+counts the logic that feeds only the enables in the routed netlists of
+release 1.5 (run 031), with ``flow/reports/clock_gate_enables.py``. A cone
 runs back from a gate's enable pin to flops and ports, a cell is
 enable-only when it reaches nothing but enable pins and other such cells,
 and a pin counts as two fault sites.
@@ -543,7 +543,7 @@ and a pin counts as two fault sites.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - routed netlists of run 029
+   * - routed netlists of run 031
      - tile
      - top, own cells
      - four tiles and top
@@ -586,7 +586,7 @@ tile, 80 flops in the top), so the patterns control them all, and only
 faults whose sole effect is to reload unchanged data would stay unseen. The
 register write decodes open their gates in under 2% of random states, so
 their patterns would have to set the address bits. A capture pulse would
-also draw less. By a hand estimate from run 029's power tables (typical,
+also draw less. By a hand estimate from run 031's power tables (typical,
 estimate), one pulse on ``clk`` takes about 2.1 nJ with ``test_mode`` on
 the gates, against 1.5 nJ for a full-load cycle, and about 1.0 nJ on
 average with ``scan_en``, up to 1.7 nJ when the loaded state opens most

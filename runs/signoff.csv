@@ -17,13 +17,13 @@ mce_tile,cell_area_um2,331094
 mce_tile,core_area_um2,569609
 mce_tile,die_area_um2,595758
 mce_tile,excepted_endpoints,0
-mce_tile,exceptions,5
+mce_tile,exceptions,8
 mce_tile,hold_slack_ns,0.076859
 mce_tile,period_ns,8.5
 mce_tile,power_mw,30.4572
 mce_tile,setup_slack_ns,0.539203
 mce_tile,synth_cells,17222
-mce_tile,timed_endpoints,11373
+mce_tile,timed_endpoints,17057
 mce_tile,wire_length_um,1.19618e+06
 mce_tile_eco,bench_idle_begin_ns,148822
 mce_tile_eco,bench_idle_config_writes,28
@@ -43,13 +43,13 @@ mce_tile_eco,cell_area_um2,331094
 mce_tile_eco,core_area_um2,569609
 mce_tile_eco,die_area_um2,595758
 mce_tile_eco,excepted_endpoints,0
-mce_tile_eco,exceptions,5
+mce_tile_eco,exceptions,8
 mce_tile_eco,hold_slack_ns,0.076864
 mce_tile_eco,period_ns,8.5
 mce_tile_eco,power_mw,30.4621
 mce_tile_eco,setup_slack_ns,0.103643
 mce_tile_eco,synth_cells,17104
-mce_tile_eco,timed_endpoints,11373
+mce_tile_eco,timed_endpoints,17057
 mce_tile_eco,wire_length_um,1.19873e+06
 mce_top,bench_idle_begin_ns,148822
 mce_top,bench_idle_config_writes,28
@@ -68,15 +68,15 @@ mce_top,bench_sweep_cycles,1090
 mce_top,cell_area_um2,385264
 mce_top,core_area_um2,3.3847e+06
 mce_top,die_area_um2,5.97186e+06
-mce_top,excepted_endpoints,324
-mce_top,exceptions,18
+mce_top,excepted_endpoints,478
+mce_top,exceptions,26
 mce_top,hold_slack_ns,0.083891
 mce_top,max_delays_ns,68.5
 mce_top,period_ns,8.5
 mce_top,power_mw,173.926
 mce_top,setup_slack_ns,0.843852
 mce_top,synth_cells,8278
-mce_top,timed_endpoints,20396
+mce_top,timed_endpoints,30499
 mce_top,wire_length_um,2.53994e+06
 mce_top_eco,bench_idle_begin_ns,148822
 mce_top_eco,bench_idle_config_writes,28
@@ -95,13 +95,13 @@ mce_top_eco,bench_sweep_cycles,1090
 mce_top_eco,cell_area_um2,385264
 mce_top_eco,core_area_um2,3.3847e+06
 mce_top_eco,die_area_um2,5.97186e+06
-mce_top_eco,excepted_endpoints,324
-mce_top_eco,exceptions,18
+mce_top_eco,excepted_endpoints,478
+mce_top_eco,exceptions,26
 mce_top_eco,hold_slack_ns,0.083916
 mce_top_eco,max_delays_ns,68.5
 mce_top_eco,period_ns,8.5
 mce_top_eco,power_mw,173.936
 mce_top_eco,setup_slack_ns,0.843885
 mce_top_eco,synth_cells,8292
-mce_top_eco,timed_endpoints,20399
+mce_top_eco,timed_endpoints,30503
 mce_top_eco,wire_length_um,2.54014e+06
