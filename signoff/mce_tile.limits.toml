@@ -3,9 +3,11 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 33000
 
+# The functional clock, and the launch and capture pulses of an at-speed
+# pattern, which the chip gives at the functional rate
 [[timing.clock]]
 name = "clk"
-modes = ["func"]
+modes = ["func", "atspeed"]
 period_ns = 8.5
 uncertainty_ns = [0.05, 0.26]
 

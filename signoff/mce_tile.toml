@@ -31,6 +31,10 @@ sdc = ["constraints/mce_tile.shift.sdc"]
 name = "capture"
 sdc = ["constraints/mce_tile.capture.sdc"]
 
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/mce_tile.atspeed.sdc"]
+
 # Port budgets of the tile, derived from the top's network band timing
 [[timing.port]]
 name = "op_*"
@@ -72,10 +76,11 @@ load_ff = 20
 name = "clk"
 driver = "sg13g2_buf_4"
 
-# Scan ports: a quarter of the period each way, in both modes
+# Scan ports: a quarter of the period each way, of the functional period
+# in functional and at-speed capture and of the tester's in shift and capture
 [[timing.port]]
 name = "scan_*"
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_ns = [0.0, 2.125]
 output_ns = [0.0, 2.125]
 driver = "sg13g2_buf_4"

@@ -3,15 +3,17 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 24000
 
+# The functional clocks, and the launch and capture pulses of an at-speed
+# pattern, which the chip gives at the functional rates
 [[timing.clock]]
 name = "clk"
-modes = ["func"]
+modes = ["func", "atspeed"]
 period_ns = 8.5
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
 name = "clk_reg"
-modes = ["func"]
+modes = ["func", "atspeed"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.26]
 
@@ -24,7 +26,7 @@ uncertainty_ns = [0.05, 0.26]
 
 [[timing.port]]
 name = "host_*"
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_ns = [0.0, 3.8]
 output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_4"
@@ -32,7 +34,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "reg_*"
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
@@ -40,7 +42,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "stat_*"
-modes = ["func"]
+modes = ["func", "atspeed"]
 output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
 load_ff = 20

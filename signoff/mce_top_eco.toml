@@ -34,6 +34,10 @@ sdc = ["constraints/mce_top.shift.sdc"]
 name = "capture"
 sdc = ["constraints/mce_top.capture.sdc"]
 
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/mce_top.atspeed.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
@@ -114,7 +118,7 @@ load_ff = 20
 # Scan ports: a quarter of the period each way
 [[timing.port]]
 name = "scan_*"
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_ns = [0.0, 2.125]
 output_ns = [0.0, 2.125]
 driver = "sg13g2_buf_4"

@@ -1,0 +1,57 @@
+# mce_tile, at-speed capture
+
+# Clock
+# The chip's clock controller gives a launch and a capture pulse one
+# functional period apart, after a load at the tester's rate
+set period 8.5
+create_clock -name clk -period $period [get_ports clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Scan enable has fallen before the launch pulse, so every flop takes its
+# data and every clock gate follows its enable
+set_case_analysis 0 [get_ports scan_en]
+# Test mode stays high through the pattern, as in capture
+set_case_analysis 1 [get_ports test_mode]
+# The reset is held released from the first load to the last unload, so the
+# clear pins never switch
+set_case_analysis 1 [get_ports rst_n]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Functional ports keep their functional budgets. Between launch and
+# capture the top's network band drives and takes them at the functional
+# period.
+set operands [get_ports {op_valid op_replica op_spin_* op_bond_*}]
+set_input_delay {*}$outside -max 4.0 $operands
+set_input_delay {*}$outside -min 0.0 $operands
+
+set results [get_ports {res_valid res_spin*}]
+set_output_delay {*}$outside -max 4.0 $results
+set_output_delay {*}$outside -min 0.0 $results
+
+set configuration [get_ports {cfg_wake cfg_valid cfg_addr* cfg_data* run}]
+set_input_delay {*}$outside -max 5.5 $configuration
+set_input_delay {*}$outside -min 0.0 $configuration
+
+# Scan chains, idle between launch and capture, as in functional mode
+set scan_budget [expr {$period / 4}]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
