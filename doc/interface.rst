@@ -102,11 +102,11 @@ the dump FIFO, picked from its registers by a registered read pointer.
    * - ``scan_en``
      - in
      - both
-     - scan shift enable
+     - scan shift enable: scan data into every flop, clock gates open, bank enables off
    * - ``test_mode``
      - in
      - static
-     - test mode: clock gates open, resets taken straight from the ports
+     - test mode: resets taken straight from the ports
    * - ``scan_in[19:0]``
      - in
      - both

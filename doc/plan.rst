@@ -248,8 +248,10 @@ that the port does not depend on the ratio of two asynchronous clocks
 Revision code
 -------------
 
-CONFIG bits 23:16 carry the revision of the design, 0x14 in releases 1.4
-and 1.5, which share their masks (``REVISION`` in ``mce_pkg``). The interface document gives the field. Each
+CONFIG bits 23:16 carry the revision of the design (``REVISION`` in
+``mce_pkg``): 0x14 in releases 1.4 and 1.5, which share their masks, and
+0x15 in release 1.6, whose clock gates take their test enable from
+``scan_en``. The interface document gives the field. Each
 bit comes from ``mce_revision``, which holds a tie-high cell (sg13g2_tiehi,
 ``u_high_0`` to ``u_high_7``) and a tie-low cell (sg13g2_tielo, ``u_low_0``
 to ``u_low_7``) for every bit. The bit is joined to one cell of its pair and
@@ -258,8 +260,9 @@ the nets from them, so the value never enters the read logic as a constant and
 each bit stays a single wire from its tie cell to a gate of the CONFIG read.
 The layout places the two cells of a pair side by side.
 
-A new revision is then a change of metal and vias alone. For 0x15, bit 0
-moves from ``u_low_0`` to ``u_high_0``. Only the wires from those tie cells
+A new revision is then a change of metal and vias alone. For 0x16, bit 0
+moves from ``u_high_0`` to ``u_low_0`` and bit 1 from ``u_low_1`` to
+``u_high_1``. Only the wires from those tie cells
 to their read gates are routed again, and no cell moves. ``REVISION``
 changes with them, so the changed netlist still checks equal to the RTL, and
 so does the expected revision that ``design.json`` gives every testbench run
@@ -405,83 +408,133 @@ Scan
 
 Full scan replaces every flop by a scan flop. Chains stay within one clock
 domain and hold at most about 1,000 flops: three in each tile, seven in the
-top's ``clk`` domain and one in its ``clk_reg`` domain, 20 in all. Under
-``test_mode`` every clock gate is transparent and both reset synchronizers are
-bypassed. The bank enables are held off while ``scan_en`` is high.
+top's ``clk`` domain and one in its ``clk_reg`` domain, 20 in all. Two test
+inputs control the design in test:
+
+* ``scan_en`` selects the scan data of every flop, opens every clock gate
+  through its test enable (SCE of sg13g2_slgcp_1), and holds the bank enables
+  off. It is high while the chains shift and low in every capture cycle, so in
+  capture and at speed each gate follows its functional enable.
+* ``test_mode`` bypasses the four reset synchronizers (``u_rst_sync`` and the
+  three in ``u_regport``), so the reset pins reach the clear pins directly. It
+  does nothing else. The tile has no synchronizer, so its ``test_mode`` pin has
+  no load inside the tile. The pin stays, because the tile's pins are frozen
+  at release 1.0's.
+
+In functional operation both inputs are 0. Up to release 1.5 the gates' test
+enable was ``test_mode``, so every gate was open in every capture cycle, no
+pattern could observe a gate's enable logic, and every flop was clocked by
+every capture pulse (design review S16). Release 1.6 moves the test enable to
+``scan_en`` for those reasons and for the at-speed mode below, in which an
+open gate would launch and capture registers that the function never clocks
+on consecutive edges.
 
 Tester procedure
 ~~~~~~~~~~~~~~~~
 
-A stuck-at pattern is a load of the chains, one capture pulse and an
-unload, which overlaps the next load. ``test_mode`` stays high and both
-resets stay released from the first load to the last unload. The tester
-runs at 25 MHz (40 ns), the clock that the specification gives for scan.
+A stuck-at pattern is a load of the chains, one capture pulse and an unload,
+which overlaps the next load. An at-speed pattern has a launch and a capture
+pulse at the functional period in place of the one capture pulse.
+``test_mode`` stays high and both resets stay released from the first load to
+the last unload. The tester runs at 25 MHz (40 ns), the clock that the
+specification gives for scan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 20 20 20 20
 
    * - pin
      - functional
      - load and unload
      - capture
+     - at-speed capture
    * - ``test_mode``
      - 0
+     - 1
      - 1
      - 1
    * - ``scan_en``
      - 0
      - 1
      - 0
+     - 0
    * - ``rst_n``, ``rst_reg_n``
      - as the chip drives them
+     - 1
      - 1
      - 1
    * - ``clk``, ``clk_reg``
      - 117.6 and 50 MHz
      - both at 25 MHz, at least 901 pulses
      - one pulse on ``clk`` or on ``clk_reg``, the other held low
+     - two pulses on ``clk`` 8.5 ns apart, or on ``clk_reg`` 20 ns apart, the
+       other held low
    * - other inputs
      - operating
      - any value
      - the pattern's values, within the port budgets below
+     - the pattern's values, within the functional port budgets
 
-``scan_en`` changes at least one tester period before the next pulse of
-either clock, in both directions. It is held by case analysis in every
-mode, so no mode times it. Its latest arrival at slow is 9.99 ns at a
-register of the top and 5.44 ns inside a tile from the tile's pin, which
-the top reaches at 8.00 ns (run 030), so a period leaves more than 26 ns.
+**scan_en.** ``scan_en`` changes at least one tester period (40 ns) before
+the next pulse of either clock, in both directions, so it falls at least
+40 ns before a capture or launch pulse and rises at least 40 ns before the
+first shift pulse after it. The gates' latches are transparent while the
+clock is low, so a gate passes the first pulse after the change with its new
+test enable. ``scan_en`` is held by case analysis in every mode, so no mode
+times it, and its arrival is measured instead: @@SCANEN@@
+
+``scan_en`` is a planned net at both levels. After the chains are stitched,
+the flow takes out whatever buffers synthesis and placement put on it, splits
+its pins in halves across the longer side of their spread until a group has
+at most eight (the kit's fanout limit), places a buffer (sg13g2_buf_4) at the
+center of each group, and groups the buffers' inputs in the same way, level
+by level (``flow/common/scan_enable_tree.tcl``). In run 032 the tile's tree
+has 2,962 pins (2,702 flops and 260 gates), 584 buffers and three levels
+below the pin, and the top's has 4,246 pins (the top's own
+flops and gates, the 22 bank enable gates and the four tiles' pins), 808
+buffers and four levels. A tile's own tree hangs below its pin, so a flop in
+a tile sees the top's arrival at the pin plus the tile's own.
 
 **Resets.** Both resets are held released. Under ``test_mode`` they
 bypass their synchronizers and reach the clear pins straight from the
 pins, so a pulse would clear the chains and a release would need recovery
 and removal budgets against both trees. Held at 1, they create no path in
-capture, and the constraints hold them there. The cost is coverage: stuck-at
-faults of the clear network (the synchronizers, their bypass multiplexers
-and the reset buffers) are not observed by these patterns.
+capture or at speed, and the constraints hold them there. The synchronizer
+flops themselves are in the chains and shift like any other. The cost is
+coverage: stuck-at faults of the clear network (the synchronizers, their
+bypass multiplexers and the reset buffers) are not observed by these
+patterns.
 
-**Clocks.** Each capture cycle pulses ``clk`` or ``clk_reg``, never both.
+**Clocks.** Each pattern pulses ``clk`` or ``clk_reg``, never both.
 Pulsed together, the 44 crossings of the register port from ``clk_reg``
 into ``clk`` (``cross_req``, ``hold_we``, ``hold_addr``, ``hold_wdata``)
 miss hold by up to 1.727 ns at slow and 0.673 ns at fast (run 030),
 because ``clk`` reaches the top's registers 2.77 ns after its pin at slow
-and ``clk_reg`` 0.53 ns after its own. Fixing that hold would take about
-2 ns of delay on 44 paths for the sake of one test cycle, and a change of
-the masks. With one clock a cycle, a crossing is launched by the other
-clock's last shift edge, at least a tester period before the capture edge.
-The capture constraints bound each crossing to half a tester period
-(20 ns) and give it no hold check, which leaves the other half for the
-difference in insertion delay.
+and ``clk_reg`` 0.53 ns after its own. With one clock a pattern, a crossing
+is launched by the other clock's last shift edge, at least a tester period
+before the capture edge. The capture constraints bound each crossing to half
+a tester period (20 ns) and the at-speed ones to the compute period (8.5 ns),
+as in functional mode, and neither gives it a hold check.
 
-**Masks.** The domain that is not pulsed receives no edge, so its
-registers keep their loaded values and unload them unchanged. Nothing
-there needs a mask. After a pulse on ``clk`` the 512 registers that take a
-bank's output (384 bond capture slices and 128 spin capture registers)
-hold whatever the bank drove, which no pattern sets, so the tester masks
-them. ``make handoff`` lists them in ``mce_top.capture.txt``. The banks
-are clocked and enabled as the loaded state decides, so a capture may
-write them, and their contents belong to no pattern. A pulse on
-``clk_reg`` clocks the 127 registers of chain 19 only, and needs no mask.
+Capture cycle
+~~~~~~~~~~~~~
+
+With ``scan_en`` low, each gate's latch takes its functional enable from the
+loaded state, so the capture pulse reaches only the registers whose gates
+that state opens. A register behind a closed gate keeps its loaded value and
+unloads it unchanged, which is what the function does, so a pattern sees a
+wrong enable whenever the register's data differs from its loaded value.
+
+**Masks.** The domain that is not pulsed receives no edge and needs no mask.
+After a pulse on ``clk`` the 512 registers that take a bank's output (384
+bond capture slices and 128 spin capture registers) may hold whatever the
+bank drove, which no pattern sets. Whether they capture depends on their
+gates, so a pattern generator that simulates the gates can unmask those whose
+gate the pattern keeps closed, and a tester without that masks all 512.
+``make handoff`` lists them in ``mce_top.capture.txt``. The banks are clocked
+and enabled as the loaded state decides, so a capture may write them, and
+their contents belong to no pattern. A pulse on ``clk_reg`` clocks the 127
+registers of chain 19 only, and needs no mask.
 
 **Port budgets in capture.** In the node chip's capture cycle our ports
 come from and go to its scan registers on the same tester clock. They keep
@@ -523,98 +576,98 @@ budgets.
 
 Capture is signed off as its own mode at both levels and both ECOs, and
 flat timing runs it at both corners. Its constraints are the levels' files
-named ``capture``, and the hand-off carries its timing models. A scan
-flop's setup at its data and scan pins does not depend on its scan enable
-in the kit's Liberty, so the tile's capture models have the same arcs as
-its shift models.
-
-Clock gates in test
-~~~~~~~~~~~~~~~~~~~
-
-Every clock gate has ``test_mode`` on its test enable, so in capture every
-gate is open and no stuck-at pattern sees a functional enable. The table
-counts the logic that feeds only the enables in the routed netlists of
-release 1.5 (run 031), with ``flow/reports/clock_gate_enables.py``. A cone
-runs back from a gate's enable pin to flops and ports, a cell is
-enable-only when it reaches nothing but enable pins and other such cells,
-and a pin counts as two fault sites.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 18 18 18
-
-   * - routed netlists of run 031
-     - tile
-     - top, own cells
-     - four tiles and top
-   * - clock gates
-     - 260
-     - 171
-     - 1,211
-   * - enables (nets on the gates' enable pins)
-     - 77
-     - 68 (98 after buffering)
-     - 376
-   * - cells in the enable cones
-     - 312
-     - 209
-     - 1,457
-   * - cells that feed only enables
-     - 94
-     - 45
-     - 421
-   * - their stuck-at sites, enable pins included
-     - 1,054
-     - 548
-     - 4,764
-   * - flops behind a gate, spares left out
-     - 2,701 of 2,702
-     - 3,818 of 4,049
-     - 14,622 of 14,857
-
-These 4,764 sites are not observed by the patterns, and neither are the
-stuck-at-1 faults of the test enable pins and the buffers that carry
-``test_mode`` to them (about 1,700 sites), since ``test_mode`` never falls
-during the test.
-
-With ``scan_en`` on the test enable instead, the gates would still be open
-in shift and would follow their enables in capture. A wrong enable would
-then load or hold the registers behind its gate wrongly, which a pattern
-sees whenever their data differs from their loaded value. Every cone starts
-at flops or ports (10 flops and the ``run`` and ``cfg_valid`` pins in a
-tile, 80 flops in the top), so the patterns control them all, and only
-faults whose sole effect is to reload unchanged data would stay unseen. The
-register write decodes open their gates in under 2% of random states, so
-their patterns would have to set the address bits. A capture pulse would
-also draw less. By a hand estimate from run 031's power tables (typical,
-estimate), one pulse on ``clk`` takes about 2.1 nJ with ``test_mode`` on
-the gates, against 1.5 nJ for a full-load cycle, and about 1.0 nJ on
-average with ``scan_en``, up to 1.7 nJ when the loaded state opens most
-gates (all 244 generator byte gates of a tile share the operand valid
-bit). No dynamic drop analysis was run for a capture edge.
-
-The clock-stop check would still fail on a root gate whose test enable is
-held high, since it runs the idle testbench with both test inputs low. Its
-fault target finds the gate by the text of its ``test_mode`` connection and
-would need the new name. Neither it nor the scan shift simulation would
-see a gate wired to the wrong test input. Functional timing would not
-change, because ``scan_en`` is held at 0 there, but the fall of
-``scan_en`` would then have to reach 1,211 more pins before the capture
-pulse, which the tester's period covers as it does for the flops' own scan
-enables. We keep ``test_mode`` on the gates in this release, since no
-sign-off check or target asks for the change and it would change the
-masks.
+named ``capture``, and the hand-off carries its timing models. The gates'
+enable paths are timed in capture as in functional mode, against the 40 ns
+period.
 
 At-speed capture
 ~~~~~~~~~~~~~~~~
 
-Launch-off-capture at 117.6 MHz is not part of this release and is not
-timed. It would need two ``clk`` pulses 8.5 ns apart, from an on-chip clock
-controller or a tester that can place them, a mode timed at 8.5 ns with
-``test_mode`` high (the functional constraints with open gates and the
-resets held), ``scan_en`` settled before the launch pulse, since its
-arrivals above are longer than a period, masks for the bank outputs after
-both pulses, and ``clk_reg`` in patterns of its own at 20 ns.
+An at-speed pattern tests transition faults by launch off capture:
+
+1. The chains are loaded at 25 MHz with ``scan_en`` high.
+2. ``scan_en`` falls at least one tester period before the launch pulse, as
+   above. Its latest arrival leaves more than @@MARGIN@@ ns of that period.
+3. The launch pulse and the capture pulse come on ``clk`` 8.5 ns apart, or on
+   ``clk_reg`` 20 ns apart. The other clock stays low for the whole pattern.
+   The launch pulse loads each register that its gate opens from the loaded
+   state, and the capture pulse takes the result one functional period later.
+4. ``scan_en`` rises at least one tester period before the first unload
+   pulse, and the chains are unloaded at 25 MHz.
+
+The block has no clock controller of its own. The node chip's controller
+must, at our ``clk`` and ``clk_reg`` pins: pass the tester's 25 MHz clock
+while ``scan_en`` is high; after ``scan_en`` has fallen, give exactly two
+pulses of the functional clock (8.5 ns or 20 ns from rising edge to rising
+edge, each pulse within the kit's pulse width limits as in functional
+operation), cut from its functional clock source without a glitch or a
+shortened pulse; hold the other clock low through the pattern; and keep the
+clock's jitter within the functional uncertainty (0.26 ns for setup, 50 ps for
+hold), which our budgets already hold. Our clock trees then carry the two
+pulses as they carry the functional clock.
+
+At speed the gates follow their enables exactly as in functional operation,
+and the launch pulse starts from a loaded state rather than from a state the
+function reached, so every path is timed as in functional mode: the
+constraints (the levels' files named ``atspeed``) are the functional ones with
+``test_mode`` at 1, ``scan_en`` at 0 and both resets held at 1. The port
+budgets are the functional ones, the scan ports keep a quarter of the
+functional period, and the crossings keep the functional bound of one compute
+period, without hold checks since one clock pulses. The mode is signed off at
+both levels and both ECOs, and flat timing runs it with setup at slow and hold
+at fast.
+
+**Masks after an at-speed pattern.** After the launch pulse the registers
+that take a bank's output hold unknown data, and at the capture pulse every
+register whose data reaches it from a bank output or from one of those
+registers captures an unknown too. @@ATSPEEDMASKS@@ ``make handoff`` lists
+them in ``mce_top.atspeed.txt``. A pattern on ``clk_reg`` reaches no bank
+and needs no mask.
+
+Clock gates in test
+~~~~~~~~~~~~~~~~~~~
+
+The table counts the logic that feeds only the gates' enables, in the routed
+netlists of release 1.5 (run 031) and of release 1.6 (run 032), with
+``flow/reports/clock_gate_enables.py``. A cone runs back from a gate's enable
+pin to flops and ports, a cell is enable-only when it reaches nothing but
+enable pins and other such cells, and a pin counts as two fault sites. These
+are structural counts: no pattern generator or fault simulator has been run
+on the design.
+
+@@COVERAGE@@
+
+Up to release 1.5 none of these sites was observed, and neither were the
+stuck-at-1 faults of the test enable pins and of the buffers that carried
+``test_mode`` to them (about 1,700 sites), since ``test_mode`` never falls
+during the test. With the gates on ``scan_en`` a wrong enable loads or holds
+the registers behind its gate wrongly, which a pattern sees whenever their
+data differs from their loaded value. Every cone starts at flops or ports,
+which the patterns control, so only faults whose sole effect is to reload
+unchanged data stay unseen. A test enable pin stuck at 0 keeps its gate
+closed in shift whenever its functional enable is low, which breaks the
+chain's flush. A test enable stuck at 1 leaves the gate open in capture,
+which a pattern sees once it closes the gate with data that differs. The
+register write decodes open their gates in under 2% of random states, so
+their patterns must set the address bits.
+
+What the patterns still do not observe:
+
+* the clear network, since the resets are held released (above);
+* ``test_mode`` itself, its buffers and the bypass multiplexers' select legs,
+  since ``test_mode`` never falls during the test;
+* the ``scan_en`` tree's stuck-at-1 faults only through the flush and the
+  capture, as for any scan enable.
+
+**Capture power.** @@POWER@@ No dynamic drop analysis was run for a capture
+or launch edge.
+
+**Checks.** The scan shift simulation shifts through every chain with the
+tile's ``test_mode`` held low, so ``scan_en`` alone opens the tile's gates,
+and with ``test_mode`` high at the top, as the procedure has it. The
+clock-stop check finds the tile's root gate by its ``scan_en`` connection and
+must fail with that gate's test enable tied high.
+
 
 Spare cells
 -----------
