@@ -48,7 +48,7 @@ $(eval $(call stamp_rule,mce_tile-3_scan,flow/mce_tile/scan.tcl flow/common/scan
 $(TILE_DIR)/3_scan.odb : $(TILE_DIR)/2_pdn.odb $(STAMP_DIR)/mce_tile-3_scan.sha
 	$(call pnr,mce_tile,$(TILE_NETLIST),$(TILE_SDC),scan)
 
-$(eval $(call stamp_rule,mce_tile-4_gplace,$(TILE_SDC) flow/mce_tile/gplace.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/stage_gate.tcl tools/hooks/placement_groups.tcl))
+$(eval $(call stamp_rule,mce_tile-4_gplace,$(TILE_SDC) flow/mce_tile/gplace.tcl flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl flow/common/spares.tcl flow/common/stage_gate.tcl tools/hooks/placement_groups.tcl))
 $(TILE_DIR)/4_gplace.odb : $(TILE_DIR)/3_scan.odb $(STAMP_DIR)/mce_tile-4_gplace.sha
 	$(call pnr,mce_tile,$(TILE_NETLIST),$(TILE_SDC),gplace)
 	$(call no_unmatched,mce_tile,gplace)
@@ -93,7 +93,7 @@ $(eval $(call stamp_rule,mce_top-3_scan,flow/mce_top/scan.tcl flow/common/scan_s
 $(TOP_DIR)/3_scan.odb : $(TOP_DIR)/2_pdn.odb $(STAMP_DIR)/mce_top-3_scan.sha
 	$(call pnr,mce_top,$(TOP_NETLIST),$(TOP_SDC),scan)
 
-$(eval $(call stamp_rule,mce_top-4_gplace,$(TOP_SDC) flow/mce_top/gplace.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/stage_gate.tcl tools/hooks/placement_groups.tcl))
+$(eval $(call stamp_rule,mce_top-4_gplace,$(TOP_SDC) flow/mce_top/gplace.tcl flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl flow/common/spares.tcl flow/common/stage_gate.tcl tools/hooks/placement_groups.tcl))
 $(TOP_DIR)/4_gplace.odb : $(TOP_DIR)/3_scan.odb $(TILE_DIR)/handoff.done $(STAMP_DIR)/mce_top-4_gplace.sha
 	$(call pnr,mce_top,$(TOP_NETLIST),$(TOP_SDC),gplace)
 	$(call no_unmatched,mce_top,gplace)

@@ -31,8 +31,8 @@ global_placement -density 0.62 -timing_driven -routability_driven
 
 set scan_chains {{0 clk} {1 clk} {2 clk}}
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+source $::env(FLOW_DIR)/common/scan_enable_tree.tcl
 
-# scan_en reaches every flop, so repair gives it a buffer tree with the rest
 estimate_parasitics -placement
 repair_design
 global_connect

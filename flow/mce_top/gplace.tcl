@@ -53,6 +53,7 @@ global_placement -density $place_density -timing_driven -routability_driven
 # seven chains in the clk domain, one in clk_reg
 set scan_chains {{12 clk} {13 clk} {14 clk} {15 clk} {16 clk} {17 clk} {18 clk} {19 clk_reg}}
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+source $::env(FLOW_DIR)/common/scan_enable_tree.tcl
 
 estimate_parasitics -placement
 repair_design
