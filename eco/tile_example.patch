@@ -22,7 +22,7 @@ Apply with patch -p1 from the project root.
      .clk        (clk),
 -    .enable     (run || config_wake || config_valid),
 +    .enable     (run || config_wake || config_valid || operand_valid || count_valid || res_valid),
-     .test_enable(test_mode),
+     .test_enable(scan_en),
      .gclk       (root_clk)
    );
 @@ -157,9 +159,9 @@

@@ -8,7 +8,7 @@ module mce_control
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        acc_valid,
   input  logic        acc_we,
@@ -116,21 +116,21 @@ module mce_control
   mce_clock_gate u_sweeps_gate (
     .clk        (clk),
     .enable     (write && hit_sweeps),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (sweeps_clk)
   );
 
   mce_clock_gate u_base_gate (
     .clk        (clk),
     .enable     (write && hit_base),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (base_clk)
   );
 
   mce_clock_gate u_count_gate (
     .clk        (clk),
     .enable     (write && hit_count),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (count_clk)
   );
 
@@ -219,7 +219,7 @@ module mce_control
   mce_clock_gate u_cfg_gate (
     .clk        (clk),
     .enable     (cfg_ok),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (cfg_clk)
   );
 

@@ -10,7 +10,6 @@ module mce_feeder
   input  logic                                       clk,
   input  logic                                       rst_n,
   input  logic                                       scan_en,
-  input  logic                                       test_mode,
   input  logic                                       eng_busy,
 
   input  logic [SPIN_BANKS-1:0]                      spin_read,
@@ -106,7 +105,7 @@ module mce_feeder
   mce_clock_gate u_control_gate (
     .clk        (clk),
     .enable     (eng_busy || host_active),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (control_clk)
   );
 
@@ -163,28 +162,28 @@ module mce_feeder
     mce_clock_gate u_read_pin_gate (
       .clk        (clk),
       .enable     (spin_rd_request[b]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (read_pin_clk)
     );
 
     mce_clock_gate u_write_pin_gate (
       .clk        (clk),
       .enable     (spin_wr_request[b]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (write_pin_clk)
     );
 
     mce_clock_gate u_capture_gate (
       .clk        (clk),
       .enable     (spin_read_q[b]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (capture_clk)
     );
 
     mce_clock_gate u_haul_gate (
       .clk        (clk),
       .enable     (spin_captured_q[b]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (haul_clk)
     );
 
@@ -242,14 +241,14 @@ module mce_feeder
     mce_clock_gate u_pin_gate (
       .clk        (clk),
       .enable     (bond_request[d]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (pin_clk)
     );
 
     mce_clock_gate u_data_pin_gate (
       .clk        (clk),
       .enable     (bond_write[d]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (data_pin_clk)
     );
 
@@ -277,14 +276,14 @@ module mce_feeder
       mce_clock_gate u_capture_gate (
         .clk        (clk),
         .enable     (bond_read_q[d]),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gclk       (capture_clk)
       );
 
       mce_clock_gate u_haul_gate (
         .clk        (clk),
         .enable     (bond_captured_q[d]),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gclk       (haul_clk)
       );
 
@@ -329,7 +328,7 @@ module mce_feeder
   mce_clock_gate u_host_data_gate (
     .clk        (clk),
     .enable     (host_pick),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (host_data_clk)
   );
 

@@ -10,7 +10,7 @@ module mce_host
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        host_in_valid,
   input  logic [63:0] host_in_data,
@@ -52,7 +52,7 @@ module mce_host
   mce_clock_gate u_gate (
     .clk         (clk),
     .enable      (xfer_start | xfer_busy),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (gclk)
   );
 

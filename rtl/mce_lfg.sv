@@ -8,7 +8,7 @@ module mce_lfg
   import mce_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   advance,
   input  logic                   seed_valid,
   input  logic [5:0]             seed_index,
@@ -49,7 +49,7 @@ module mce_lfg
       mce_clock_gate u_gate (
         .clk        (clk),
         .enable     (advance || seed_write),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gclk       (byte_clk)
       );
 

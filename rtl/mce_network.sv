@@ -10,7 +10,7 @@ module mce_network
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
-  input  logic                                  test_mode,
+  input  logic                                  scan_en,
   input  logic                                  eng_busy,
 
   input  logic                                  slot_valid,
@@ -94,7 +94,7 @@ module mce_network
   mce_clock_gate u_valid_gate (
     .clk        (clk),
     .enable     (eng_busy),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (valid_clk)
   );
 
@@ -117,7 +117,7 @@ module mce_network
     mce_clock_gate u_gate (
       .clk        (clk),
       .enable     (slot_valid_chain[k-1]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (stage_clk)
     );
 
@@ -191,7 +191,7 @@ module mce_network
       mce_clock_gate u_gate (
         .clk        (clk),
         .enable     (slot_valid_chain[SLOT_STAGES] && tag.replica == REPLICA && (!tag.update || last_half)),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gclk       (window_clk)
       );
 
@@ -277,14 +277,14 @@ module mce_network
       mce_clock_gate u_spin_gate (
         .clk        (clk),
         .enable     (write_valid_chain[0]),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gclk       (spin_clk)
       );
 
       mce_clock_gate u_bond_gate (
         .clk        (clk),
         .enable     (write_valid_chain[0] && (HALVES > 1 || !tag.replica)),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gclk       (bond_clk)
       );
 
@@ -321,7 +321,7 @@ module mce_network
     mce_clock_gate u_gate (
       .clk        (clk),
       .enable     (write_valid_chain[k-1]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (stage_clk)
     );
 
@@ -353,7 +353,7 @@ module mce_network
     mce_clock_gate u_gate (
       .clk        (clk),
       .enable     (write_valid_chain[WRITE_STAGES-1]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (result_clk)
     );
 

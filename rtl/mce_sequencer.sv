@@ -8,7 +8,7 @@ module mce_sequencer
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
-  input  logic                                       test_mode,
+  input  logic                                       scan_en,
 
   input  logic                                       eng_start,
   input  logic [31:0]                                eng_sweeps,
@@ -59,14 +59,14 @@ module mce_sequencer
   mce_clock_gate u_run_gate (
     .clk        (clk),
     .enable     (eng_start || eng_busy),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (run_clk)
   );
 
   mce_clock_gate u_count_gate (
     .clk        (clk),
     .enable     (eng_start || sweep_done),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (count_clk)
   );
 

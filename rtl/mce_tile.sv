@@ -66,7 +66,7 @@ module mce_tile
   mce_clock_gate u_root_gate (
     .clk        (clk),
     .enable     (run || config_wake || config_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (root_clk)
   );
 
@@ -84,7 +84,7 @@ module mce_tile
   mce_clock_gate u_config_gate (
     .clk        (root_clk),
     .enable     (cfg_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (config_clk)
   );
 
@@ -113,7 +113,7 @@ module mce_tile
   // threshold tables
   mce_tile_thresholds u_thresholds (
     .clk        (root_clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .write_valid(config_valid && !config_addr[6]),
     .write_index(config_addr[3:0]),
     .write_data (config_data),
@@ -124,7 +124,7 @@ module mce_tile
   // generator
   mce_lfg u_lfg (
     .clk       (root_clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .advance   (operand_valid),
     .seed_valid(config_valid && config_addr[6]),
     .seed_index(config_addr[5:0]),

@@ -1,7 +1,7 @@
 // Threshold tables of both replicas, one clock gate per word
 module mce_tile_thresholds (
   input  logic             clk,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             write_valid,
   input  logic [3:0]       write_index,
   input  logic [31:0]      write_data,
@@ -22,7 +22,7 @@ module mce_tile_thresholds (
       mce_clock_gate u_gate (
         .clk        (clk),
         .enable     (write_enable),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gclk       (word_clk)
       );
 

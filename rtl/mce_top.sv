@@ -156,7 +156,7 @@ module mce_top
   mce_control u_control (
     .clk             (clk),
     .rst_n           (rst_core_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .acc_valid       (acc_valid),
     .acc_we          (acc_we),
     .acc_addr        (acc_addr),
@@ -188,7 +188,7 @@ module mce_top
   mce_host u_host (
     .clk           (clk),
     .rst_n         (rst_core_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .host_in_valid (host_in_valid),
     .host_in_data  (host_in_data),
     .host_in_ready (host_in_ready),
@@ -216,7 +216,7 @@ module mce_top
   mce_sequencer u_sequencer (
     .clk             (clk),
     .rst_n           (rst_core_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .eng_start       (eng_start),
     .eng_sweeps      (eng_sweeps),
     .eng_stop        (eng_stop),
@@ -241,7 +241,6 @@ module mce_top
     .clk           (clk),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .eng_busy      (eng_busy),
     .spin_read     (spin_read),
     .spin_read_addr(spin_read_addr),
@@ -283,7 +282,7 @@ module mce_top
   mce_network u_network (
     .clk           (clk),
     .rst_n         (rst_core_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .eng_busy      (eng_busy),
     .slot_valid    (slot_valid),
     .slot_update   (slot_update),

@@ -33,7 +33,7 @@ clock-stop-fault:
 clock-stop-gate-fault:
 	rm -rf $(CLOCK_STOP_DIR)/gate_fault
 	mkdir -p $(CLOCK_STOP_DIR)/gate_fault
-	awk '/u_root_gate \(/ { root = 1 } root && /\.test_enable\(test_mode\)/ { sub(/test_mode/, "1'"'"'b1"); root = 0 } { print }' \
+	awk '/u_root_gate \(/ { root = 1 } root && /\.test_enable\(scan_en\)/ { sub(/scan_en/, "1'"'"'b1"); root = 0 } { print }' \
 	  rtl/mce_tile.sv > $(CLOCK_STOP_DIR)/gate_fault/mce_tile.sv
 	test "$$(diff rtl/mce_tile.sv $(CLOCK_STOP_DIR)/gate_fault/mce_tile.sv | grep -c "test_enable(1'b1)")" = 1
 	@$(clock_stop_run) $(CLOCK_STOP_DIR)/gate_fault $(CLOCK_STOP_DIR)/gate_fault/mce_tile.sv > $(CLOCK_STOP_DIR)/gate_fault/verdict.txt; \

@@ -16,7 +16,7 @@ module clock_gate_probe (
   // The gate's latch holds the enable of the last low phase, which is the
   // value seen at the rising edge before any register updates. The edge on
   // gclk is judged at the next falling edge, when both have settled. The
-  // testbench holds test_mode low, so no edge is excused by it.
+  // testbench holds scan_en low, so no edge is excused by it.
   int unsigned edges = 0;
   bit opened = 1'b0;
   bit rose = 1'b0;

@@ -43,7 +43,9 @@ module scan_shift_tile_tb;
     .cfg_addr  ('0),
     .cfg_data  ('0),
     .scan_en   (1'b1),
-    .test_mode (1'b1),
+    // Low, so that scan_en alone opens the clock gates. The tile has no
+    // reset synchronizer for test_mode to bypass.
+    .test_mode (1'b0),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
