@@ -274,11 +274,11 @@ carries and the test or run that covers it. Bench runs are named by their
        observed. Held-released resets leave the clear network unobserved
        too.
      - minor
-     - No change in this release. The plan's Scan section counts the
-       logic at each level and says what ``scan_en`` on the test enable
-       would change in coverage, capture power and the clock-stop check.
-     - ``flow/reports/clock_gate_enables.py`` on the routed netlists (run
-       030)
+     - No change in release 1.5. Release 1.6 puts ``scan_en`` on every
+       gate's test enable, so the gates follow their enables in capture and
+       at speed. The plan's Scan section recounts what is observed.
+     - ``flow/reports/clock_gate_enables.py`` on the routed netlists (runs
+       030 and 033); the capture power simulation (run 033)
    * - S17
      - ``scan_en`` is held by case analysis in every mode, so its own
        delay is timed nowhere, and a tester that changes it a few ns
@@ -291,6 +291,73 @@ carries and the test or run that covers it. Bench runs are named by their
        inside the tile, at slow).
      - ``mce_top.capture.txt`` and ``mce_tile.capture.txt`` in the
        hand-off (runs 030 and 031)
+   * - S18
+     - Release 1.6 review. With ``scan_en`` allowed to change on the last
+       shift edge (the procedure bounded it only against the next pulse), it
+       races that edge down the trees. ``clk`` reaches the flops about
+       2.5 ns after the pin at slow and ``scan_en`` passes up to seven
+       buffers, so a flop whose scan enable falls first takes its functional
+       data in place of the last scan bit, and a gate whose test enable
+       falls first closes. The same holds when it rises on the capture edge.
+     - serious
+     - ``scan_en`` changes only in a cycle without a pulse, at least 20 ns
+       after the last rising edge and 40 ns before the next. The hand-off
+       measures its earliest and latest arrivals at every flop, gate and
+       bank enable against both clocks' arrivals and fails on a negative
+       margin.
+     - ``mce_top.capture.txt``, ``mce_tile.capture.txt`` and the at-speed
+       files in the hand-off (run 033)
+   * - S19
+     - The clock controller's duties gave two functional pulses whenever
+       ``scan_en`` fell, which turns every stuck-at pattern into an at-speed
+       one and leaves the choice of clock open.
+     - minor
+     - The controller takes from the tester, for each pattern, whether it
+       is a stuck-at or an at-speed pattern and which clock it pulses.
+     - the plan's Scan section and the integration notes' Test section;
+       the controller is the node chip's and no test of ours covers it
+   * - S20
+     - Flat timing of the at-speed mode was planned with hold at fast only,
+       where the specification asks for hold at slow and fast.
+     - minor
+     - Flat timing runs at-speed hold at both corners, as it does for the
+       other modes.
+     - ``make flat-timing`` (run 033)
+   * - S21
+     - In the routed tile every gate hangs below the ``scan_en`` tree, so
+       the clock-stop fault cannot find the root gate by its ``scan_en``
+       connection in the netlist.
+     - minor
+     - The fault works on the RTL: it finds the instance ``u_root_gate``
+       and ties its ``scan_en`` connection high.
+     - ``clock-stop-gate-fault`` (run 033)
+   * - S22
+     - A spare flop that an ECO uses is outside the chains and is never
+       reset in test, so its fanout captures unknowns that neither mask rule
+       covers.
+     - minor
+     - Both mask rules count every flop outside the chains as an unknown
+       source, and an ECO's hand-off writes its lists again. The release
+       has no such flop with a load.
+     - the mask lists of the rehearsed top ECO, whose new flop is a spare
+       (run 033)
+   * - S23
+     - The plan did not record release 1.6 as a change of all layers. It
+       adds about 3,100 placed buffers, far more than the spare clusters
+       hold, so it cannot be a metal ECO.
+     - minor
+     - The plan's RTL freeze section records the change, its reason and
+       the revision 0x15, and keeps the rehearsed 0x16 ECO a patch in
+       ``eco/``.
+     - the plan
+   * - S24
+     - Three figures did not add up: 4 x 17,142 + 8,573 is 77,141 cells,
+       not 77,117; the top's flops of release 1.2 less 380 give 4,047,
+       not 4,049; the column's parts give 1,199 um, not 1,209.
+     - minor
+     - Corrected: 77,141 cells, 378 fewer flops, and the 10 um gap between
+       the backs of the two pairs of spin banks, which the plan left out.
+     - the plan; the column width is that of the floorplan script
 
 Three pieces of logic of the top, and one of the tile, survive every bench
 run as mutants, so no port shows them in those runs. Each is a finding of its

@@ -475,13 +475,18 @@ specification gives for scan.
      - the pattern's values, within the port budgets below
      - the pattern's values, within the functional port budgets
 
-**scan_en.** ``scan_en`` changes at least one tester period (40 ns) before
-the next pulse of either clock, in both directions, so it falls at least
-40 ns before a capture or launch pulse and rises at least 40 ns before the
-first shift pulse after it. The gates' latches are transparent while the
-clock is low, so a gate passes the first pulse after the change with its new
-test enable. ``scan_en`` is held by case analysis in every mode, so no mode
-times it, and its arrival is measured instead: @@SCANEN@@
+**scan_en.** ``scan_en`` changes only in a cycle without a pulse, at least
+half a tester period (20 ns) after the last rising edge of either clock and at
+least one tester period (40 ns) before the next. It falls that way between
+the last shift pulse and a capture or launch pulse, and rises that way between
+the capture pulse and the first unload pulse. Changed on a clock edge instead,
+it would race that edge down the trees: a flop whose scan enable falls before
+its clock rises takes its functional data in place of the last scan bit, and
+a gate whose test enable falls first closes on the last shift edge. The
+gates' latches are transparent while the clock is low, so a gate passes the
+first pulse after the change with its new test enable. ``scan_en`` is held by
+case analysis in every mode, so no mode times it, and its arrivals are
+measured instead: @@SCANEN@@
 
 ``scan_en`` is a planned net at both levels. After the chains are stitched,
 the flow takes out whatever buffers synthesis and placement put on it, splits
@@ -586,19 +591,23 @@ At-speed capture
 An at-speed pattern tests transition faults by launch off capture:
 
 1. The chains are loaded at 25 MHz with ``scan_en`` high.
-2. ``scan_en`` falls at least one tester period before the launch pulse, as
+2. ``scan_en`` falls in a cycle without a pulse, at least 20 ns after the
+   last shift edge and at least one tester period before the launch pulse, as
    above. Its latest arrival leaves more than @@MARGIN@@ ns of that period.
 3. The launch pulse and the capture pulse come on ``clk`` 8.5 ns apart, or on
    ``clk_reg`` 20 ns apart. The other clock stays low for the whole pattern.
    The launch pulse loads each register that its gate opens from the loaded
    state, and the capture pulse takes the result one functional period later.
-4. ``scan_en`` rises at least one tester period before the first unload
-   pulse, and the chains are unloaded at 25 MHz.
+4. ``scan_en`` rises at least 20 ns after the capture pulse and at least one
+   tester period before the first unload pulse, and the chains are unloaded
+   at 25 MHz.
 
 The block has no clock controller of its own. The node chip's controller
 must, at our ``clk`` and ``clk_reg`` pins: pass the tester's 25 MHz clock
-while ``scan_en`` is high; after ``scan_en`` has fallen, give exactly two
-pulses of the functional clock (8.5 ns or 20 ns from rising edge to rising
+while ``scan_en`` is high; take from the tester, for each pattern, whether it
+is a stuck-at pattern (one pulse of the tester's clock) or an at-speed one,
+and which of the two clocks it pulses; for an at-speed pattern, after
+``scan_en`` has fallen, give exactly two pulses of the functional clock (8.5 ns or 20 ns from rising edge to rising
 edge, each pulse within the kit's pulse width limits as in functional
 operation), cut from its functional clock source without a glitch or a
 shortened pulse; hold the other clock low through the pattern; and keep the
@@ -614,13 +623,18 @@ constraints (the levels' files named ``atspeed``) are the functional ones with
 budgets are the functional ones, the scan ports keep a quarter of the
 functional period, and the crossings keep the functional bound of one compute
 period, without hold checks since one clock pulses. The mode is signed off at
-both levels and both ECOs, and flat timing runs it with setup at slow and hold
-at fast.
+both levels and at both ECOs (the rehearsed ECO of the top and the tile's
+ECO example, see Spare cells), and flat timing runs it with setup at slow and
+hold at slow and fast.
 
 **Masks after an at-speed pattern.** After the launch pulse the registers
 that take a bank's output hold unknown data, and at the capture pulse every
-register whose data reaches it from a bank output or from one of those
-registers captures an unknown too. @@ATSPEEDMASKS@@ ``make handoff`` lists
+register whose data or clock gate enable is reached from a bank output or
+from one of those registers captures an unknown too. A flop outside the
+chains is an unknown source in the same way, in capture and at speed. The
+release has none with a load (the spare flops are unconnected), but an ECO
+that uses a spare flop adds its fanout to both mask lists, which the ECO's
+hand-off writes again. @@ATSPEEDMASKS@@ ``make handoff`` lists
 them in ``mce_top.atspeed.txt``. A pattern on ``clk_reg`` reaches no bank
 and needs no mask.
 
@@ -665,8 +679,9 @@ or launch edge.
 **Checks.** The scan shift simulation shifts through every chain with the
 tile's ``test_mode`` held low, so ``scan_en`` alone opens the tile's gates,
 and with ``test_mode`` high at the top, as the procedure has it. The
-clock-stop check finds the tile's root gate by its ``scan_en`` connection and
-must fail with that gate's test enable tied high.
+clock-stop check's fault takes the tile's RTL, finds the instance
+``u_root_gate`` and ties its ``scan_en`` connection high, and the check must
+fail on that copy.
 
 
 Spare cells
@@ -766,14 +781,20 @@ tile outline is 477.60 x 1,247.40 um and the top's die 2,344.00 x 2,547.72
 um. A later RTL change needs a reason from a report, a review or a failing
 test. Release 1.4 changed the RTL for power, each change on the reason that
 its run record gives (runs 026 to 028), and both floorplans hold the
-outlines and pins of release 1.0.
+outlines and pins of release 1.0. Release 1.6 changes the RTL again, for the
+reason of design review S16 and the at-speed mode: every clock gate's test
+enable moves from ``test_mode`` to ``scan_en``. It is a release of all layers
+(new synthesis, placement and the planned ``scan_en`` tree, about 3,100
+buffers), not a metal ECO, with ``REVISION`` 0x15. The rehearsed metal-only
+ECO that follows it (revision 0x16) stays a patch in ``eco/``, applied to a
+copy, so the frozen sources are unchanged.
 
 Size
 ----
 
 The first synthesis at the slow corner gave 17,142 cells a tile (15,426
 without buffers and ties, 2,702 flops, 76 clock gates) and 8,573 in the top's
-own logic, 77,117 in all against the estimate of 78,000. At 8 lanes a tile
+own logic, 77,141 in all against the estimate of 78,000. At 8 lanes a tile
 would have 12,379 and the whole 58,226, so ``LANES`` is 16. About 3,900 of a
 tile's cells are the seed write muxes in front of the generator's 1,952 flops.
 
@@ -794,7 +815,8 @@ The tile is within 5% of its estimate. The top's own logic comes out at 69%
 of its estimate, and half of it is flops. In release 1.2 these were 2,249 in
 the feeders' read and write-back pipelines, 1,199 in the network, 571 in
 the host stream, 208 in the register port and 200 in control and the
-sequencer. Release 1.4 has 380 fewer, as the second bond haul held 384.
+sequencer. Release 1.4 has 378 fewer, mostly the 384 of the second bond
+haul.
 The network is registers and wiring more than gates, because each tile's operands are
 picked by position and registered with little logic between them, and the
 feeders' pipelines are wide but shallow. No logic was added to reach the
@@ -815,7 +837,8 @@ to 2, two of them facing each other across an 80 um pin channel; spin banks 0
 to 3, turned 90 degrees in one row; the network band, 180 um tall; spin banks
 4 to 7; and bond banks 3 to 5. Across the column, two 90 um corridors, four
 turned spin banks (879 um) and two 70 um pin channels, each shared by the pin
-edges of two banks, give 1,209 um. The channels were first 50 um, as the plan
+edges of two banks, and a 10 um gap between the backs of the two pairs give
+1,209 um. The channels were first 50 um, as the plan
 had them, but global routing overflowed at their band ends by 1,359 tracks at
 50 um and 817 at 60, where the read and write buses of two banks meet the
 operand registers. The column is 2,514 um tall.
