@@ -873,36 +873,115 @@ capture timing. Launch-off-capture at 117.6 MHz is not timed.
 Known weaknesses
 ----------------
 
-The points below are known limits of the views, the checks and the ECO stage
-in release 1.5.
+The points below are known limits of release 1.5. None of them is a missed
+target. Each names the runs that its figures come from.
 
-* The capture models and constraints time the one capture pulse of a
-  stuck-at pattern at the tester's 25 MHz. Launch and capture at 117.6 MHz
-  are not timed.
-* The ECO's route rips up every net that it touches in full, so a spare flop
-  joined to a clock or reset net reroutes that net end to end. That is why the
-  rehearsal changes Metal4 and Metal5 as well as the lower layers (the masks
-  in the ECO table).
-* A spare flop taken by an ECO is clocked from the nearest net of its clock
-  that has room for one more load under the kit's fanout limit of eight. That
-  net need not be balanced with the flop's neighbours. In the rehearsal it
-  is clocked ahead of every other register of the top, which shows as the
-  larger clock skew of the ECO in the table. The ECO's sign-off times it.
-* The ECO finds changed logic by random signatures, which stand for
-  equality without proving it. The sign-off's equivalence and rtl checks on
-  the result are the proof.
-* The top's diodes at the banks' inputs follow a rule of thumb (a net that
-  spans more than 50 um), because the router's antenna check leaves out the
-  banks' own pin metal. The sign-off and the strict deck both pass them.
+Timing and layout
+~~~~~~~~~~~~~~~~~
+
+* The top's worst setup path at slow runs from the load beat's bank number
+  to the gate of bond bank 5's write data pins. It crosses the center
+  column, and its buffering follows placement (+0.844 ns, run 031). In
+  release 1.2 a path of its kind read +0.597 ns in the release build and
+  +0.728 and +1.265 ns in two builds that moved only the placement (run 021).
+* The tile's utilization (58.1% with spares, against release 1.0's 58.5%)
+  rests on its smaller clock tree, whose 244 byte gates take nearly the area
+  that its buffers gave up (runs 026 and 029).
+* The top's 685 diodes at the banks' inputs follow a rule of thumb (a net
+  that spans more than 50 um) rather than a ratio, because the router's
+  antenna check leaves out the banks' own pin metal that the sign-off counts
+  (run 022). The sign-off and the strict deck both pass them.
 * The clock tree path tables (min and max) in the timing models end below the
   latest clock arrival at the routed registers, as the last table under
   Clocks shows. The port arcs of the models match the layout, so only a tool
   that balances its own tree to those tables is affected.
-* The sign-off's timer prices the clock pin of a scan flop higher than the
-  idle-power check does, which accounts for the gap between the two
-  standard-cell figures under Power. The idle ratio comes from the check
-  alone.
+
+Power figures
+~~~~~~~~~~~~~
+
+* The sign-off's timer prices the clock pin of a scan flop at about twice
+  the rate of the idle-power check (run 011), which accounts for the gap
+  between the two standard-cell figures under Power. The idle ratio comes
+  from the check alone: 2.8% (3.46 of 125.31 mW, run 031).
+* The sign-off prices the banks at 27.25 mW, because it takes each port's
+  tied enables as unrelated signals. Counted as the one net that they are,
+  the kit's typical Liberty gives 46.70 mW, so the whole design draws about
+  193.9 mW at full load (estimate, runs 027 and 031). Bank power gives the
+  planning figure of 47.2 mW and the datasheet's 59.38 mW beside it.
+* The whole design's 173.93 mW is 2.07 mW under release 1.4's power goal of
+  176 mW, and the top's tree alone moved by up to 0.9 mW with the tile's
+  outline and pins (run 028).
+* The tile's lanes still load their bonds at every update, although a row's
+  bonds are the same for both replicas. Holding them would save about
+  0.9 mW in all, but the tile would then rely on a rule about its inputs
+  that its pins do not have (run 027).
+
+Scan test
+~~~~~~~~~
+
+* Every clock gate's test enable is ``test_mode``, so no stuck-at pattern
+  observes the gates' enable logic (421 cells, 4,764 stuck-at sites in the
+  whole design). The resets, held released in test, leave the clear network
+  unobserved too. *Skowhegan-MCE plan*, Scan, says what ``scan_en`` on the
+  test enable would change (run 030).
+* The tester must pulse ``clk`` and ``clk_reg`` in separate capture cycles.
+  Pulsed together, the register port's 44 crossings into ``clk`` miss hold
+  by up to 1.727 ns at slow (run 030). The capture models and constraints
+  time the one capture pulse of a stuck-at pattern at the tester's 25 MHz,
+  and launch and capture at 117.6 MHz are not timed.
+
+Testbench and checks
+~~~~~~~~~~~~~~~~~~~~
+
+* Three mutants of the top have survived the testbench since release 1.0,
+  and two of the tile since release 1.4, both of which hold its root gate
+  open. No port shows them, so the project's own checks ``clock-stop`` and
+  ``regport-mutants`` cover them instead (runs 010, 023 and 031, *Design
+  review*, M1 to M3). The tile's mutants are caught 29 of 30, against 30 in
+  run 025.
+* The testbench accepts a register read's value from either cycle of the
+  specified window, but a zero-delay simulation only ever shows the first.
+  XFER's single cycle in a transfer of no beats, BUSY's rise and
+  SWEEP_COUNT's steps are not timed by a read, because the specification
+  does not give the cycle in which a write takes effect (run 023).
 * The idle-power check has a fault test that holds every clock gate open and
   must see the check fail. It runs on the synthesized netlists only, because
   on the routed netlists its gate-opening script takes the output of a clock
   buffer for a load below the gate.
+* ``make antenna-fault`` runs the strict deck twice on the top, about 17
+  minutes each on one core (34 min in all in run 031), because the input
+  that it faults is chosen by the deck's own ratios on a copy without any
+  port diode (run 024).
+* The tile's GDS is streamed with time stamps, so two streams of one tile
+  layout differ in bytes, and only an XOR shows that their masks are equal
+  (run 025).
+
+ECO stage
+~~~~~~~~~
+
+* The ECO's route rips up every net that it touches in full, so a spare flop
+  joined to a clock or reset net reroutes that net end to end. That is why
+  the rehearsal changes Metal4 and Metal5 as well as the lower layers (the
+  masks in the ECO table, runs 016 and 029).
+* A spare flop taken by an ECO is clocked from the nearest net of its clock
+  that has room for one more load under the kit's fanout limit of eight. That
+  net need not be balanced with the flop's neighbours. In the rehearsal it
+  is clocked ahead of every other register of the top, which shows as the
+  larger clock skew of the ECO in the table (runs 016 and 029). The ECO's
+  sign-off times it.
+* The ECO finds changed logic by random signatures, which stand for
+  equality without proving it. The sign-off's equivalence and rtl checks on
+  the result are the proof (runs 016 and 029).
+* The tile's ECO example signs off at +0.104 ns setup at slow, against the
+  tile's own +0.539 ns (+0.296 ns in run 025). Its worst path runs from the
+  ``run`` pin to the root gate's enable through the spare multiplexer that
+  the ECO wires in. The tile's layout sized the ``run`` input buffer for a
+  5 fF load (``sg13g2_buf_1``), and in the ECO it drives 102 fF of new wire
+  to the spare cluster, which takes 0.54 ns where the release took 0.11 ns
+  (runs 029 and 031). The root gate's clock pin sits at the root, 1.5 ns
+  ahead of the registers' mean arrival that the port budget counts from, so
+  this enable is already the tile's tightest path. A metal-only ECO cannot
+  resize the buffer. An ECO that touches a gate's enable should therefore
+  expect to lose 0.3 to 0.5 ns on it, take its spare from the cluster
+  nearest the gate, and check the slack at the ECO's routing before anything
+  else.

@@ -19,7 +19,8 @@ which the rehearsed ECO of run 016 was signed off too, release 1.2 on run
 022, in which the tile's ECO example was signed off as well, release 1.3 on
 run 025, whose layouts are those of run 022, release 1.4 on run 029, and
 release 1.5 on run 031, whose layouts are those of run 029. The top's area counts the
-spare cells from run 015 on.
+spare cells from run 015 on. Each release's commit and what it changed are in
+the `release history <releases.rst>`_.
 
 .. list-table::
    :header-rows: 1
