@@ -43,7 +43,7 @@ define handoff_views
 	for mode in $(handoff_modes); do \
 	  { echo 'set ::clock_tree_built 1'; cat constraints/$(1).$$mode.sdc; } > $(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc || exit 1; done
 	$(call handoff_session,$(1),$(2),netlist,$(1)_netlist,NETLIST=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).pwr.v)
-	$(call handoff_session,$(1),$(2),capture_figures,$(1)_capture_figures,CORNER=slow_1p08V_125C \
+	$(call handoff_session,$(1),$(2),capture_figures,$(1)_capture_figures,MODE=capture CORNER=slow_1p08V_125C \
 	  REPORT=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).capture.txt)
 	@for mode in $(handoff_modes); do for corner in $(handoff_corners); do \
 	  role=$${corner%%_*}; \
