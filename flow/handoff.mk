@@ -3,8 +3,8 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-handoff_modes := func shift capture
-test_modes := shift capture
+handoff_modes := func shift capture atspeed
+test_modes := shift capture atspeed
 handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_roles := $(foreach corner,$(handoff_corners),$(firstword $(subst _, ,$(corner))))
 
@@ -14,7 +14,7 @@ handoff_roles := $(foreach corner,$(handoff_corners),$(firstword $(subst _, ,$(c
 handoff: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
 
 $(eval $(call stamp_rule,handoff,flow/handoff/read_level.tcl flow/handoff/netlist.tcl flow/handoff/sdc.tcl \
-  flow/handoff/capture_figures.tcl \
+  flow/handoff/capture_figures.tcl flow/handoff/atspeed_masks.tcl \
   flow/handoff/readme.py flow/common/kit_views.tcl $(wildcard constraints/*.sdc)))
 
 # $(call handoff_session,LEVEL,LAYOUT_FOLDER,SCRIPT,LOG,SETTINGS[,TILE_FOLDER,LOG_FOLDER]) runs
@@ -28,7 +28,8 @@ handoff_session = FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(abspath $(2)) T
 # $(call handoff_views,LEVEL,LAYOUT_FOLDER) collects the level's views. Each
 # mode's constraints are also written with the port budgets' reference pins
 # resolved at each corner, and that copy must time the port paths exactly as
-# the source does.
+# the source does. The top's at-speed masks are traced on the flat netlists
+# and written around the scan_en arrivals of its routed layout.
 define handoff_views
 	rm -rf $(HANDOFF_DIR)/$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs
@@ -45,6 +46,11 @@ define handoff_views
 	$(call handoff_session,$(1),$(2),netlist,$(1)_netlist,NETLIST=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).pwr.v)
 	$(call handoff_session,$(1),$(2),capture_figures,$(1)_capture_figures,MODE=capture CORNER=slow_1p08V_125C \
 	  REPORT=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).capture.txt)
+	$(call handoff_session,$(1),$(2),capture_figures,$(1)_atspeed_figures,MODE=atspeed CORNER=slow_1p08V_125C \
+	  REPORT=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).atspeed.txt)
+	$(if $(filter mce_top,$(1)),$(call handoff_session,$(1),$(2),atspeed_masks,$(1)_atspeed_masks,\
+	  REPORT=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).atspeed.txt))
+	$(if $(filter mce_top,$(1)),grep '^atspeed masks:' $(HANDOFF_DIR)/logs/$(1)_atspeed_masks.log)
 	@for mode in $(handoff_modes); do for corner in $(handoff_corners); do \
 	  role=$${corner%%_*}; \
 	  sdc=$(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc; resolved=$(HANDOFF_DIR)/$(1)/$(1).$$mode.$$role.sdc; \
@@ -60,10 +66,11 @@ define handoff_views
 	$(HANDOFF_PYTHON) flow/handoff/readme.py $(1) $(2) $(HANDOFF_DIR)/$(1)
 endef
 
-# Scan shift and capture views of each level, written as the functional ones
-# are, one corner a session from the routed layout. They stay in the layout
-# folder beside the functional views, and the top reads the tiles' views of
-# the same mode. The ECO writes its level's test views in the same way.
+# Scan shift, capture and at-speed views of each level, written as the
+# functional ones are, one corner a session from the routed layout. They stay
+# in the layout folder beside the functional views, and the top reads the
+# tiles' views of the same mode. The ECO writes its level's test views in the
+# same way.
 $(eval $(call stamp_rule,test-views,flow/handoff/test_view.tcl flow/handoff/read_level.tcl \
   flow/common/kit_views.tcl $(foreach mode,$(test_modes),constraints/mce_tile.$(mode).sdc constraints/mce_top.$(mode).sdc)))
 
@@ -94,7 +101,7 @@ $(HANDOFF_DIR)/mce_tile/README.txt : $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
 	$(call handoff_views,mce_tile,$(TILE_DIR))
 
 $(HANDOFF_DIR)/mce_top/README.txt : $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(top_spefs) \
-  $(TOP_DIR)/handoff.done $(TILE_DIR)/handoff.done $(top_test_views) $(STAMP_DIR)/handoff.sha
+  $(TOP_DIR)/handoff.done $(TILE_DIR)/handoff.done $(TILE_DIR)/final.v $(top_test_views) $(STAMP_DIR)/handoff.sha
 	$(call handoff_views,mce_top,$(TOP_DIR))
 
 # One-time check of the views against the routed layouts: port checks of each

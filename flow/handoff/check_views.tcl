@@ -15,8 +15,8 @@ if {[info exists ::env(LEVEL)]} {
 
 # Ports compared between a level's timing model and its layout. In shift
 # every scan port is compared, with a few functional ports that stay timed.
-# Capture compares the functional ports, and the scan ports, of which only
-# the outputs are timed there.
+# Capture and at-speed compare the functional ports, and the scan ports, of
+# which only the outputs are timed with scan_en low.
 set probes {
   mce_top {
     inputs {host_in_valid host_in_data[0] host_in_data[63] host_out_ready reg_req reg_we reg_addr[0]
@@ -403,7 +403,8 @@ switch $step {
       }
       set title [dict get {func "Clock insertion delay from the clock port, ns"
         shift "Clock insertion delay from the clock port in scan shift, ns"
-        capture "Clock insertion delay from the clock port in scan capture, ns"} $mode]
+        capture "Clock insertion delay from the clock port in scan capture, ns"
+        atspeed "Clock insertion delay from the clock port in at-speed capture, ns"} $mode]
       lappend report $title "" \
         [table {level corner clock sinks count min mean max spread "earliest early" "latest late" note} $rows] ""
     }

@@ -6,8 +6,8 @@ import sys
 from pathlib import Path
 
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
-MODES = ["func", "shift", "capture"]
-TEST_MODES = ["shift", "capture"]
+MODES = ["func", "shift", "capture", "atspeed"]
+TEST_MODES = ["shift", "capture", "atspeed"]
 
 
 def commit():
@@ -30,6 +30,12 @@ def rows(level, layout):
         (f"{level}.capture.txt", "registers to mask after capture, scan_en arrivals", "slow_1p08V_125C",
          "capture", f"{layout}/final.odb"),
     ]
+    if level == "mce_top":
+        found.append((f"{level}.atspeed.txt", "registers to mask after an at-speed pattern, scan_en arrivals",
+                      "slow_1p08V_125C", "atspeed", f"{layout}/final.odb, final.v and the tile's final.v"))
+    else:
+        found.append((f"{level}.atspeed.txt", "scan_en arrivals", "slow_1p08V_125C", "atspeed",
+                      f"{layout}/final.odb"))
     for corner in CORNERS:
         role = corner.split("_")[0]
         found.append((f"{level}_{role}.lib", "timing model", corner, "func", f"{layout}/{level}_{role}.lib"))
@@ -111,8 +117,10 @@ driving cells, which would otherwise be counted into every arc. The shift
 models hold scan_en, test_mode and the resets high, as the shift
 constraints do, so those pins have no arcs there. The capture models hold
 scan_en low and test_mode and the resets high, as the capture constraints
-do, and time the one capture pulse of a stuck-at pattern at 25 MHz. Launch
-and capture at 117.6 MHz are not timed."""]
+do, and time the one capture pulse of a stuck-at pattern at 25 MHz. The
+at-speed models hold the same pins as the capture models and time the
+launch and capture pulses at the functional periods. Each mode has its own
+models, even where two modes give the same arcs."""]
     if level == "mce_top":
         lines += ["", """\
 The kit has no -40 C view of the banks, so the fast corner times them with
@@ -131,7 +139,14 @@ in the constraints rather than against the arcs.
 In capture the tester pulses clk or clk_reg, never both in one cycle. The
 constraints bound the paths between the two clocks by half the tester
 period and give them no hold check, so the capture models have no arcs
-between clk and clk_reg."""]
+between clk and clk_reg. An at-speed pattern also pulses one clock only,
+and the at-speed constraints bound those paths by the compute period, with
+no hold check.
+
+mce_top.atspeed.txt lists the registers that may capture an unknown in an
+at-speed pattern, for the top and for each tile instance, with the rule by
+which they were found. It is traced on the netlists of the top and the
+tile, linked flat."""]
     else:
         lines += ["", """\
 The kit's extraction rules are nominal. The tile's parasitics scale their
