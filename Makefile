@@ -133,6 +133,7 @@ signoff:
 	step handoff-check-fault $(MAKE) handoff-check-fault; \
 	step handoff-check-shift-fault $(MAKE) handoff-check-shift-fault HANDOFF_ECO_DIRS='build/eco $(SIGNOFF_ECO_TILE_DIR)'; \
 	step handoff-check-capture-fault $(MAKE) handoff-check-capture-fault; \
+	step handoff-check-atspeed-fault $(MAKE) handoff-check-atspeed-fault; \
 	step metal-density $(MAKE) metal-density; \
 	step regport-mutants $(MAKE) regport-mutants; \
 	step clock-stop $(MAKE) clock-stop; \

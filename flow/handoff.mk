@@ -9,7 +9,7 @@ handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_roles := $(foreach corner,$(handoff_corners),$(firstword $(subst _, ,$(corner))))
 
 .PHONY: handoff handoff-check handoff-check-eco handoff-pins handoff-check-fault handoff-check-shift-fault \
-  handoff-check-eco-fault handoff-check-capture-fault metal-density
+  handoff-check-eco-fault handoff-check-capture-fault handoff-check-atspeed-fault metal-density
 
 handoff: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
 
@@ -269,6 +269,39 @@ handoff-check-capture-fault: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/m
 	  | grep -vq '^FAIL mce_tile capture fast \|^FAIL mce_top capture slow '; then \
 	  echo "$@: FAIL, the check faulted a view that was not changed"; exit 1; fi; \
 	echo "$@: PASS, the check failed both bad capture views and no other"
+
+# The views check on a copy of the views in which the tile's fast at-speed
+# view is its slow one (wrong corner) and the top's slow at-speed view is its
+# slow functional one (wrong mode). The two views of the top differ at the
+# resets, which the at-speed constraints hold and the functional ones time,
+# and the target first makes sure that each swapped pair of views differs in
+# more than its name. It passes only where the check fails on both at-speed
+# views and on no other view.
+handoff_atspeed_fault_dir := $(HANDOFF_DIR)/atspeed_fault
+
+handoff-check-atspeed-fault: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
+	rm -rf $(handoff_atspeed_fault_dir)
+	@mkdir -p $(handoff_atspeed_fault_dir)/mce_tile $(handoff_atspeed_fault_dir)/mce_top
+	cp $(HANDOFF_DIR)/mce_tile/*.lib $(handoff_atspeed_fault_dir)/mce_tile
+	cp $(HANDOFF_DIR)/mce_top/*.lib $(HANDOFF_DIR)/mce_top/mce_top.lef $(handoff_atspeed_fault_dir)/mce_top
+	cp $(HANDOFF_DIR)/mce_tile/mce_tile_atspeed_slow.lib $(handoff_atspeed_fault_dir)/mce_tile/mce_tile_atspeed_fast.lib
+	cp $(HANDOFF_DIR)/mce_top/mce_top_slow.lib $(handoff_atspeed_fault_dir)/mce_top/mce_top_atspeed_slow.lib
+	$(call check_sessions,$(handoff_atspeed_fault_dir)/check,atspeed_fault_,mce_top mce_tile,$(abspath $(handoff_atspeed_fault_dir))/$$level,$(abspath $(PNR_DIR))/$$level)
+	@for pair in 'mce_tile/mce_tile_atspeed_slow mce_tile/mce_tile_atspeed_fast' 'mce_top/mce_top_slow mce_top/mce_top_atspeed_slow'; do \
+	  set -- $$pair; \
+	  if cmp -s <(grep -v '^library' $(HANDOFF_DIR)/$$1.lib) <(grep -v '^library' $(HANDOFF_DIR)/$$2.lib); then \
+	    echo "$@: FAIL, $$1.lib and $$2.lib differ only in their names, so the swap is no fault"; exit 1; fi; done
+	@$(call check_tables,$(handoff_atspeed_fault_dir)/check,mce_top mce_tile,$(handoff_atspeed_fault_dir)/mce_top/mce_top.lef,a faulted copy of the release) \
+	  > $(handoff_atspeed_fault_dir)/views_check.txt; status=$$?; \
+	grep '^FAIL' $(handoff_atspeed_fault_dir)/views_check.txt | head -8; tail -1 $(handoff_atspeed_fault_dir)/views_check.txt; \
+	if [ $$status -ne 1 ]; then echo "$@: FAIL, the check exited $$status, not 1"; exit 1; fi; \
+	for bad in 'mce_tile atspeed fast' 'mce_top atspeed slow'; do \
+	  if ! grep -q "^FAIL $$bad " $(handoff_atspeed_fault_dir)/views_check.txt; then \
+	    echo "$@: FAIL, the check passed the bad view of $$bad"; exit 1; fi; done; \
+	if grep '^FAIL' $(handoff_atspeed_fault_dir)/views_check.txt \
+	  | grep -vq '^FAIL mce_tile atspeed fast \|^FAIL mce_top atspeed slow '; then \
+	  echo "$@: FAIL, the check faulted a view that was not changed"; exit 1; fi; \
+	echo "$@: PASS, the check failed both bad at-speed views and no other"
 
 # Metal density of the top's layout, for the chip owner's fill
 METAL_DENSITY_GDS ?= $(HANDOFF_DIR)/mce_top/mce_top.gds
