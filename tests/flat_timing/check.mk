@@ -45,24 +45,26 @@ flat_inputs = STAGE=$(FLAT_TIMING_STAGE) CLOCK_TREES=$(FLAT_TIMING_CLOCK_TREES) 
 
 flat-timing: $(FLAT_TIMING_TILE_NETLIST) $(FLAT_TIMING_TOP_NETLIST)
 	@$(flat_inputs) SDC_FUNC=constraints/mce_top.func.sdc SDC_SHIFT=constraints/mce_top.shift.sdc \
-	  SDC_CAPTURE=constraints/mce_top.capture.sdc \
+	  SDC_CAPTURE=constraints/mce_top.capture.sdc SDC_ATSPEED=constraints/mce_top.atspeed.sdc \
 	  tests/flat_timing/run.sh $(FLAT_TIMING_DIR)/design
 
 # The same views with the compute clock at FLAT_TIMING_FAULT_PERIOD in
-# functional mode must fail on setup at the slow corner
+# functional and at-speed mode must fail on setup at the slow corner in both
 flat-timing-fault: $(FLAT_TIMING_TILE_NETLIST) $(FLAT_TIMING_TOP_NETLIST)
 	@mkdir -p $(FLAT_TIMING_DIR)/fault
-	@sed 's/^set compute_period 8\.5$$/set compute_period $(FLAT_TIMING_FAULT_PERIOD)/' \
-	  constraints/mce_top.func.sdc > $(FLAT_TIMING_DIR)/fault/mce_top.func.sdc
-	@grep -q '^set compute_period $(FLAT_TIMING_FAULT_PERIOD)$$' $(FLAT_TIMING_DIR)/fault/mce_top.func.sdc \
-	  || { echo "flat timing fault: FAIL, the compute period was not found in the constraints"; exit 1; }
+	@for mode in func atspeed; do \
+	  sed 's/^set compute_period 8\.5$$/set compute_period $(FLAT_TIMING_FAULT_PERIOD)/' \
+	    constraints/mce_top.$$mode.sdc > $(FLAT_TIMING_DIR)/fault/mce_top.$$mode.sdc; \
+	  grep -q '^set compute_period $(FLAT_TIMING_FAULT_PERIOD)$$' $(FLAT_TIMING_DIR)/fault/mce_top.$$mode.sdc \
+	    || { echo "flat timing fault: FAIL, the compute period was not found in the $$mode constraints"; exit 1; }; done
 	@$(flat_inputs) SDC_FUNC=$(FLAT_TIMING_DIR)/fault/mce_top.func.sdc SDC_SHIFT=constraints/mce_top.shift.sdc \
-	  SDC_CAPTURE=constraints/mce_top.capture.sdc \
+	  SDC_CAPTURE=constraints/mce_top.capture.sdc SDC_ATSPEED=$(FLAT_TIMING_DIR)/fault/mce_top.atspeed.sdc \
 	  tests/flat_timing/run.sh $(FLAT_TIMING_DIR)/fault | tee $(FLAT_TIMING_DIR)/fault/result.txt; \
 	status=$${PIPESTATUS[0]}; \
-	if [ $$status -eq 1 ] && grep -q '^func  *slow  *-' $(FLAT_TIMING_DIR)/fault/result.txt; then \
-	  echo "flat timing fault: PASS, setup fails in func at slow with clk at $(FLAT_TIMING_FAULT_PERIOD) ns"; \
-	else echo "flat timing fault: FAIL, no setup failure with clk at $(FLAT_TIMING_FAULT_PERIOD) ns (exit $$status)"; exit 1; fi
+	if [ $$status -eq 1 ] && grep -q '^func  *slow  *-' $(FLAT_TIMING_DIR)/fault/result.txt \
+	  && grep -q '^atspeed  *slow  *-' $(FLAT_TIMING_DIR)/fault/result.txt; then \
+	  echo "flat timing fault: PASS, setup fails in func and atspeed at slow with clk at $(FLAT_TIMING_FAULT_PERIOD) ns"; \
+	else echo "flat timing fault: FAIL, no setup failure in both func and atspeed with clk at $(FLAT_TIMING_FAULT_PERIOD) ns (exit $$status)"; exit 1; fi
 
 # Netlist and wires of each placed level. The open timer estimates them from
 # the DEF, since the router's own estimate leaves the nets of its repair

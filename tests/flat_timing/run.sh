@@ -5,7 +5,7 @@ mkdir -p "$folder"
 start=$SECONDS
 
 for file in "$TILE_NETLIST" "$TOP_NETLIST" "$TILE_SPEF_SLOW" "$TILE_SPEF_FAST" "$TOP_SPEF_SLOW" "$TOP_SPEF_FAST" \
-            "$SDC_FUNC" "$SDC_SHIFT" "$SDC_CAPTURE"; do
+            "$SDC_FUNC" "$SDC_SHIFT" "$SDC_CAPTURE" "$SDC_ATSPEED"; do
   [ -s "$file" ] || { echo "flat timing: FAIL, missing $file"; exit 2; }
 done
 
@@ -19,12 +19,13 @@ printf '%-7s %-6s %10s %10s\n' mode corner setup_ns hold_ns
 worst_setup=
 worst_hold=
 failed=0
-modes="func shift capture"
+modes="func shift capture atspeed"
 for mode in $modes; do
   case $mode in
     func) sdc=$SDC_FUNC ;;
     shift) sdc=$SDC_SHIFT ;;
     capture) sdc=$SDC_CAPTURE ;;
+    atspeed) sdc=$SDC_ATSPEED ;;
   esac
   for corner in slow fast; do
     if [ $corner = slow ]; then
