@@ -218,7 +218,7 @@ handoff-check-shift-fault: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce
 	for level in mce_tile mce_top; do \
 	  if ! grep -q "^FAIL $$level shift fast " $(handoff_shift_fault_dir)/views_check.txt; then \
 	    echo "handoff-check-shift-fault: FAIL, the check passed the bad shift view of $$level"; exit 1; fi; done; \
-	if grep -q '^FAIL mce_t[a-z]* \(slow\|fast\|capture\)\|^FAIL mce_t[a-z]* shift slow' $(handoff_shift_fault_dir)/views_check.txt; then \
+	if grep -q '^FAIL mce_t[a-z]* \(slow\|fast\|capture\|atspeed\)\|^FAIL mce_t[a-z]* shift slow' $(handoff_shift_fault_dir)/views_check.txt; then \
 	  echo "handoff-check-shift-fault: FAIL, the check faulted a view that was not changed"; exit 1; fi; \
 	echo "handoff-check-shift-fault: PASS, the check failed both bad shift views and no other"
 	$(call for_eco_builds,handoff-check-eco-fault)

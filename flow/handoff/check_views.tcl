@@ -404,7 +404,7 @@ switch $step {
       set title [dict get {func "Clock insertion delay from the clock port, ns"
         shift "Clock insertion delay from the clock port in scan shift, ns"
         capture "Clock insertion delay from the clock port in scan capture, ns"
-        atspeed "Clock insertion delay from the clock port in at-speed capture, ns"} $mode]
+        atspeed "Clock insertion delay from the clock port in at-speed test (atspeed), ns"} $mode]
       lappend report $title "" \
         [table {level corner clock sinks count min mean max spread "earliest early" "latest late" note} $rows] ""
     }
