@@ -110,7 +110,7 @@ def merge_modes(rows, mode_column):
 
 
 def mode_order(modes):
-    fixed = ["func", "shift", "capture"]
+    fixed = ["func", "shift", "capture", "atspeed"]
     return sorted(set(modes), key=lambda mode: (fixed.index(mode) if mode in fixed else len(fixed), mode))
 
 
@@ -1036,6 +1036,8 @@ def view_faults(build):
         cases.append((f"ECO, {name}, shift model swapped", handoff / "shift_fault" / f"eco_{level}" / "check"))
     if "capture" in build.modes():
         cases.append(("release, capture models swapped", handoff / "capture_fault"))
+    if "atspeed" in build.modes():
+        cases.append(("release, at-speed models swapped", handoff / "atspeed_fault"))
     for name, folder in cases:
         text = read_text(folder / "views_check.txt")
         verdict = search(r"^views check of (.*): (PASS|FAIL.*)$", text, f"the verdict in {folder}/views_check.txt")
@@ -1048,7 +1050,8 @@ def view_faults(build):
         need(counts, f"the faults found in {folder}/views_check.txt")
         detail = ", ".join(f"{count} in {lit(level)} {mode}" for (level, mode), count in sorted(counts.items()))
         rows.append([name, verdict.group(2), detail])
-    steps = ["handoff-check-shift-fault"] + (["handoff-check-capture-fault"] if "capture" in build.modes() else [])
+    steps = ["handoff-check-shift-fault"] + [f"handoff-check-{mode}-fault" for mode in ["capture", "atspeed"]
+                                             if mode in build.modes()]
     for step in steps:
         result = search(rf"^{step}: (PASS|FAIL), (.*)$", build.log(step), f"the result in {step}.log")
         rows.append([lit(f"make {step}"), result.group(1), result.group(2)])
@@ -1078,6 +1081,43 @@ def capture_figures(build):
             rows.append([lit(level), f"{lit('scan_en')} to {kind if kind == 'register' else lit(kind)} pins, "
                          f"latest arrival at slow (ns)", f"{latest} at {lit(pin)} ({grouped(int(pins))} pins)"])
     return list_table(f"Capture figures of the hand-off, from each level's ``capture.txt`` ({build.run})",
+                      ["level", "figure", "value"], rows)
+
+
+def atspeed_figures(build):
+    if "atspeed" not in build.modes():
+        return f"The reports of {build.run} hold no at-speed mode, so there are no at-speed figures.\n"
+    rows = []
+    for level in LEVELS:
+        name = f"{level}.atspeed.txt"
+        text = read_text(build.folder / "handoff" / level / name)
+        if level == "mce_top":
+            for clock in ["clk", "clk_reg"]:
+                pattern = search(rf"^pattern on {clock} \((\d+) registers\)\n  unknown after launch: (\d+)\n"
+                                 rf"  to mask after capture: (\d+)\n((?:    \S+ +\d+\n)+)", text,
+                                 f"the pattern on {clock} in {name}")
+                masked = int(pattern.group(3))
+                listed = 0
+                for part in text.split(f"\nregisters to mask after a pattern on {clock}, ")[1:]:
+                    listed += len([line for line in part.split("\n\n")[0].splitlines()[1:] if line.strip()])
+                if listed != masked:
+                    raise Missing(f"{masked} registers in the {clock} mask lists of {name}, found {listed}")
+                instances = ", ".join(f"{grouped(int(count))} in {lit(instance)}" for instance, count in
+                                      re.findall(r"^ {4}(\S+) +(\d+)$", pattern.group(4), re.M) if int(count))
+                rows.append([lit(level), f"registers to mask after an at-speed pattern on {lit(clock)}",
+                             f"{grouped(masked)} of {grouped(int(pattern.group(1)))}"
+                             + (f" ({instances})" if instances else "")
+                             + f", {grouped(int(pattern.group(2)))} unknown after launch"])
+        arrivals = re.findall(r"^scan_en to (\S+): (\d+) pins, latest arrival ([\d.]+) ns at (\S+)", text, re.M)
+        need(arrivals, f"the scan_en arrivals in {name}")
+        for kind, pins, latest, pin in arrivals:
+            rows.append([lit(level), f"{lit('scan_en')} to {kind if kind == 'register' else lit(kind)} pins, "
+                         f"latest arrival at slow (ns)", f"{latest} at {lit(pin)} ({grouped(int(pins))} pins)"])
+        gates = search(r"^clock gates \((\S+)\): (\d+), test enable \(SCE\) from scan_en (\d+), from test_mode (\d+)$",
+                       text, f"the clock gates' test enables in {name}")
+        rows.append([lit(level), f"clock gates ({lit(gates.group(1))}), test enable from {lit('scan_en')} "
+                     f"and from {lit('test_mode')}", f"{gates.group(2)}: {gates.group(3)} and {gates.group(4)}"])
+    return list_table(f"At-speed figures of the hand-off, from each level's ``atspeed.txt`` ({build.run})",
                       ["level", "figure", "value"], rows)
 
 
@@ -1117,6 +1157,7 @@ def main():
         ("density", lambda: density(build)),
         ("test-ports", lambda: scan_port_tables(build, handoff_insertion(build)[1])),
         ("test-capture", lambda: capture_figures(build)),
+        ("test-atspeed", lambda: atspeed_figures(build)),
         ("test-faults", lambda: view_faults(build)),
     ]
     # The notes find a marker by its text, so no marker may begin another
