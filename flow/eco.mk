@@ -124,8 +124,9 @@ endif
 # The level's abstract and a timing view for each mode and corner, written by
 # the level's own hand-off scripts from the ECO's database and parasitics. The
 # abstract must still match the pins and outline of the release it mends. The
-# top's shift, capture and at-speed views read those of the tiles it was built on. The
-# views stamp names the level, so that handoff-check knows what to hold them to.
+# top's shift, capture and at-speed views read those of the tiles it was built
+# on. The views stamp names the level, so that handoff-check knows what to
+# hold them to.
 ECO_RELEASE ?= 1.0
 eco_test_views := $(call test_view_files,$(ECO_LEVEL),$(ECO_DIR))
 eco_tile_test_views := $(if $(filter mce_top,$(ECO_LEVEL)),$(call test_view_files,mce_tile,$(ECO_TILE_DIR)))
