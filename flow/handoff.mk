@@ -276,7 +276,10 @@ handoff-check-capture-fault: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/m
 # resets, which the at-speed constraints hold and the functional ones time,
 # and the target first makes sure that each swapped pair of views differs in
 # more than its name. It passes only where the check fails on both at-speed
-# views and on no other view.
+# views and on no other view. A capture view would not serve as the wrong
+# view, since both modes hold the same pins and the check finds their models
+# alike. Only the library name, which the hand-off's README step reads, tells
+# them apart.
 handoff_atspeed_fault_dir := $(HANDOFF_DIR)/atspeed_fault
 
 handoff-check-atspeed-fault: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
