@@ -165,6 +165,20 @@ if {$inverted_count > 0} {
 }
 
 lassign [scan_enable_build $direct_entries scan_en] left levels
+
+# The repairs after this would buffer the tree again from its root, as they
+# do any large net, so its nets and cells are kept as built. The root net
+# stays free for the port's buffer and antenna diode.
+set tree_nets {}
+set tree_cells {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_* [$inst getName]]} {
+    lappend tree_cells [$inst getName]
+    lappend tree_nets [[[scan_enable_output $inst] getNet] getName]
+  }
+}
+set_dont_touch [get_nets $tree_nets]
+set_dont_touch [get_cells $tree_cells]
 puts "scan_en tree: [llength $::scan_enable_removed] buffers and inverters taken out,\
   [llength $::scan_enable_direct_loads] pins and $inverted_count inverted pins,\
   $::scan_enable_buffers buffers in $levels levels ($inverted_levels below the inverter),\

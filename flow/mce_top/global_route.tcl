@@ -74,9 +74,11 @@ report_scenes routed
 
 # Repair on routed wires, then antennas with a margin for the wires that
 # detailed routing lengthens. Slew and load keep a margin for the extracted
-# wires to come.
+# wires to come. The setup margin covers the long hauls from the north strip
+# to the far banks, whose extracted delay came out up to 0.36 ns above this
+# estimate (run 032).
 repair_design -slew_margin 20 -cap_margin 25
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.1
 repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_placement
