@@ -128,6 +128,8 @@ signoff:
 	step four-state $(MAKE) fourstate; \
 	step topmetal2-spacing $(MAKE) tm2_spacing; \
 	step flat-timing $(MAKE) flat-timing; \
+	step scan-enable $(MAKE) scan-enable; \
+	step scan-enable-fault $(MAKE) scan-enable-fault; \
 	step idle-power $(MAKE) idle-power IDLE_POWER_VIEWS=routed; \
 	step handoff-check $(MAKE) handoff-check HANDOFF_ECO_DIRS='build/eco $(SIGNOFF_ECO_TILE_DIR)'; \
 	step handoff-check-fault $(MAKE) handoff-check-fault; \
