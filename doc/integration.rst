@@ -186,8 +186,8 @@ the tester's 25 MHz.
 
 The insertion delay runs from the clock edge at the block's clock pin, driven
 by a sg13g2_buf_4 as the sign-off times it, to the clock pins of the
-registers. ``test_mode`` opens every clock gate without changing the tree, so
-the modes share their insertion delays. The first table gives the arrival at
+registers. ``scan_en`` opens every clock gate in shift without changing the
+tree, so the modes share their insertion delays. The first table gives the arrival at
 every register as the sign-off measured it, and the second the skew among
 the registers behind the ports, which the sign-off holds to a limit of each
 level and mode.
@@ -359,7 +359,7 @@ inputs with arcs that are short by the clock latency of their synchronizers,
 and the chip must time them against the bounds in the constraints instead.
 ``scan_en`` and ``test_mode`` are held at 0 in functional mode. In shift
 ``scan_en``, ``test_mode``, ``rst_n`` and ``rst_reg_n`` are all held at 1,
-and in capture the same but ``scan_en``, which is held at 0.
+and in capture and at speed the same but ``scan_en``, which is held at 0.
 
 Scan
 ----
@@ -381,12 +381,12 @@ top's own, and chain 19 is its register port. A chip that joins chains must
 keep chain 19 apart or shift both clocks from one source, because it shifts
 on ``clk_reg``.
 
-``test_mode`` stays high for the whole test. It opens every clock gate and
-bypasses both reset synchronizers. ``scan_en`` is high while the chains shift,
-and the bank enables are held off while it is. Between loading and unloading
-the chains, ``scan_en`` falls for the capture cycle, in which every register
-takes its data. The tester gives that cycle one pulse on ``clk`` or on
-``clk_reg``, never on both.
+``test_mode`` stays high for the whole test and bypasses the reset
+synchronizers. ``scan_en`` is high while the chains shift; it opens every
+clock gate and holds the bank enables off. Between loading and unloading the
+chains, ``scan_en`` falls for the capture pulse or the launch and capture
+pair, in which each gate follows its functional enable. The tester pulses
+``clk`` or ``clk_reg`` in a pattern, never both (see Test).
 
 Power
 -----
@@ -671,7 +671,7 @@ as their models of the same mode.
 For its own test timing the chip loads ``mce_top_MODE_CORNER.lib`` with that
 corner's libraries alone in the session, and holds the pins as the block's
 constraints of that mode do: ``test_mode``, ``rst_n`` and ``rst_reg_n`` at 1,
-and ``scan_en`` at 1 in shift and at 0 in capture. The models have no arcs at
+and ``scan_en`` at 1 in shift and at 0 in capture and at speed. The models have no arcs at
 the pins that their mode holds. To time the block from its netlist instead,
 read ``mce_top.v`` with the corner's SPEF, the tiles' models of the mode and
 ``mce_top.MODE.CORNER.sdc``.
@@ -789,86 +789,173 @@ the tile's ports have the same arcs in both test modes.
 Test
 ----
 
-The block is tested by full scan with stuck-at patterns. A pattern loads
-the chains, gives one capture pulse and unloads them while the next pattern
-loads. ``test_mode`` is high and both resets are released for the whole
-test, and the tester's clock is 25 MHz (40 ns).
+The block is tested by full scan with stuck-at patterns and with at-speed
+(launch-off-capture) patterns. A stuck-at pattern loads the chains, gives
+one capture pulse at the tester's rate and unloads them while the next
+pattern loads. An at-speed pattern gives a launch and a capture pulse at
+the functional period in place of the one capture pulse. ``test_mode`` is
+high and both resets are released for the whole test, and the tester's
+clock is 25 MHz (40 ns). Since release 1.6 ``scan_en`` opens every clock
+gate while the chains shift, and in capture and at speed each gate follows
+its functional enable, as in operation.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 20 20 20 20
 
    * - pin
      - functional
      - load and unload
      - capture
+     - at-speed capture
    * - ``test_mode``
      - 0
+     - 1
      - 1
      - 1
    * - ``scan_en``
      - 0
      - 1
      - 0
+     - 0
    * - ``rst_n``, ``rst_reg_n``
      - as the chip drives them
+     - 1
      - 1
      - 1
    * - ``clk``, ``clk_reg``
      - 117.6 and 50 MHz
      - both at 25 MHz, at least 901 pulses
      - one pulse on ``clk`` or on ``clk_reg``, the other held low
+     - two pulses on ``clk`` 8.5 ns apart or on ``clk_reg`` 20 ns apart,
+       the other held low
    * - other inputs
      - operating
      - any value
-     - the pattern's values, within the budgets below
+     - the pattern's values, within the test budgets
+     - the pattern's values, within the functional budgets
    * - outputs
      - operating
      - not compared
      - compared after the pulse, less the masks below
+     - compared after the capture pulse, less the masks below
 
 The procedure of one pattern:
 
 #. With ``scan_en`` high, shift both clocks until the longest chain (901
    flops) is loaded.
-#. Lower ``scan_en`` at least one tester period before the capture pulse.
-#. Give one pulse on ``clk`` or on ``clk_reg``. Never pulse both in one
-   capture cycle: the register port's crossings from ``clk_reg`` into
-   ``clk`` miss hold by up to 1.73 ns when both clocks share an edge.
-#. Raise ``scan_en`` at least one tester period before the first unload
-   pulse, and unload while loading the next pattern.
+#. Lower ``scan_en`` in a cycle without a pulse, at least 20 ns after the
+   last shift edge and at least one tester period before the next pulse.
+#. Give one pulse on ``clk`` or on ``clk_reg`` for a stuck-at pattern, or
+   a launch and a capture pulse on one of them at its functional period for
+   an at-speed pattern. Never pulse both clocks in one pattern: the register
+   port's crossings from ``clk_reg`` into ``clk`` miss hold by up to 1.73 ns
+   when both clocks share an edge.
+#. Raise ``scan_en`` in the same way, at least 20 ns after the last pulse
+   and at least one tester period before the first unload pulse, and unload
+   while loading the next pattern.
 
-``scan_en`` is held by case analysis in every mode, so it is not timed. Its
-latest arrivals in the routed layouts at slow are 9.99 ns at a top
-register, 8.00 ns at a tile's pin and 5.44 ns further inside the tile, so a
-period of 40 ns leaves room (``capture.txt`` of each level in the
-hand-off).
+``scan_en`` races a clock edge if it changes on one, so it changes only in
+a cycle without a pulse. ``make scan-enable`` holds every scan enable, gate
+test enable and bank enable of the flat routed design to that rule at slow
+and fast. Its latest arrival at slow is 5.91 ns (at a tile's flop, through
+both levels' trees) and its earliest at fast 0.89 ns, which leaves +34.5 ns
+of setup and +19.95 ns of hold (run 032). Changed on the edge itself it
+misses hold by 0.049 ns at fast, which ``make scan-enable-fault`` shows.
+Each level's ``capture.txt`` and ``atspeed.txt`` in the hand-off give the
+arrivals at that level alone.
 
 The resets must stay high. Under ``test_mode`` they bypass their
 synchronizers and reach every clear pin directly, so a low level clears the
 chains. Faults of the clear network are not observed by these patterns.
 
+At-speed patterns
+~~~~~~~~~~~~~~~~~
+
+The block has no clock controller of its own. The node chip's controller
+must pass the tester's clock while ``scan_en`` is high, take from the tester
+whether a pattern is a stuck-at or an at-speed one and which clock it
+pulses, and for an at-speed pattern give exactly two pulses of its
+functional clock after ``scan_en`` has fallen, without a glitch or a short
+pulse, with the other clock held low. Its jitter must stay within the
+functional uncertainty (0.26 ns setup, 50 ps hold), which the block's
+budgets already hold.
+
+The at-speed constraints (``mce_top.atspeed.sdc`` and the tile's) are the
+functional ones with ``test_mode`` at 1, ``scan_en`` at 0 and both resets
+held. The port budgets are the functional ones, the scan ports keep a
+quarter of the functional period, and the crossings keep the functional
+bound of one compute period, without hold checks. The hand-off has timing
+models of the mode for each level at slow, typical and fast
+(``mce_top_atspeed_slow.lib`` and so on) and the constraints plain and with
+the reference pins named at each corner. The models have no arcs at the pins
+that the mode holds, and the top's models take the tiles' at-speed models.
+Because the gates follow their enables exactly as in operation and the resets
+are held, the at-speed slacks equal the functional ones at every corner (see
+Timing).
+
+``make handoff-check`` compares the at-speed models of both levels and of
+both ECO builds with their routed layouts at slow and fast.
+``make handoff-check-atspeed-fault`` swaps the tile's fast at-speed model for
+its slow one and the top's slow at-speed model for its slow functional one,
+which differ at the reset pins, and the check must then fail on those two
+models and on no other. A capture model would not serve as the wrong one,
+because the capture and at-speed modes hold the same pins and a Liberty arc
+carries no period, so their models agree at every compared port. ``make
+flat-timing`` times the mode flat with setup at slow and hold at slow and
+fast.
+
 Masks and coverage
 ~~~~~~~~~~~~~~~~~~
 
-After a pulse on ``clk`` the tester masks the 512 registers that take a
-bank's output: 384 bond capture slices (``u_feeder.g_bond[d].g_slice[s]``)
-and 128 spin capture registers (``u_feeder.g_spin[b].capture_q``). They
-capture what the banks drove before the pulse, which no pattern sets. The
-hand-off's ``mce_top.capture.txt`` lists each one by its instance name. The
-banks are clocked in capture, so a pattern may write them. After a pulse on
-one clock the other domain's registers are unchanged and unload as loaded.
-A pulse on ``clk_reg`` clocks only the 127 registers of chain 19.
+The banks are not on the chains, so their outputs are unknown throughout a
+pattern, and so is every flop off the chains (the spare flops, which the
+release leaves without a load). At each edge a register of the pulsed clock
+takes an unknown when one of those, or a register that already holds one,
+reaches its data input or the enable of a clock gate that clocks it. The
+hand-off traces this on the flat netlists, through the tiles' pins and out
+again, and lists every register to mask by its instance name.
 
-Every clock gate is open in test, because its test enable is ``test_mode``,
-so no pattern observes the gates' enable logic: 4,764 stuck-at sites in
-the whole design (*Skowhegan-MCE plan*, Scan). A chip that counts coverage
-over the block should count these as untestable. By a hand estimate from
-the typical power tables of run 031 (estimate), a capture pulse on ``clk``
-draws about 2.1 nJ, 1.4 times a full-load cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
-The timing of both test modes at the block's pins is under Scan shift and
-capture timing. Launch-off-capture at 117.6 MHz is not timed.
+   * - pattern
+     - registers to mask
+     - list
+   * - stuck-at, pulse on ``clk``
+     - 512: 384 bond capture slices (``u_feeder.g_bond[d].g_slice[s]``) and
+       128 spin capture registers (``u_feeder.g_spin[b].capture_q``)
+     - ``mce_top.capture.txt``
+   * - at speed, on ``clk``
+     - 1,088: those 512, the 512 haul registers behind them and the 64 bits
+       of ``u_feeder.hr_data``
+     - ``mce_top.atspeed.txt``
+   * - either, on ``clk_reg``
+     - none
+     - both files
+
+No tile register needs a mask. A register behind a gate that the pattern
+keeps closed keeps its loaded value, so a pattern generator that simulates
+the gates may unmask it; the lists are the structural bound. The banks are
+clocked as the loaded state decides, so a pattern may write them, and their
+contents belong to no pattern. After a pulse on one clock the other
+domain's registers are unchanged and unload as loaded.
+
+With the gates following their enables, a wrong enable loads or holds the
+registers behind its gate wrongly, which a pattern sees when their data
+differs from their loaded value. The logic that feeds only the enables is
+398 cells with 4,670 stuck-at sites in the whole design (run 032, a
+structural count with ``flow/reports/clock_gate_enables.py``; no pattern
+generator has been run). Still not observed: the clear network, ``test_mode``
+with its buffers and the bypass multiplexers' select legs, since both stay
+fixed through the test. A chip that counts coverage over the block should
+count those as untestable.
+
+@@TESTPOWER@@
+
+The timing of the test modes at the block's pins is under Scan shift and
+capture timing.
 
 Known weaknesses
 ----------------
@@ -919,16 +1006,28 @@ Power figures
 Scan test
 ~~~~~~~~~
 
-* Every clock gate's test enable is ``test_mode``, so no stuck-at pattern
-  observes the gates' enable logic (421 cells, 4,764 stuck-at sites in the
-  whole design). The resets, held released in test, leave the clear network
-  unobserved too. *Skowhegan-MCE plan*, Scan, says what ``scan_en`` on the
-  test enable would change (run 030).
-* The tester must pulse ``clk`` and ``clk_reg`` in separate capture cycles.
+* The coverage figures are structural counts of the netlists: no pattern
+  generator or fault simulator has been run on the design. The clear
+  network and ``test_mode`` with its buffers stay fixed through the test, so
+  no pattern observes them (run 032).
+* The tester must pulse ``clk`` and ``clk_reg`` in separate patterns.
   Pulsed together, the register port's 44 crossings into ``clk`` miss hold
-  by up to 1.727 ns at slow (run 030). The capture models and constraints
-  time the one capture pulse of a stuck-at pattern at the tester's 25 MHz,
-  and launch and capture at 117.6 MHz are not timed.
+  by up to 1.727 ns at slow (run 030).
+* The block has no clock controller. The node chip's must give the launch
+  and capture pulses at the functional period and choose the pattern type
+  and clock (see Test), and no test of ours covers it.
+* The mask lists are structural bounds from the netlists. No simulation with
+  unknown bank contents has checked them against the unloaded bits, and a
+  register behind a gate that a pattern keeps closed is masked all the same.
+* A capture pulse and a launch and capture pair have no dynamic drop
+  analysis. Their energy is measured and their static drop is scaled from the
+  full-load run (see Test).
+* The views check cannot tell a capture model from an at-speed model,
+  because both modes hold the same pins and a Liberty arc has no period. Only
+  the library name in each file tells them apart, so the at-speed fault is a
+  functional model in place of the at-speed one (run 032).
+* The tile's ``test_mode`` pin has no load since release 1.6, and stays only
+  so that the pins equal release 1.0's.
 
 Testbench and checks
 ~~~~~~~~~~~~~~~~~~~~

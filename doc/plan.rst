@@ -486,7 +486,15 @@ a gate whose test enable falls first closes on the last shift edge. The
 gates' latches are transparent while the clock is low, so a gate passes the
 first pulse after the change with its new test enable. ``scan_en`` is held by
 case analysis in every mode, so no mode times it, and its arrivals are
-measured instead: @@SCANEN@@
+measured instead. Its latest arrival at slow
+is 5.91 ns at a tile's flop (through the top's tree and the tile's), 5.91 ns
+at a gate and 5.07 ns at a bank enable, and its earliest at fast is 0.89 ns.
+Against a change 20 ns after the last rising edge and 40 ns before the next,
+the worst margins on the flat routed design are +34.5 ns for setup and
++19.95 ns for hold (``make scan-enable``, run 032). Changed on the clock edge
+itself, the check fails hold by 0.049 ns at fast (``make scan-enable-fault``).
+In release 1.5, with the trees that repair had built, the latest arrival was
+9.99 ns at a top register and 13.4 ns at a tile's flop.
 
 ``scan_en`` is a planned net at both levels. After the chains are stitched,
 the flow takes out whatever buffers synthesis and placement put on it, splits
@@ -593,7 +601,7 @@ An at-speed pattern tests transition faults by launch off capture:
 1. The chains are loaded at 25 MHz with ``scan_en`` high.
 2. ``scan_en`` falls in a cycle without a pulse, at least 20 ns after the
    last shift edge and at least one tester period before the launch pulse, as
-   above. Its latest arrival leaves more than @@MARGIN@@ ns of that period.
+   above. Its latest arrival leaves more than 34 ns of that period.
 3. The launch pulse and the capture pulse come on ``clk`` 8.5 ns apart, or on
    ``clk_reg`` 20 ns apart. The other clock stays low for the whole pattern.
    The launch pulse loads each register that its gate opens from the loaded
@@ -634,9 +642,16 @@ from one of those registers captures an unknown too. A flop outside the
 chains is an unknown source in the same way, in capture and at speed. The
 release has none with a load (the spare flops are unconnected), but an ECO
 that uses a spare flop adds its fanout to both mask lists, which the ECO's
-hand-off writes again. @@ATSPEEDMASKS@@ ``make handoff`` lists
-them in ``mce_top.atspeed.txt``. A pattern on ``clk_reg`` reaches no bank
-and needs no mask.
+hand-off writes again. After a pattern on ``clk`` that gives 1,088
+registers of the top (run 032): the 512 that take a bank's output, the 512
+haul registers behind them (384 bond haul slices and 128 spin haul
+registers) and the 64 bits of the host read data register
+(``u_feeder.hr_data``). No tile register needs a mask, because an unknown
+needs more than two edges to reach a tile's pin. ``make handoff`` lists them
+in ``mce_top.atspeed.txt``. A pattern on ``clk_reg`` reaches no bank and
+needs no mask. The same trace over the launch edge alone gives exactly the
+512 registers of the capture list, so no gate's enable is reached from a
+bank output and the capture masks need nothing more.
 
 Clock gates in test
 ~~~~~~~~~~~~~~~~~~~
@@ -649,7 +664,69 @@ enable pins and other such cells, and a pin counts as two fault sites. These
 are structural counts: no pattern generator or fault simulator has been run
 on the design.
 
-@@COVERAGE@@
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - routed netlists
+     - tile, 1.5
+     - tile, 1.6
+     - top's own, 1.5
+     - top's own, 1.6
+     - whole, 1.5
+     - whole, 1.6
+   * - clock gates
+     - 260
+     - 260
+     - 171
+     - 171
+     - 1,211
+     - 1,211
+   * - enables (nets on the gates' enable pins, through buffers)
+     - 77
+     - 77
+     - 68
+     - 68
+     - 376
+     - 376
+   * - cells in the enable cones
+     - 312
+     - 310
+     - 209
+     - 213
+     - 1,457
+     - 1,453
+   * - cells that feed only enables
+     - 94
+     - 91
+     - 45
+     - 34
+     - 421
+     - 398
+   * - their stuck-at sites, enable pins included
+     - 1,054
+     - 1,042
+     - 548
+     - 502
+     - 4,764
+     - 4,670
+   * - flops behind a gate, spares left out
+     - 2,701 of 2,702
+     - 2,701 of 2,702
+     - 3,818 of 4,049
+     - 3,818 of 4,049
+     - 14,622 of 14,857
+     - 14,622 of 14,857
+   * - test enable from
+     - ``test_mode``
+     - ``scan_en``
+     - ``test_mode``
+     - ``scan_en``
+     - ``test_mode``
+     - ``scan_en``
+
+The cones differ a little between the releases because the layouts' repairs
+buffered and sized them differently; the logic is the same.
 
 Up to release 1.5 none of these sites was observed, and neither were the
 stuck-at-1 faults of the test enable pins and of the buffers that carried
