@@ -45,6 +45,13 @@ sdc = ["constraints/mce_tile.capture.sdc"]
 name = "atspeed"
 sdc = ["constraints/mce_tile.atspeed.sdc"]
 
+# Since release 1.6 the clock gates take their test enable from scan_en, and
+# the tile has no reset synchronizer, so test_mode is read nowhere inside
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the pin stays so that the tile's pins equal release 1.0's, which the top's floorplan and abstract rest on"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
