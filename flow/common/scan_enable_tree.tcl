@@ -11,9 +11,15 @@
 # scan_en inverted get one inverter and a tree of their own below it.
 
 set block [ord::get_db_block]
-set scan_enable_cell sg13g2_buf_4
 set scan_enable_inverter sg13g2_inv_4
 set scan_enable_fanout 8
+
+# Buffers by level: sg13g2_buf_4 unless the level's script gives smaller
+# ones for some levels in scan_enable_cells (level, cell, ...)
+if {![info exists ::scan_enable_cells]} {
+  set ::scan_enable_cells {}
+}
+set scan_enable_upper_cell sg13g2_buf_4
 
 proc scan_enable_output {inst} {
   foreach iterm [$inst getITerms] {
@@ -92,7 +98,11 @@ proc scan_enable_build {entries prefix} {
       set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
       set name ${prefix}_l${level}_${index}_
-      set buffer [insert_buffer -buffer_cell $::scan_enable_cell -load_pins [get_pins $pins] \
+      set cell $::scan_enable_upper_cell
+      if {[dict exists $::scan_enable_cells $level]} {
+        set cell [dict get $::scan_enable_cells $level]
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name $name -net_name $name]
       set buffer [$::block findInst [get_full_name $buffer]]

@@ -31,6 +31,10 @@ global_placement -density 0.62 -timing_driven -routability_driven
 
 set scan_chains {{0 clk} {1 clk} {2 clk}}
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+# scan_en has a whole tester period to settle, so the tree's leaves, which
+# drive at most eight pins close by, are the smallest buffers. That holds the
+# tile's area to that of the tree the repairs built before.
+set scan_enable_cells {1 sg13g2_buf_1 2 sg13g2_buf_2}
 source $::env(FLOW_DIR)/common/scan_enable_tree.tcl
 
 estimate_parasitics -placement
