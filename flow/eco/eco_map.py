@@ -27,6 +27,27 @@ def arguments():
     return parser.parse_args()
 
 
+# Output pins of the kit's cells, and the cells whose outputs start a path
+OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+REGISTER = re.compile(r"^sg13g2_(s?dfr|dll|sdf)|^RM_IHPSG13_")
+
+
+def logic_depth(net, nets, places, instance_pins, memo):
+    """Gates between a net and the registers, macros or ports behind it"""
+    if net in memo:
+        return memo[net]
+    memo[net] = 0
+    driver = next(((name, pin) for name, pin in nets.get(net, []) if name == "" or pin in OUTPUTS), None)
+    if driver is None or driver[0] == "" or driver[0] not in places or REGISTER.match(places[driver[0]][0]):
+        return 0
+    depth = 1
+    for pin, input_net in instance_pins.get(driver[0], []):
+        if pin not in OUTPUTS:
+            depth = max(depth, 1 + logic_depth(input_net, nets, places, instance_pins, memo))
+    memo[net] = depth
+    return depth
+
+
 def read_def(path):
     """Places of the components and the pins of every net"""
     places = {}
@@ -390,6 +411,10 @@ def main():
         flop_clock[register["register"]] = {"net": net, "pin": candidate, "distance": span}
 
     # cut nets bound to old nets
+    instance_pins = collections.defaultdict(list)
+    for (name, pin), net in pin_net.items():
+        instance_pins[name].append((pin, net))
+    depth_memo = {}
     bound = {}
     for signal, pins in readers.items():
         if signal[0] != "cut":
@@ -418,6 +443,9 @@ def main():
                 bound[signal] = ("pin", tie[0], tie[1])
                 added_loads[pin_net[tie]] += len(pins)
                 continue
+        # Otherwise the net of that signature with the fewest gates behind
+        # it, and of those the nearest. A nearer net deep in a buffered fanout
+        # tree costs more delay than the wire from its register.
         best = None
         for candidate in cut["candidates"]:
             net = pin_net.get(tuple(candidate))
@@ -427,8 +455,9 @@ def main():
             if not places_of_net:
                 continue
             span = min(distance(place, centre) for place in places_of_net)
-            if best is None or span < best[0]:
-                best = (span, candidate)
+            key = (logic_depth(net, nets, places, instance_pins, depth_memo), span)
+            if best is None or key < best[0]:
+                best = (key, candidate)
         if best is None:
             faults.append(f"cut net {signal[1]} has no old net in the layout with room for "
                           f"{len(pins)} more loads")
