@@ -445,7 +445,9 @@ def main():
                 continue
         # Otherwise the net of that signature with the fewest gates behind
         # it, and of those the nearest. A nearer net deep in a buffered fanout
-        # tree costs more delay than the wire from its register.
+        # tree costs more delay than the wire from its register. A port's
+        # own net comes last, since a port meets logic only through its
+        # buffer.
         best = None
         for candidate in cut["candidates"]:
             net = pin_net.get(tuple(candidate))
@@ -455,7 +457,7 @@ def main():
             if not places_of_net:
                 continue
             span = min(distance(place, centre) for place in places_of_net)
-            key = (logic_depth(net, nets, places, instance_pins, depth_memo), span)
+            key = (candidate[0] == "", logic_depth(net, nets, places, instance_pins, depth_memo), span)
             if best is None or key < best[0]:
                 best = (key, candidate)
         if best is None:
