@@ -905,6 +905,10 @@ carries no period, so their models agree at every compared port. ``make
 flat-timing`` times the mode flat with setup at slow and hold at slow and
 fast.
 
+.. include:: integration_figures.rst
+   :start-after: .. begin test-atspeed
+   :end-before: .. end test-atspeed
+
 Masks and coverage
 ~~~~~~~~~~~~~~~~~~
 
