@@ -1,5 +1,5 @@
 032: the gates' test enable on scan_en, the scan_en tree and the at-speed mode
-============================================================================
+==============================================================================
 
 Release 1.6 moves every clock gate's test enable from ``test_mode`` to
 ``scan_en`` (design review S16) and adds the mode ``atspeed``, launch and
