@@ -97,7 +97,9 @@ ci:
 # the sign-off steps, since it takes a core for about a quarter of an hour,
 # and its verdicts join the others at the end. Each result is kept under
 # build/signoff; the run ends with one line of counts, and a failure does not
-# stop the checks after it. Each step's wall time goes to steps.txt.
+# stop the checks after it. Each step's wall time goes to steps.txt. The
+# power checks of the routed netlists, idle ratio and capture energy, run
+# beside the sign-off steps as well, on three cores.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LAYOUTS ?= tile-routed top-backend top-handoff handoff
@@ -116,6 +118,11 @@ signoff:
 	step layouts $(MAKE) $(SIGNOFF_LAYOUTS); \
 	echo "== antenna, antenna-fault: beside the steps below"; \
 	( run_step antenna $(MAKE) antenna; run_step antenna-fault $(MAKE) antenna-fault ) & antenna_job=$$!; \
+	echo "== idle-power, capture-power and its faults: beside the steps below"; \
+	( run_step idle-power $(MAKE) idle-power IDLE_POWER_VIEWS=routed; \
+	  run_step capture-power $(MAKE) capture-power; \
+	  run_step capture-power-fault $(MAKE) capture-power-fault; \
+	  run_step capture-power-gate-fault $(MAKE) capture-power-gate-fault ) & power_job=$$!; \
 	step mce_tile signoff run signoff/mce_tile.toml -j $(SIGNOFF_THREADS) --record; \
 	step mce_top signoff run signoff/mce_top.toml -j $(SIGNOFF_THREADS) --record; \
 	step eco $(MAKE) eco; \
@@ -130,7 +137,6 @@ signoff:
 	step flat-timing $(MAKE) flat-timing; \
 	step scan-enable $(MAKE) scan-enable; \
 	step scan-enable-fault $(MAKE) scan-enable-fault; \
-	step idle-power $(MAKE) idle-power IDLE_POWER_VIEWS=routed; \
 	step handoff-check $(MAKE) handoff-check HANDOFF_ECO_DIRS='build/eco $(SIGNOFF_ECO_TILE_DIR)'; \
 	step handoff-check-fault $(MAKE) handoff-check-fault; \
 	step handoff-check-shift-fault $(MAKE) handoff-check-shift-fault HANDOFF_ECO_DIRS='build/eco $(SIGNOFF_ECO_TILE_DIR)'; \
@@ -141,8 +147,8 @@ signoff:
 	step clock-stop $(MAKE) clock-stop; \
 	step clock-stop-gate-fault $(MAKE) clock-stop-gate-fault; \
 	step bench-revision-fault $(MAKE) bench-revision-fault; \
-	wait $$antenna_job; \
-	for name in antenna antenna-fault; do \
+	wait $$antenna_job $$power_job; \
+	for name in idle-power capture-power capture-power-fault capture-power-gate-fault antenna antenna-fault; do \
 	  [ -f $(SIGNOFF_DIR)/$$name.verdict ] || echo "FAIL  $$name  no verdict" > $(SIGNOFF_DIR)/$$name.verdict; \
 	  count $$name; done; \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_DIR)/steps.txt; test $$failed -eq 0
