@@ -301,12 +301,11 @@ carries and the test or run that covers it. Bench runs are named by their
        falls first closes. The same holds when it rises on the capture edge.
      - serious
      - ``scan_en`` changes only in a cycle without a pulse, at least 20 ns
-       after the last rising edge and 40 ns before the next. The hand-off
-       measures its earliest and latest arrivals at every flop, gate and
-       bank enable against both clocks' arrivals and fails on a negative
-       margin.
-     - ``mce_top.capture.txt``, ``mce_tile.capture.txt`` and the at-speed
-       files in the hand-off (run 033)
+       after the last rising edge and 40 ns before the next. A check times
+       that change against both clocks at every flop, gate and bank enable
+       of the flat routed design and fails on a negative margin.
+     - ``make scan-enable``, and ``scan-enable-fault``, which changes
+       ``scan_en`` on the clock edge and fails on hold (run 033)
    * - S19
      - The clock controller's duties gave two functional pulses whenever
        ``scan_en`` fell, which turns every stuck-at pattern into an at-speed
@@ -336,11 +335,12 @@ carries and the test or run that covers it. Bench runs are named by their
        reset in test, so its fanout captures unknowns that neither mask rule
        covers.
      - minor
-     - Both mask rules count every flop outside the chains as an unknown
-       source, and an ECO's hand-off writes its lists again. The release
-       has no such flop with a load.
-     - the mask lists of the rehearsed top ECO, whose new flop is a spare
-       (run 033)
+     - The at-speed trace counts every flop outside the chains as an
+       unknown source, and its first edge gives the capture list. The
+       release has no such flop with a load. ``make eco`` does not write the
+       lists again, which stays open: the rehearsed top ECO, whose new flop
+       is a spare, has no lists of its own.
+     - the at-speed lists of the release (run 033); none for the ECOs
    * - S23
      - The plan did not record release 1.6 as a change of all layers. It
        adds about 3,100 placed buffers, far more than the spare clusters

@@ -9,15 +9,18 @@ north edge and wires the host stream, register port, status, resets and scan
 to the same edge. What the ports do is in *Skowhegan-MCE interface*, and the
 floorplan and clocking are in *Skowhegan-MCE plan*.
 
-These notes cover release 1.5, which rests on run 031, a whole ``make
-signoff`` from a clean checkout. Release 1.5 keeps the ports, registers,
-function, outline and pins of release 1.4. It adds the scan capture cycle to
-the timing as a third mode, ``capture``, beside ``func`` and ``shift``. The
-sign-off times it at every corner at both levels and in both ECOs, the flat
-timing covers it, and the hand-off carries timing models and constraints for
-it.
+These notes cover release 1.6, which rests on run 033, a whole ``make
+signoff`` from a clean checkout. Release 1.6 keeps the ports, registers,
+function, outline and pins of release 1.5. Its clock gates take their test
+enable from ``scan_en`` instead of ``test_mode``, so in a capture cycle each
+gate follows its functional enable, and it adds a fourth mode, ``atspeed``,
+for launch and capture at the functional periods. The sign-off times it at
+every corner at both levels and in both ECOs, the flat timing covers it, and
+the hand-off carries its timing models, constraints and masks. The masks are
+new (REVISION 0x15).
 
-Every measured figure in these notes comes from run 031. The tables are
+Every measured figure in these notes comes from run 033 unless it names
+another run. The tables are
 written from the run's reports by ``flow/reports/integration_figures.py``,
 and each names the run it comes from. Releases 1.1 to 1.5 keep release 1.0's
 outline and pins shape for shape, which the hand-off check compares on every
@@ -67,6 +70,11 @@ What each release changed for the chip:
      - The capture mode is signed off. Its timing models and constraints
        are handed off, with the list of registers that the tester must mask
        after a capture.
+   * - 1.6
+     - Every clock gate's test enable is ``scan_en``, and ``scan_en`` must
+       change in a cycle without a pulse (see Test). The at-speed mode is
+       signed off, and its timing models, constraints and masks are handed
+       off. ``test_mode`` only bypasses the reset synchronizers. New masks.
 
 The ports, their budgets and the register map are those of release 1.3.
 
@@ -956,7 +964,14 @@ with its buffers and the bypass multiplexers' select legs, since both stay
 fixed through the test. A chip that counts coverage over the block should
 count those as untestable.
 
-@@TESTPOWER@@
+A capture pulse on ``clk`` takes 0.798 nJ of standard-cell energy on average
+and 1.356 nJ at worst over 40 random loads, against 1.068 nJ for a full-load
+cycle, and a launch and capture pair 1.584 nJ on average and 2.129 nJ at
+worst, against 2.136 nJ for two full-load cycles (typical, ``make
+capture-power``, run 033). With release 1.5's open gates a capture pulse
+took 1.600 nJ. An at-speed pair draws no more than full load, so its static
+drop is at most the full-load figures under Power (scaled, not analyzed).
+No dynamic drop analysis was run for a capture or launch edge.
 
 The timing of the test modes at the block's pins is under Scan shift and
 capture timing.
@@ -964,20 +979,24 @@ capture timing.
 Known weaknesses
 ----------------
 
-The points below are known limits of release 1.5. None of them is a missed
+The points below are known limits of release 1.6. None of them is a missed
 target. Each names the runs that its figures come from.
 
 Timing and layout
 ~~~~~~~~~~~~~~~~~
 
-* The top's worst setup path at slow runs from the load beat's bank number
-  to the gate of bond bank 5's write data pins. It crosses the center
-  column, and its buffering follows placement (+0.844 ns, run 031). In
-  release 1.2 a path of its kind read +0.597 ns in the release build and
+* The top's worst setup path at slow runs from a bond capture register
+  through the host read multiplexer to ``u_feeder.hr_data`` (+1.099 ns, run
+  033). The paths across the center column follow placement: the first
+  layout of release 1.6 read +0.353 ns on the path from the host stream's
+  valid register to bond bank 5's data pin gate, which +0.844 ns had been in
+  run 031, until repair at global route kept 0.4 ns in hand (run 032). In
+  release 1.2 a path of that kind read +0.597 ns in the release build and
   +0.728 and +1.265 ns in two builds that moved only the placement (run 021).
-* The tile's utilization (58.1% with spares, against release 1.0's 58.5%)
+* The tile's utilization (58.2% with spares, against release 1.0's 58.5%)
   rests on its smaller clock tree, whose 244 byte gates take nearly the area
-  that its buffers gave up (runs 026 and 029).
+  that its buffers gave up (runs 026 and 029), and on the smallest buffers
+  at the leaves of its ``scan_en`` tree (run 032).
 * The top's 685 diodes at the banks' inputs follow a rule of thumb (a net
   that spans more than 50 um) rather than a ratio, because the router's
   antenna check leaves out the banks' own pin metal that the sign-off counts
@@ -993,15 +1012,16 @@ Power figures
 * The sign-off's timer prices the clock pin of a scan flop at about twice
   the rate of the idle-power check (run 011), which accounts for the gap
   between the two standard-cell figures under Power. The idle ratio comes
-  from the check alone: 2.8% (3.46 of 125.31 mW, run 031).
+  from the check alone: 2.9% (3.67 of 125.66 mW, run 033).
 * The sign-off prices the banks at 27.25 mW, because it takes each port's
   tied enables as unrelated signals. Counted as the one net that they are,
   the kit's typical Liberty gives 46.70 mW, so the whole design draws about
   193.9 mW at full load (estimate, runs 027 and 031). Bank power gives the
   planning figure of 47.2 mW and the datasheet's 59.38 mW beside it.
-* The whole design's 173.93 mW is 2.07 mW under release 1.4's power goal of
-  176 mW, and the top's tree alone moved by up to 0.9 mW with the tile's
-  outline and pins (run 028).
+* The whole design's 174.14 mW (run 033) is 0.21 mW above release 1.5's
+  173.93 mW and 1.86 mW under release 1.4's power goal of 176 mW. The top's
+  tree alone moved by up to 0.9 mW with the tile's outline and pins (run
+  028).
 * The tile's lanes still load their bonds at every update, although a row's
   bonds are the same for both replicas. Holding them would save about
   0.9 mW in all, but the tile would then rely on a rule about its inputs
@@ -1020,6 +1040,10 @@ Scan test
 * The block has no clock controller. The node chip's must give the launch
   and capture pulses at the functional period and choose the pattern type
   and clock (see Test), and no test of ours covers it.
+* ``make eco`` writes no mask lists. An ECO that uses a spare flop, which
+  is in no chain, adds that flop's fanout to the registers to mask, so its
+  lists must come from the hand-off's trace run on the ECO's layout (*Design
+  review*, S22).
 * The mask lists are structural bounds from the netlists. No simulation with
   unknown bank contents has checked them against the unloaded bits, and a
   register behind a gate that a pattern keeps closed is masked all the same.

@@ -641,8 +641,9 @@ register whose data or clock gate enable is reached from a bank output or
 from one of those registers captures an unknown too. A flop outside the
 chains is an unknown source in the same way, in capture and at speed. The
 release has none with a load (the spare flops are unconnected), but an ECO
-that uses a spare flop adds its fanout to both mask lists, which the ECO's
-hand-off writes again. After a pattern on ``clk`` that gives 1,088
+that uses a spare flop adds its fanout to both mask lists. ``make eco`` does
+not write the lists again, so such an ECO needs the trace of ``make
+handoff`` run on its layout. After a pattern on ``clk`` that gives 1,088
 registers of the top (run 032): the 512 that take a bank's output, the 512
 haul registers behind them (384 bond haul slices and 128 spin haul
 registers) and the 64 bits of the host read data register
@@ -750,8 +751,48 @@ What the patterns still do not observe:
 * the ``scan_en`` tree's stuck-at-1 faults only through the flush and the
   capture, as for any scan enable.
 
-**Capture power.** @@POWER@@ No dynamic drop analysis was run for a capture
-or launch edge.
+**Capture power.** ``make capture-power`` measures it on the routed
+netlists: it loads random states through all 20 chains, gives one pulse on
+``clk`` (40 patterns) or a launch and capture pair 8.5 ns apart (10
+patterns), checks every flop after each pulse, and prices each pulse's window
+at typical with the routed parasitics, as the idle-power check prices its
+windows. The activity is zero-delay without glitches, so the figures are
+estimates. Standard cells only, with the banks apart (0.789 nJ a capture
+pulse on average in release 1.6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - energy a pulse, typical
+     - release 1.5 netlists (run 031)
+     - release 1.6 (run 033)
+     - full load
+   * - capture pulse on ``clk``, mean / worst (nJ)
+     - 1.600 / 1.637
+     - 0.798 / 1.356
+     - 1.068 a cycle
+   * - flop clock edges a capture pulse, mean
+     - 14,730
+     - 6,188
+     - 
+   * - launch and capture pair, mean / worst (nJ)
+     - 3.019 / 3.061
+     - 1.584 / 2.129
+     - 2.136 for two cycles
+
+With the gates open, a capture pulse cost 1.50 full-load cycles. With the
+gates following their enables it costs 0.75 on average and 1.27 at worst,
+since a loaded state that opens most gates clocks nearly every flop. The 40
+random loads opened at most 1,107 of the 1,211 gates, so a pattern that
+opens them all can cost somewhat more. An
+at-speed pair costs at most what two full-load cycles do (1.00 times at
+worst, 0.74 on average), so the static drop that the sign-off would see at
+its power is at most the full-load figures (0.056% in the tile and 0.286% at
+the top, scaled from the full-load runs, not analyzed). The 1.5 column is the
+same test run on release 1.5's routed netlists with the gates taken as open;
+its pair is what an at-speed pattern would have cost there. No dynamic drop analysis
+was run for a capture or launch edge.
 
 **Checks.** The scan shift simulation shifts through every chain with the
 tile's ``test_mode`` held low, so ``scan_en`` alone opens the tile's gates,

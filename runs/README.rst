@@ -11,14 +11,16 @@ sign-off runs, which later runs are compared with. Runs 005 (own checks),
 020 (antennas in the GDS), 023 (the register read window and the bench),
 024 (the merged GDS, the antenna fault and the ECO's shift models), and 026
 to 028 (the three attempts at release 1.4's power, whose last layouts are
-those of run 029) and 030 (the capture mode, timed on those layouts) have no
-row of their own.
-Runs 013, 014, 017, 018, 022, 025, 029 and 031 are each one ``make signoff`` from
+those of run 029), 030 (the capture mode, timed on those layouts) and 032
+(the gates on ``scan_en`` and the at-speed mode, whose last layouts are
+those of run 033) have no row of their own.
+Runs 013, 014, 017, 018, 022, 025, 029, 031 and 033 are each one ``make signoff`` from
 a clean checkout. Release 1.0 rests on run 014, release 1.1 on run 018, in
 which the rehearsed ECO of run 016 was signed off too, release 1.2 on run
 022, in which the tile's ECO example was signed off as well, release 1.3 on
 run 025, whose layouts are those of run 022, release 1.4 on run 029, and
-release 1.5 on run 031, whose layouts are those of run 029. The top's area counts the
+release 1.5 on run 031, whose layouts are those of run 029, and release
+1.6 on run 033. The top's area counts the
 spare cells from run 015 on. Each release's commit and what it changed are in
 the `release history <releases.rst>`_.
 

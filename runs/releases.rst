@@ -77,6 +77,19 @@ run record gives the steps, their verdicts and the figures.
      - ecee5cf
      - 8de197e
      - run 031
+   * - 1.6
+     - every clock gate's test enable on ``scan_en`` (design review S16), so
+       the gates follow their enables in capture; REVISION 0x15; ``scan_en``
+       a planned buffer tree at both levels, timed against both clocks by a
+       new check (runs 032, 033); the mode ``atspeed``, launch and capture at
+       the functional periods, signed off at both levels, both ECOs and in
+       flat timing, with its models, constraints and masks in the hand-off;
+       capture and at-speed energy measured by simulation of the routed
+       netlists; the ECO mapping reads the net with the fewest gates behind
+       it; the README opens with its targets table
+     - @@RELEASE@@
+     - ebbd2c1
+     - run 033
 
 Each release was built in full by the ``make signoff`` run in its row, in a
 clean checkout of the commit that it was built from and with the tools
