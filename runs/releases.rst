@@ -87,7 +87,7 @@ run record gives the steps, their verdicts and the figures.
        capture and at-speed energy measured by simulation of the routed
        netlists; the ECO mapping reads the net with the fewest gates behind
        it; the README opens with its targets table
-     - @@RELEASE@@
+     - "Release 1.6"
      - ebbd2c1
      - run 033
 
