@@ -22,7 +22,7 @@ new (REVISION 0x15).
 Every measured figure in these notes comes from run 033 unless it names
 another run. The tables are
 written from the run's reports by ``flow/reports/integration_figures.py``,
-and each names the run it comes from. Releases 1.1 to 1.5 keep release 1.0's
+and each names the run it comes from. Releases 1.1 to 1.6 keep release 1.0's
 outline and pins shape for shape, which the hand-off check compares on every
 release run (see Views). The first table follows the main figures from
 release to release.
@@ -575,8 +575,8 @@ Spare inputs are tied low, outputs are open, and spare flops are held in reset
 with their clocks tied and are in no scan chain.
 
 CONFIG bits 23:16 read REVISION, the major release in the high nibble and the
-minor in the low one: 0x14 in releases 1.4 and 1.5, which share their
-masks, 0x12 in releases 1.2 and 1.3, which share theirs, 0x11 in release
+minor in the low one: 0x15 in release 1.6, 0x14 in releases 1.4 and 1.5,
+which share their masks, 0x12 in releases 1.2 and 1.3, which share theirs, 0x11 in release
 1.1, and 0 in release 1.0, which had no such field. The table of the release
 run above gives the value that the testbench read. Every bit is wired to one of its own pair of tie cells
 (``u_revision.u_high_N`` and ``u_revision.u_low_N``), placed side by side, so
@@ -866,10 +866,10 @@ The procedure of one pattern:
 ``scan_en`` races a clock edge if it changes on one, so it changes only in
 a cycle without a pulse. ``make scan-enable`` holds every scan enable, gate
 test enable and bank enable of the flat routed design to that rule at slow
-and fast. Its latest arrival at slow is 5.91 ns (at a tile's flop, through
-both levels' trees) and its earliest at fast 0.89 ns, which leaves +34.5 ns
-of setup and +19.95 ns of hold (run 032). Changed on the edge itself it
-misses hold by 0.049 ns at fast, which ``make scan-enable-fault`` shows.
+and fast. Its latest arrival at slow is 6.54 ns (at a tile's flop, through
+both levels' trees) and its earliest at fast 0.96 ns, which leaves +34.17 ns
+of setup and +19.66 ns of hold (run 033). Changed on the edge itself it
+misses hold by up to 0.343 ns, which ``make scan-enable-fault`` shows.
 Each level's ``capture.txt`` and ``atspeed.txt`` in the hand-off give the
 arrivals at that level alone.
 
@@ -957,7 +957,7 @@ domain's registers are unchanged and unload as loaded.
 With the gates following their enables, a wrong enable loads or holds the
 registers behind its gate wrongly, which a pattern sees when their data
 differs from their loaded value. The logic that feeds only the enables is
-398 cells with 4,670 stuck-at sites in the whole design (run 032, a
+423 cells with 4,770 stuck-at sites in the whole design (run 033, a
 structural count with ``flow/reports/clock_gate_enables.py``; no pattern
 generator has been run). Still not observed: the clear network, ``test_mode``
 with its buffers and the bypass multiplexers' select legs, since both stay
@@ -1099,13 +1099,13 @@ ECO stage
 * The ECO finds changed logic by random signatures, which stand for
   equality without proving it. The sign-off's equivalence and rtl checks on
   the result are the proof (runs 016 and 029).
-* The tile's ECO example signs off at +0.104 ns setup at slow, against the
-  tile's own +0.539 ns (+0.296 ns in run 025). Its worst path runs from the
-  ``run`` pin to the root gate's enable through the spare multiplexer that
-  the ECO wires in. The tile's layout sized the ``run`` input buffer for a
-  5 fF load (``sg13g2_buf_1``), and in the ECO it drives 102 fF of new wire
-  to the spare cluster, which takes 0.54 ns where the release took 0.11 ns
-  (runs 029 and 031). The root gate's clock pin sits at the root, 1.5 ns
+* The tile's ECO example signs off at +0.079 ns setup at slow, against the
+  tile's own +0.556 ns (+0.104 ns in run 031, +0.296 ns in run 025). Its
+  worst path runs from the ``run`` pin to the root gate's enable through the
+  spare multiplexer that the ECO wires in. The tile's layout sized the
+  ``run`` input buffer for a small load (``sg13g2_buf_1``), and in the ECO it
+  drives 106 fF of new wire to the spare cluster, which takes 0.56 ns (runs
+  032 and 033). The root gate's clock pin sits at the root, 1.5 ns
   ahead of the registers' mean arrival that the port budget counts from, so
   this enable is already the tile's tightest path. A metal-only ECO cannot
   resize the buffer. An ECO that touches a gate's enable should therefore

@@ -487,26 +487,30 @@ gates' latches are transparent while the clock is low, so a gate passes the
 first pulse after the change with its new test enable. ``scan_en`` is held by
 case analysis in every mode, so no mode times it, and its arrivals are
 measured instead. Its latest arrival at slow
-is 5.91 ns at a tile's flop (through the top's tree and the tile's), 5.91 ns
-at a gate and 5.07 ns at a bank enable, and its earliest at fast is 0.89 ns.
+is 6.54 ns at a tile's flop (through the top's tree and the tile's), 6.54 ns
+at a gate and 4.75 ns at a bank enable, and its earliest at fast is 0.96 ns.
 Against a change 20 ns after the last rising edge and 40 ns before the next,
-the worst margins on the flat routed design are +34.5 ns for setup and
-+19.95 ns for hold (``make scan-enable``, run 032). Changed on the clock edge
-itself, the check fails hold by 0.049 ns at fast (``make scan-enable-fault``).
+the worst margins on the flat routed design are +34.17 ns for setup and
++19.66 ns for hold (``make scan-enable``, run 033). Changed on the clock edge
+itself, the check fails hold by up to 0.343 ns (``make scan-enable-fault``).
 In release 1.5, with the trees that repair had built, the latest arrival was
 9.99 ns at a top register and 13.4 ns at a tile's flop.
 
 ``scan_en`` is a planned net at both levels. After the chains are stitched,
 the flow takes out whatever buffers synthesis and placement put on it, splits
 its pins in halves across the longer side of their spread until a group has
-at most eight (the kit's fanout limit), places a buffer (sg13g2_buf_4) at the
-center of each group, and groups the buffers' inputs in the same way, level
-by level (``flow/common/scan_enable_tree.tcl``). In run 032 the tile's tree
-has 2,962 pins (2,702 flops and 260 gates), 584 buffers and three levels
-below the pin, and the top's has 4,246 pins (the top's own
-flops and gates, the 22 bank enable gates and the four tiles' pins), 808
-buffers and four levels. A tile's own tree hangs below its pin, so a flop in
-a tile sees the top's arrival at the pin plus the tile's own.
+at most eight (the kit's fanout limit), places a buffer at the center of each
+group, and groups the buffers' inputs in the same way, level by level
+(``flow/common/scan_enable_tree.tcl``). The later repairs would buffer the
+net again from its root, so the tree's cells and nets are kept as built. The
+top's buffers are sg13g2_buf_4. The tile's leaves, which drive at most eight
+pins close by, are sg13g2_buf_1 and the next level sg13g2_buf_2, which holds
+the tile's area to that of the tree that repair built before. In run 033 the
+tile's tree has 2,962 pins (2,702 flops and 260 gates), 584 buffers and three
+levels below the pin, and the top's has 4,246 pins (the top's own flops and
+gates, the 22 bank enable gates and the four tiles' pins), 808 buffers and
+four levels below the port's buffer. A tile's own tree hangs below its pin,
+so a flop in a tile sees the top's arrival at the pin plus the tile's own.
 
 **Resets.** Both resets are held released. Under ``test_mode`` they
 bypass their synchronizers and reach the clear pins straight from the
@@ -601,7 +605,7 @@ An at-speed pattern tests transition faults by launch off capture:
 1. The chains are loaded at 25 MHz with ``scan_en`` high.
 2. ``scan_en`` falls in a cycle without a pulse, at least 20 ns after the
    last shift edge and at least one tester period before the launch pulse, as
-   above. Its latest arrival leaves more than 34 ns of that period.
+   above. Its latest arrival leaves more than 33 ns of that period.
 3. The launch pulse and the capture pulse come on ``clk`` 8.5 ns apart, or on
    ``clk_reg`` 20 ns apart. The other clock stays low for the whole pattern.
    The launch pulse loads each register that its gate opens from the loaded
@@ -644,7 +648,7 @@ release has none with a load (the spare flops are unconnected), but an ECO
 that uses a spare flop adds its fanout to both mask lists. ``make eco`` does
 not write the lists again, so such an ECO needs the trace of ``make
 handoff`` run on its layout. After a pattern on ``clk`` that gives 1,088
-registers of the top (run 032): the 512 that take a bank's output, the 512
+registers of the top (run 033): the 512 that take a bank's output, the 512
 haul registers behind them (384 bond haul slices and 128 spin haul
 registers) and the 64 bits of the host read data register
 (``u_feeder.hr_data``). No tile register needs a mask, because an unknown
@@ -658,7 +662,7 @@ Clock gates in test
 ~~~~~~~~~~~~~~~~~~~
 
 The table counts the logic that feeds only the gates' enables, in the routed
-netlists of release 1.5 (run 031) and of release 1.6 (run 032), with
+netlists of release 1.5 (run 031) and of release 1.6 (run 033), with
 ``flow/reports/clock_gate_enables.py``. A cone runs back from a gate's enable
 pin to flops and ports, a cell is enable-only when it reaches nothing but
 enable pins and other such cells, and a pin counts as two fault sites. These
@@ -692,25 +696,25 @@ on the design.
      - 376
    * - cells in the enable cones
      - 312
-     - 310
+     - 299
      - 209
-     - 213
+     - 208
      - 1,457
-     - 1,453
+     - 1,404
    * - cells that feed only enables
      - 94
-     - 91
+     - 97
      - 45
-     - 34
+     - 35
      - 421
-     - 398
+     - 423
    * - their stuck-at sites, enable pins included
      - 1,054
-     - 1,042
+     - 1,066
      - 548
-     - 502
+     - 506
      - 4,764
-     - 4,670
+     - 4,770
    * - flops behind a gate, spares left out
      - 2,701 of 2,702
      - 2,701 of 2,702

@@ -42,16 +42,19 @@ sg13g2_buf_2. The top tried the same and failed the slew limit at the tiles'
 so the top keeps sg13g2_buf_4 throughout. The top has no utilization target.
 
 ``make scan-enable`` now times the change of ``scan_en`` against both
-clocks on the flat routed design (review S18)::
+clocks on the flat routed design (review S18). On the layout with
+sg13g2_buf_4 throughout::
 
     setup flop    14857 pins  worst slack   35.307 ns; latest arrival 5.912 ns (slow)
     setup gate     1211 pins  worst slack   34.524 ns; latest arrival 5.911 ns (slow)
     hold  flop    14857 pins  worst slack   19.951 ns; earliest arrival 0.886 ns (fast)
     scan enable fault: PASS, a change on the clock edge fails hold as it must
 
-Changed on the edge, the worst pin misses hold by 0.049 ns at fast. In
-release 1.5 the latest arrival was 9.99 ns at a top register and about
-13.4 ns at a tile's flop.
+Changed on the edge, the worst pin misses hold by 0.049 ns at fast. With the
+tile's smaller leaves the latest arrival is 6.54 ns and the margins +34.17
+and +19.66 ns, and the fault misses by up to 0.343 ns (run 033). In release
+1.5 the latest arrival was 9.99 ns at a top register and about 13.4 ns at a
+tile's flop.
 
 The top's worst path
 --------------------
@@ -89,7 +92,7 @@ tile utilization           58.1%              58.2%
 tile power (mW)            30.457             30.407
 top own and banks (mW)     24.85 + 27.25      25.26 + 27.25
 tile ECO, root enable      +0.104 ns          +0.079 ns
-scan_en latest arrival     13.4 ns (tile)     5.91 ns (tile)
+scan_en latest arrival     13.4 ns (tile)     6.54 ns (tile)
 =========================  =================  =================
 
 Slack is the sign-off's at slow (setup) and fast (hold). The power figures
@@ -110,8 +113,9 @@ Other findings
   over the launch edge alone gives the 512 registers of the capture list,
   so no gate's enable is reached from a bank output.
 * The logic that feeds only the gates' enables is now observed by capture
-  patterns: 398 cells and 4,670 stuck-at sites by the structural count
-  (421 and 4,764 in run 031, before repair moved a few cells).
+  patterns: 423 cells and 4,770 stuck-at sites by the structural count on
+  the last layouts (421 and 4,764 in run 031; repair buffers and sizes the
+  cones a little differently in each layout).
 * The whole sign-off of the tile on the last layouts, and of the top on the
   layouts before the tile's leaves were made smaller, passed every check but
   ``record``, whose figures moved with the new mode and the tree (22,741

@@ -407,3 +407,23 @@ the `release history <releases.rst>`_.
      - 0
      - 0
      - 385,264
+   * - `033 <033_make_signoff_release_1_6.rst>`_
+     - ebbd2c1
+     - tile
+     - make signoff, PASS
+     - +0.556
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 331,542
+   * - `033 <033_make_signoff_release_1_6.rst>`_
+     - ebbd2c1
+     - top
+     - make signoff, PASS
+     - +1.099
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 393,734
