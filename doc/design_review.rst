@@ -358,6 +358,53 @@ carries and the test or run that covers it. Bench runs are named by their
      - Corrected: 77,141 cells, 378 fewer flops, and the 10 um gap between
        the backs of the two pairs of spin banks, which the plan left out.
      - the plan; the column width is that of the floorplan script
+   * - S25
+     - Release 1.6 layouts. The planned ``scan_en`` tree was buffered again
+       from its root by the repairs after the clock tree: 186 cells in the
+       tile and 259 at the top, with pins up to 15 buffers deep.
+     - minor
+     - The tree's cells and nets other than the port's are kept as built,
+       so every pin sits three buffers below the tile's port and five
+       below the top's.
+     - ``make scan-enable`` on the routed layouts (runs 032 and 033)
+   * - S26
+     - With sg13g2_buf_4 throughout, the tile's ``scan_en`` tree took
+       8,477 um2 and the tile's utilization rose from 58.1% to 58.9%.
+       sg13g2_buf_1 leaves at the top then broke the slew limit at the
+       tiles' ``scan_en`` pins (2.95 ns against 2.104 ns).
+     - minor
+     - The tile's leaves are sg13g2_buf_1 and the next level sg13g2_buf_2;
+       the top keeps sg13g2_buf_4 at every level.
+     - the sign-off's utilization and electrical checks at both levels
+       (run 033, 58.2%)
+   * - S27
+     - The tile reads ``test_mode`` nowhere once the gates take
+       ``scan_en``, and the sign-off's structure check failed on the unread
+       input.
+     - minor
+     - The pin stays, because the tile's pins are frozen at release 1.0's,
+       and both tile configurations allow it with that reason.
+     - ``mce_tile`` and ``mce_tile_eco`` sign-offs (run 033)
+   * - S28
+     - On the first layout of release 1.6 the top's path from the host
+       stream's valid register to bond bank 5's data pin gate read
+       +0.353 ns at slow, against the flow's estimate of +0.715 ns, because
+       repair had left four sg13g2_inv_1 and a sg13g2_nor2_1 driving 111 fF
+       on it.
+     - minor
+     - Repair at global route keeps 0.4 ns in hand. The top's worst path is
+       now +1.099 ns.
+     - ``mce_top`` sign-off (run 033)
+   * - S29
+     - The ECO mapping read a patch input from the nearest net of its
+       signature. In the tile example that was a NAND five buffers deep in a
+       fanout tree (-0.19 ns by the flow's estimate), and with the fix's
+       first form it was ``run``'s port net, which the sign-off fails
+       because a port must meet logic through its buffer.
+     - minor
+     - The mapping takes the net with the fewest gates behind it, and a
+       port's own net last.
+     - ``mce_tile_eco`` sign-off at +0.079 ns and ``mce_top_eco`` (run 033)
 
 Three pieces of logic of the top, and one of the tile, survive every bench
 run as mutants, so no port shows them in those runs. Each is a finding of its
