@@ -9,7 +9,7 @@ one command: the layouts with the gates on ``scan_en`` and the planned
 the capture energy and their faults, the at-speed views fault). It took
 75 min 35 s, and 31 of 31 steps passed. CI (``.ci/run`` with an empty HOME)
 ran on ba55438, which differs from ebbd2c1 in documents only: 15 passed,
-15 min 34 s.
+15 min 34 s, and on the "Release 1.6" commit: 15 passed, 14 min 30 s.
 
 ==============================  =======  =======
 step                            verdict  seconds
