@@ -44,6 +44,10 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(os.path.join(results, "final.gds"))
+# Without time stamps the same layout streams to the same bytes, so two
+# streams of one tile can be compared by checksum.
+save_options = kdb.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.path.join(results, "final.gds"), save_options)
 print(f"final.gds: {len(placed)} cells, {top.bbox().width() * layout.dbu:.2f} x "
       f"{top.bbox().height() * layout.dbu:.2f} um")
