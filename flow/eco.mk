@@ -41,7 +41,8 @@ eco_end = @seconds=$$(( $$(date +%s) - $$(cat $(ECO_REPORTS)/$(1).started) )); r
 
 .PHONY: eco eco-clean
 
-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/views.done $(ECO_REPORTS)/layers.rpt $(ECO_REPORTS)/summary.rpt
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/views.done $(ECO_DIR)/$(ECO_LEVEL).masks.txt $(ECO_REPORTS)/layers.rpt \
+  $(ECO_REPORTS)/summary.rpt
 
 # Patched copy of the sources. The level's design file is patched under its
 # own name and kept as design.start.json, and design.json then names the
@@ -161,6 +162,24 @@ $(ECO_DIR)/views.done: $(ECO_DIR)/final.def $(eco_test_views) flow/mce_top/hando
 	echo $(ECO_LEVEL) > $@
 	$(call eco_end,views)
 endif
+
+# Registers to mask on the tester, traced on the ECO's routed netlist as the
+# hand-off traces the release's, with the scan_en arrivals of its layout. A
+# spare flop that the ECO takes is on no chain, so it counts as an unknown
+# source from the start.
+$(ECO_DIR)/$(ECO_LEVEL).masks.txt: $(ECO_DIR)/final.def $(eco_test_views) flow/handoff/capture_figures.tcl \
+  flow/handoff/atspeed_masks.tcl
+	$(call eco_begin,masks)
+	$(call handoff_session,$(ECO_LEVEL),$(ECO_DIR),capture_figures,capture_figures,MODE=capture \
+	  CORNER=slow_1p08V_125C REPORT=$(abspath $(ECO_DIR))/$(ECO_LEVEL).capture.txt,$(ECO_TILE_DIR),$(ECO_DIR)/logs)
+	$(call handoff_session,$(ECO_LEVEL),$(ECO_DIR),capture_figures,atspeed_figures,MODE=atspeed \
+	  CORNER=slow_1p08V_125C REPORT=$(abspath $(ECO_DIR))/$(ECO_LEVEL).atspeed.txt,$(ECO_TILE_DIR),$(ECO_DIR)/logs)
+	$(call handoff_session,$(ECO_LEVEL),$(ECO_DIR),atspeed_masks,atspeed_masks,MASKS=$(abspath $@).tmp \
+	  REPORT=$(abspath $(ECO_DIR))/$(ECO_LEVEL).atspeed.txt,$(ECO_TILE_DIR),$(ECO_DIR)/logs)
+	grep '^atspeed masks:' $(ECO_DIR)/logs/atspeed_masks.log
+	grep 'driving [0-9]' $@.tmp || echo "no flop off the chains drives logic"
+	mv $@.tmp $@
+	$(call eco_end,masks)
 
 # The masks that the ECO costs: wires and vias of the start and the ECO
 # compared layer by layer

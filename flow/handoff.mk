@@ -48,9 +48,9 @@ define handoff_views
 	  REPORT=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).capture.txt)
 	$(call handoff_session,$(1),$(2),capture_figures,$(1)_atspeed_figures,MODE=atspeed CORNER=slow_1p08V_125C \
 	  REPORT=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).atspeed.txt)
-	$(if $(filter mce_top,$(1)),$(call handoff_session,$(1),$(2),atspeed_masks,$(1)_atspeed_masks,\
-	  REPORT=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).atspeed.txt))
-	$(if $(filter mce_top,$(1)),grep '^atspeed masks:' $(HANDOFF_DIR)/logs/$(1)_atspeed_masks.log)
+	$(call handoff_session,$(1),$(2),atspeed_masks,$(1)_atspeed_masks,MASKS=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).masks.txt \
+	  REPORT=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(1).atspeed.txt)
+	grep '^atspeed masks:' $(HANDOFF_DIR)/logs/$(1)_atspeed_masks.log
 	@for mode in $(handoff_modes); do for corner in $(handoff_corners); do \
 	  role=$${corner%%_*}; \
 	  sdc=$(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc; resolved=$(HANDOFF_DIR)/$(1)/$(1).$$mode.$$role.sdc; \

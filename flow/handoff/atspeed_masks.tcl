@@ -1,25 +1,32 @@
-# Registers to mask after an at-speed pattern, on the top with the tile's
-# netlist in every tile instance
+# Registers to mask after a capture pulse and after an at-speed pattern, on
+# the flat netlists of a level (the top with the tile's netlist in every tile
+# instance)
 #
-# Run in the router with the hand-off's settings (FLOW_DIR, LEVEL_DIR,
-# TILE_DIR, THREADS) and REPORT, which holds the scan_en arrivals of
-# capture_figures.tcl. The report is written again with the masks around
-# those lines.
+# Run in the router with the hand-off's settings (FLOW_DIR, LEVEL, LEVEL_DIR,
+# TILE_DIR, THREADS) and MASKS, the list file to write. At the top, REPORT
+# holds the scan_en arrivals of capture_figures.tcl, and it is written again
+# with the masks around those lines.
 
 source $::env(FLOW_DIR)/common/kit_views.tcl
 set_thread_count $::env(THREADS)
 set gate_cell sg13g2_slgcp_1
+set level $::env(LEVEL)
 
 # Flat netlist
 read_liberty $cell_lib
-foreach lib $sram_libs {
-  read_liberty $lib
+if {$level eq "mce_top"} {
+  foreach lib $sram_libs {
+    read_liberty $lib
+  }
+  read_verilog $::env(TILE_DIR)/final.v
+  set level_clocks {clk clk_reg}
+} else {
+  set level_clocks {clk}
 }
-read_verilog $::env(TILE_DIR)/final.v
 read_verilog $::env(LEVEL_DIR)/final.v
-link_design mce_top
+link_design $level
 set ::clock_tree_built 0
-read_sdc $::env(FLOW_DIR)/../constraints/mce_top.atspeed.sdc
+read_sdc $::env(FLOW_DIR)/../constraints/$level.atspeed.sdc
 
 # Tile pins
 # A walk of the fanout stops at a tile's pin, and goes on only from the pin
@@ -88,7 +95,7 @@ foreach cell [all_registers -cells] {
   }
 }
 set clocked [dict create]
-foreach clock {clk clk_reg} {
+foreach clock $level_clocks {
   foreach cell [all_registers -clock $clock -cells] {
     dict set clocked $clock [get_full_name $cell] 1
   }
@@ -120,8 +127,11 @@ foreach gate $following {
 # The banks are not on the chains, so their outputs are unknown after a load
 # and stay so. Flops that scan_en does not reach are off the chains and hold
 # what they held before the load.
-set banks [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"]
-set bank_outputs [get_pins -of_objects $banks -filter "direction == output"]
+set banks [get_cells -quiet -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"]
+set bank_outputs {}
+if {[llength $banks]} {
+  set bank_outputs [get_pins -of_objects $banks -filter "direction == output"]
+}
 lassign [walk [get_ports scan_en] all] scan_reached
 set unscanned {}
 set unscanned_outputs {}
@@ -156,13 +166,49 @@ proc unknown_registers {reached clock} {
 set sources [concat $bank_outputs $unscanned_outputs]
 lassign [walk $sources timing] launch_reached
 set patterns [dict create]
-foreach clock {clk clk_reg} {
+foreach clock $level_clocks {
   set launched [unknown_registers $launch_reached $clock]
 
   set launched_outputs [lmap name $launched {cell_pin [dict get $flops $name] Q}]
   lassign [walk [concat $sources $launched_outputs] timing] reached crossed
   set captured [unknown_registers $reached $clock]
   dict set patterns $clock [list $launched $captured $crossed]
+}
+
+# List file for the tester: a capture pulse leaves unknown the registers
+# that take one at the first edge, an at-speed pair those of the second
+set masks_out [open $::env(MASKS) w]
+puts $masks_out "# Registers of $level to mask on unload, by pattern and pulsed clock; written by flow/handoff/atspeed_masks.tcl"
+puts $masks_out "# Unknown sources: [llength $bank_outputs] bank outputs, [llength $unscanned] flops off the chains"
+foreach kind {capture atspeed} index {0 1} {
+  foreach clock $level_clocks {
+    puts $masks_out "pattern $kind $clock [llength [lindex [dict get $patterns $clock] $index]]"
+  }
+}
+foreach kind {capture atspeed} index {0 1} {
+  foreach clock $level_clocks {
+    foreach name [lindex [dict get $patterns $clock] $index] {
+      puts $masks_out "mask $kind $clock $name"
+    }
+  }
+}
+# A spare flop that an ECO has taken drives logic and stays unknown until
+# it is on a chain
+foreach name $unscanned output $unscanned_outputs {
+  set loads [llength [get_fanout -from $output -endpoints_only -flat]]
+  puts $masks_out "# off the chains: $name, [expr {$loads ? "driving $loads endpoints" : "driving nothing"}]"
+}
+close $masks_out
+foreach clock $level_clocks {
+  lassign [dict get $patterns $clock] launched captured
+  puts "atspeed masks: pattern on $clock, [llength $launched] unknown after launch, [llength $captured] to mask"
+}
+if {$level ne "mce_top"} {
+  if {![dict size [dict get $clocked clk]]} {
+    puts "atspeed masks: FAIL, the flat $level has no registers on clk"
+    exit 1
+  }
+  exit 0
 }
 
 # Report
@@ -261,7 +307,3 @@ if {![llength $banks] || ![llength $tiles] || ![dict size [dict get $clocked clk
 set report [open $::env(REPORT) w]
 puts $report [join $lines "\n"]
 close $report
-foreach clock {clk clk_reg} {
-  lassign [dict get $patterns $clock] launched captured
-  puts "atspeed masks: pattern on $clock, [llength $launched] unknown after launch, [llength $captured] to mask"
-}

@@ -36,6 +36,8 @@ def rows(level, layout):
     else:
         found.append((f"{level}.atspeed.txt", "scan_en arrivals", "slow_1p08V_125C", "atspeed",
                       f"{layout}/final.odb"))
+    found.append((f"{level}.masks.txt", "registers to mask on unload, by pattern (capture, atspeed) and clock",
+                  "", "capture, atspeed", f"{layout}/final.v" + (" and the tile's final.v" if level == "mce_top" else "")))
     for corner in CORNERS:
         role = corner.split("_")[0]
         found.append((f"{level}_{role}.lib", "timing model", corner, "func", f"{layout}/{level}_{role}.lib"))
@@ -81,6 +83,15 @@ def check(level, folder, table):
                 head = view.read(400)
             if f"library ({level}_{mode}_{role})" not in head:
                 faults.append(f"{name} is not the {mode} model of {level} at {corner}")
+
+    masks = (folder / f"{level}.masks.txt").read_text().splitlines()
+    for kind in ["capture", "atspeed"]:
+        for clock in ["clk", "clk_reg"] if level == "mce_top" else ["clk"]:
+            stated = [line.split()[3] for line in masks if line.split()[:3] == ["pattern", kind, clock]]
+            listed = sum(1 for line in masks if line.split()[:3] == ["mask", kind, clock])
+            if len(stated) != 1 or int(stated[0]) != listed:
+                faults.append(f"{level}.masks.txt does not state its {kind} list on {clock} once, "
+                              f"with as many registers as it lists")
 
     supplied = (folder / f"{level}.pwr.v").read_text()
     if not re.search(r"\.VDD\(VDD\)", supplied) or not re.search(r"\.VSS\(VSS\)", supplied):
@@ -146,7 +157,12 @@ no hold check.
 mce_top.atspeed.txt lists the registers that may capture an unknown in an
 at-speed pattern, for the top and for each tile instance, with the rule by
 which they were found. It is traced on the netlists of the top and the
-tile, linked flat."""]
+tile, linked flat.
+
+mce_top.masks.txt is the list for the tester, one line a register, by the
+kind of pattern (capture for one pulse, atspeed for a launch and capture
+pair) and the pulsed clock. A "pattern" line gives each list's length, so an
+empty list is stated rather than left out."""]
     else:
         lines += ["", """\
 The kit's extraction rules are nominal. The tile's parasitics scale their
