@@ -134,6 +134,8 @@ signoff:
 	step scan-shift $(MAKE) scan_shift SCAN_TILE_NETLIST=$(PNR_DIR)/mce_tile/final.v SCAN_TOP_NETLIST=$(PNR_DIR)/mce_top/final.v; \
 	step four-state $(MAKE) fourstate; \
 	step topmetal2-spacing $(MAKE) tm2_spacing; \
+	step gds-repeat $(MAKE) gds-repeat; \
+	step gds-repeat-fault $(MAKE) gds-repeat-fault; \
 	step flat-timing $(MAKE) flat-timing; \
 	step scan-enable $(MAKE) scan-enable; \
 	step scan-enable-fault $(MAKE) scan-enable-fault; \
