@@ -92,6 +92,11 @@ changes). The table below is taken from those two files.
    :start-after: .. begin views-files
    :end-before: .. end views-files
 
+Both levels' GDS, the top's merged with the tile's, the cells' and the banks',
+are streamed without time stamps, so one layout always gives the same bytes
+and two releases with equal masks can be compared by checksum. ``make
+gds-repeat`` streams both levels a second time and requires equal bytes.
+
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The kit has no -40 C view of the banks, so the fast corner
 times them with their -55 C view, and figures of the top at that corner are
@@ -608,8 +613,10 @@ table compares each with the release that it was made on.
 After an ECO the chip's owner receives the views of the changed level again:
 the merged GDS, whose base layers are those of the release it mends, the
 netlists plain and with supplies (the spares in use now appear connected),
-SPEF and the timing models of every mode at each corner, the constraints if
-they changed, and the list of changed masks from the ECO's layer report. The
+SPEF and the timing models of every mode at each corner, the registers to
+mask on the tester (``LEVEL.masks.txt``, traced again on the ECO's netlist),
+the constraints if they changed, and the list of changed masks from the ECO's
+layer report. The
 abstract must compare equal to the release it replaces, and the sign-off
 report of the ECO, with its frozen checks, comes with the views. The new
 REVISION value tells the parts apart on the board.
@@ -926,7 +933,14 @@ release leaves without a load). At each edge a register of the pulsed clock
 takes an unknown when one of those, or a register that already holds one,
 reaches its data input or the enable of a clock gate that clocks it. The
 hand-off traces this on the flat netlists, through the tiles' pins and out
-again, and lists every register to mask by its instance name.
+again, and lists every register to mask by its instance name in
+``mce_top.masks.txt`` (and ``mce_tile.masks.txt``, which is empty). Each
+line there is one register of one list, by the kind of pattern (``capture``
+for one pulse, ``atspeed`` for a launch and capture pair) and the pulsed
+clock, and a ``pattern`` line states the length of every list, so an empty
+list is stated rather than left out. The capture and at-speed reports
+(``mce_top.capture.txt``, ``mce_top.atspeed.txt``) give the same registers
+by group, with the rule.
 
 .. list-table::
    :header-rows: 1
@@ -938,14 +952,14 @@ again, and lists every register to mask by its instance name.
    * - stuck-at, pulse on ``clk``
      - 512: 384 bond capture slices (``u_feeder.g_bond[d].g_slice[s]``) and
        128 spin capture registers (``u_feeder.g_spin[b].capture_q``)
-     - ``mce_top.capture.txt``
+     - ``capture clk``
    * - at speed, on ``clk``
      - 1,088: those 512, the 512 haul registers behind them and the 64 bits
        of ``u_feeder.hr_data``
-     - ``mce_top.atspeed.txt``
+     - ``atspeed clk``
    * - either, on ``clk_reg``
      - none
-     - both files
+     - ``capture clk_reg``, ``atspeed clk_reg``
 
 No tile register needs a mask. A register behind a gate that the pattern
 keeps closed keeps its loaded value, so a pattern generator that simulates
@@ -953,6 +967,14 @@ the gates may unmask it; the lists are the structural bound. The banks are
 clocked as the loaded state decides, so a pattern may write them, and their
 contents belong to no pattern. After a pulse on one clock the other
 domain's registers are unchanged and unload as loaded.
+
+``make eco`` traces the lists again on the ECO's routed netlist and writes
+them with its views. A spare flop that the ECO takes is on no chain, so it
+stays an unknown source until a later release stitches it in. In the
+rehearsed top ECO the spare ``spare18_dff_1`` delays ``done`` into
+``stat_done``, so ``u_control.stat_done`` joins both lists on ``clk`` (513
+and 1,089 registers). The tile's example takes no flop, and its lists stay
+empty.
 
 With the gates following their enables, a wrong enable loads or holds the
 registers behind its gate wrongly, which a pattern sees when their data
@@ -1040,10 +1062,6 @@ Scan test
 * The block has no clock controller. The node chip's must give the launch
   and capture pulses at the functional period and choose the pattern type
   and clock (see Test), and no test of ours covers it.
-* ``make eco`` writes no mask lists. An ECO that uses a spare flop, which
-  is in no chain, adds that flop's fanout to the registers to mask, so its
-  lists must come from the hand-off's trace run on the ECO's layout (*Design
-  review*, S22).
 * The mask lists are structural bounds from the netlists. No simulation with
   unknown bank contents has checked them against the unloaded bits, and a
   register behind a gate that a pattern keeps closed is masked all the same.
@@ -1079,9 +1097,6 @@ Testbench and checks
   minutes each on one core (34 min in all in run 031), because the input
   that it faults is chosen by the deck's own ratios on a copy without any
   port diode (run 024).
-* The tile's GDS is streamed with time stamps, so two streams of one tile
-  layout differ in bytes, and only an XOR shows that their masks are equal
-  (run 025).
 
 ECO stage
 ~~~~~~~~~
