@@ -973,7 +973,7 @@ them with its views. A spare flop that the ECO takes is on no chain, so it
 stays an unknown source until a later release stitches it in. In the
 rehearsed top ECO the spare ``spare18_dff_1`` delays ``done`` into
 ``stat_done``, so ``u_control.stat_done`` joins both lists on ``clk`` (513
-and 1,089 registers). The tile's example takes no flop, and its lists stay
+and 1,089 registers, run 034). The tile's example takes no flop, and its lists stay
 empty.
 
 With the gates following their enables, a wrong enable loads or holds the
