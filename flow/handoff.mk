@@ -113,11 +113,16 @@ handoff_check_corners := slow_1p08V_125C fast_1p32V_m40C
 # $(call check_sessions,CHECK_FOLDER,LOG_PREFIX,LEVELS,VIEWS_FOLDER,LAYOUT_FOLDER) times each
 # level's views and its routed layout, one session a step. The two folders are absolute and
 # may name the level as $$level. Every check reads the released constraints, which an ECO keeps.
+# The clock tree path tables are held to the layout at every corner, and the ports at slow and
+# fast.
 define check_sessions
 	rm -rf $(1)
 	@mkdir -p $(1) $(HANDOFF_DIR)/logs
 	@for mode in $(handoff_modes); do \
-	  for level in $(3); do for corner in $(handoff_check_corners); do for step in model routed insertion; do \
+	  for level in $(3); do for corner in $(handoff_corners); do \
+	  steps='insertion tree'; \
+	  case ' $(handoff_check_corners) ' in *" $$corner "*) steps="model routed $$steps";; esac; \
+	  for step in $$steps; do \
 	  session=$$level; if [ $$mode != func ]; then session=$${level}_$$mode; fi; \
 	  echo "$$level $$mode $$corner: $$step"; \
 	  $(call handoff_session,$$level,$(5),check_views,$(2)check_$${session}_$${step}_$${corner%%_*},STEP=$$step \
@@ -127,7 +132,7 @@ endef
 
 # $(call check_tables,CHECK_FOLDER,LEVELS,TOP_ABSTRACT,NAME) compares the results and exits 1 on a fault
 check_tables = STEP=tables FLOW_DIR=$(CURDIR)/flow CHECK_DIR=$(abspath $(1)) LEVELS='$(2)' MODES='$(handoff_modes)' \
-	ABSTRACT=$(abspath $(3)) NAME='$(4)' tclsh flow/handoff/check_views.tcl
+	TREE_ROLES='$(handoff_roles)' ABSTRACT=$(abspath $(3)) NAME='$(4)' tclsh flow/handoff/check_views.tcl
 
 # ECO builds whose views are held to their own layouts as the released ones
 # are. The sign-off names both of its ECO folders. Left empty, handoff-check

@@ -157,8 +157,12 @@ proc write_port_checks {file} {
   close $out
 }
 
-# A clock tree path table of a timing view, at one slew of its clock pin
-proc tree_path_delay {library pin kind slew} {
+# Clock tree path tables of a timing view at one of its pins, as a dict of
+# the slew index and the values of each kind (min, max) and edge (rise, fall)
+proc tree_tables {library pin} {
+  if {[info exists ::tree_table_cache($library,$pin)]} {
+    return $::tree_table_cache($library,$pin)
+  }
   set library_in [open $library]
   set text [read $library_in]
   close $library_in
@@ -167,12 +171,26 @@ proc tree_path_delay {library pin kind slew} {
     error "$library has no pin $pin"
   }
   set pin_text [string range $text $start end]
-  set table [string map [list @KIND@ $kind] {timing_type : @KIND@_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"}]
-  regexp $table $pin_text -> template values
-  set index [string map [list @TEMPLATE@ $template] {lu_table_template\(@TEMPLATE@\) \{[^\}]*index_1\("([^"]+)"}]
-  regexp $index $text -> slews
-  set slews [split $slews ,]
-  set values [split $values ,]
+  set tables {}
+  foreach kind {min max} {
+    set table [string map [list @KIND@ $kind] {timing_type : @KIND@_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\);\s*\}\s*cell_fall\((\w+)\) \{\s*values\("([^"]+)"}]
+    if {![regexp $table $pin_text -> template rise_values - fall_values]} {
+      error "$library has no ${kind}_clock_tree_path table at pin $pin"
+    }
+    set index [string map [list @TEMPLATE@ $template] {lu_table_template\(@TEMPLATE@\) \{[^\}]*index_1\("([^"]+)"}]
+    regexp $index $text -> slews
+    dict set tables slews [split $slews ,]
+    dict set tables $kind rise [split $rise_values ,]
+    dict set tables $kind fall [split $fall_values ,]
+  }
+  set ::tree_table_cache($library,$pin) $tables
+}
+
+# A clock tree path table of a timing view, at one slew of its clock pin
+proc tree_path_delay {library pin kind slew {edge rise}} {
+  set tables [tree_tables $library $pin]
+  set slews [dict get $tables slews]
+  set values [dict get $tables $kind $edge]
   set last [expr {[llength $slews] - 1}]
   for {set i 0} {$i < $last - 1 && [lindex $slews $i+1] < $slew} {incr i} {}
   set low [lindex $slews $i]
@@ -183,7 +201,7 @@ proc tree_path_delay {library pin kind slew} {
 # Clock arrival at each rising-edge register pin. The mean is taken midway
 # between early and late, which with the symmetric derates is the underated
 # arrival, and the earliest early and latest late arrivals are kept beside it.
-proc write_insertion_delays {file clocks view tile_view} {
+proc write_insertion_delays {file clocks tile_view} {
   set out [open $file w]
   foreach clock $clocks {
     set groups {}
@@ -212,11 +230,89 @@ proc write_insertion_delays {file clocks view tile_view} {
       puts $out [join [list $clock $kind [llength $pairs] [lindex $midway 0] $mean [lindex $midway end] \
         [expr {[lindex $midway end] - [lindex $midway 0]}] $earliest $latest] "\t"]
     }
+  }
+  close $out
+}
 
-    # The level's own view gives its insertion as clock tree paths
-    set slew [get_property [get_ports $clock] slew_max_rise]
-    puts $out [join [list $clock view 1 "" "" "" "" [tree_path_delay $view $clock min $slew] \
-      [tree_path_delay $view $clock max $slew]] "\t"]
+# Earliest and latest clock tree delay of each edge from a clock's pin to the
+# clock pins of its registers and banks, and through a tile's own view to
+# the tile's registers
+proc tree_extremes {clock tile_view} {
+  set port [get_ports $clock]
+  set extremes {}
+  foreach edge {rise fall} {
+    set start_early [get_property $port arrival_min_$edge]
+    set start_late [get_property $port arrival_max_$edge]
+    set early {}
+    set late {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set pin_early [get_property $pin arrival_min_$edge]
+      set pin_late [get_property $pin arrival_max_$edge]
+      if {$pin_early eq "" || $pin_late eq ""} {
+        error "no $edge arrival of $clock at [get_full_name $pin]"
+      }
+      set pin_early [expr {$pin_early - $start_early}]
+      set pin_late [expr {$pin_late - $start_late}]
+      if {[get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]] eq "mce_tile"} {
+        set pin_early [expr {$pin_early + [tree_path_delay $tile_view clk min [get_property $pin slew_min_$edge] $edge]}]
+        set pin_late [expr {$pin_late + [tree_path_delay $tile_view clk max [get_property $pin slew_max_$edge] $edge]}]
+      }
+      lappend early $pin_early
+      lappend late $pin_late
+    }
+    if {![llength $early]} {
+      error "$clock reaches no register"
+    }
+    dict set extremes $edge [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [llength $early]]
+  }
+  return $extremes
+}
+
+proc set_pin_slew {clock rise fall} {
+  set_input_transition -rise $rise [get_ports $clock]
+  set_input_transition -fall $fall [get_ports $clock]
+}
+
+# The view's clock tree path tables against the delays from its clock pins,
+# at the slew that the sign-off's driving cell gives each pin and at every
+# slew index of the tables. The delays are taken without derates, and also
+# with them at the pin's own slew.
+proc write_tree_checks {file clocks view tile_view port_slews} {
+  set tables {}
+  set derated {}
+  foreach clock $clocks {
+    dict set tables $clock [tree_tables $view $clock]
+    set_pin_slew $clock {*}[dict get $port_slews $clock]
+    dict set derated $clock [tree_extremes $clock $tile_view]
+  }
+  unset_timing_derate
+
+  set out [open $file w]
+  foreach clock $clocks {
+    set slews [dict get $tables $clock slews]
+    set points [list port [dict get $port_slews $clock]]
+    for {set i 0} {$i < [llength $slews]} {incr i} {
+      lappend points $i [list [lindex $slews $i] [lindex $slews $i]]
+    }
+    foreach {point pin_slews} $points {
+      set_pin_slew $clock {*}$pin_slews
+      set measured [tree_extremes $clock $tile_view]
+      foreach edge {rise fall} slew $pin_slews {
+        lassign [dict get $measured $edge] earliest latest count
+        if {$point eq "port"} {
+          set table_min [tree_path_delay $view $clock min $slew $edge]
+          set table_max [tree_path_delay $view $clock max $slew $edge]
+          lassign [dict get $derated $clock $edge] earliest_early latest_late
+        } else {
+          set table_min [lindex [dict get $tables $clock min $edge] $point]
+          set table_max [lindex [dict get $tables $clock max $edge] $point]
+          set earliest_early ""
+          set latest_late ""
+        }
+        puts $out [join [list $clock $edge $point $slew $count $table_min $earliest $table_max $latest \
+          $earliest_early $latest_late] "\t"]
+      }
+    }
   }
   close $out
 }
@@ -313,7 +409,38 @@ switch $step {
     set ::clock_tree_built 1
     read_sdc $::env(CONSTRAINTS)/$level.$mode.$role.sdc
     write_insertion_delays $check_dir/${prefix}_insertion_$role.tsv [lsort [lmap clock [all_clocks] {get_name $clock}]] \
-      $::env(VIEWS)/${prefix}_$role.lib $tile_view
+      $tile_view
+
+    # Slew at each clock pin from the sign-off's driving cell, for the tree step
+    set slews_out [open $check_dir/${prefix}_port_slews_$role.tsv w]
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+      set port [get_ports $clock]
+      puts $slews_out [join [list $clock [get_property $port slew_max_rise] [get_property $port slew_max_fall]] "\t"]
+    }
+    close $slews_out
+  }
+
+  tree {
+    # Clock tree paths from each clock pin, as the views were written: the
+    # driving cells stand for the chip's clock driver, whose delay the chip
+    # times itself, so they are left out and the pin gets their slew instead.
+    source $::env(FLOW_DIR)/handoff/read_level.tcl
+    set sdc_in [open $::env(CONSTRAINTS)/$level.$mode.$role.sdc]
+    set lines [split [read $sdc_in] "\n"]
+    close $sdc_in
+    set tree_sdc $check_dir/${prefix}.tree_$role.sdc
+    set sdc_out [open $tree_sdc w]
+    puts $sdc_out [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
+    close $sdc_out
+    set ::clock_tree_built 1
+    read_sdc $tree_sdc
+
+    set port_slews {}
+    foreach row [read_rows $check_dir/${prefix}_port_slews_$role.tsv] {
+      dict set port_slews [lindex $row 0] [lrange $row 1 2]
+    }
+    write_tree_checks $check_dir/${prefix}_tree_$role.tsv [lsort [dict keys $port_slews]] \
+      $::env(VIEWS)/${prefix}_$role.lib $tile_view $port_slews
   }
 
   tables {
@@ -378,7 +505,7 @@ switch $step {
           foreach row [read_rows $check_dir/${name}_insertion_$role.tsv] {
             lassign $row clock kind count low mean high spread earliest latest
             dict set found $clock $kind 1
-            set note [expr {$kind in {tile_inside tile_register view} || ($level eq "mce_top" && $role eq "fast") ? "estimate" : ""}]
+            set note [expr {$kind in {tile_inside tile_register} || ($level eq "mce_top" && $role eq "fast") ? "estimate" : ""}]
             lappend rows [list $level $role $clock $kind $count [number $low] [number $mean] [number $high] \
               [number $spread] [number $earliest] [number $latest] $note]
           }
@@ -393,10 +520,8 @@ switch $step {
               {*}[lmap index {7 8} {number [expr {[lindex $tile_pin $index] + [lindex $tile_register $index]}]}] estimate]
           }
           foreach clock [expr {$level eq "mce_top" ? {clk clk_reg} : {clk}}] {
-            foreach kind {register view} {
-              if {![dict exists $found $clock $kind]} {
-                lappend faults "$label $role $clock: no $kind insertion delay"
-              }
+            if {![dict exists $found $clock register]} {
+              lappend faults "$label $role $clock: no register insertion delay"
             }
           }
         }
@@ -408,6 +533,65 @@ switch $step {
       lappend report $title "" \
         [table {level corner clock sinks count min mean max spread "earliest early" "latest late" note} $rows] ""
     }
+
+    # Clock tree path tables against the layout, at each slew index of the
+    # tables and at the slew that the sign-off's driving cell gives the clock
+    # pin. Between two indices a table runs straight while the delay bends,
+    # so the pin's slew is allowed 5 ps and an index only 1 ps.
+    set tree_tolerances {index 0.001 port 0.005}
+    set worst {}
+    set failed {}
+    set rows {}
+    foreach mode $modes {
+      foreach level $levels {
+        set name [expr {$mode eq "func" ? $level : "${level}_$mode"}]
+        set label [expr {$mode eq "func" ? $level : "$level $mode"}]
+        foreach role $::env(TREE_ROLES) {
+          set file $check_dir/${name}_tree_$role.tsv
+          if {![file exists $file]} {
+            lappend faults "$label $role: no clock tree path check"
+            continue
+          }
+          set checked {}
+          foreach row [read_rows $file] {
+            lassign $row clock edge point slew count table_min earliest table_max latest earliest_early latest_late
+            dict lappend checked $clock $point
+            set margin [expr {min($earliest - $table_min, $table_max - $latest)}]
+            if {![dict exists $worst $level $mode $role $clock] || $margin < [dict get $worst $level $mode $role $clock]} {
+              dict set worst $level $mode $role $clock $margin
+            }
+            set at [expr {$point eq "port" ? "the pin's slew" : "slew index $point"}]
+            set tree_tolerance [dict get $tree_tolerances [expr {$point eq "port" ? "port" : "index"}]]
+            if {$table_min > $earliest + $tree_tolerance} {
+              lappend faults "$label $role $clock $edge: the min clock tree path [number $table_min] ns is above the earliest arrival [number $earliest] ns at $at ([number $slew] ns)"
+              dict set failed $level $mode $role $clock 1
+            }
+            if {$table_max < $latest - $tree_tolerance} {
+              lappend faults "$label $role $clock $edge: the max clock tree path [number $table_max] ns is below the latest arrival [number $latest] ns at $at ([number $slew] ns)"
+              dict set failed $level $mode $role $clock 1
+            }
+            if {$point eq "port" && $edge eq "rise"} {
+              lappend rows [list $level $mode $role $clock $count [number $slew] [number $table_min] [number $earliest] \
+                [number $table_max] [number $latest] [number $earliest_early] [number $latest_late]]
+            }
+          }
+          foreach clock [expr {$level eq "mce_top" ? {clk clk_reg} : {clk}}] {
+            set points [expr {[dict exists $checked $clock] ? [lsort -unique [dict get $checked $clock]] : {}}]
+            if {"port" ni $points || [llength $points] < 2} {
+              lappend faults "$label $role $clock: the clock tree path check has no rows"
+            }
+          }
+        }
+      }
+    }
+    set rows [lmap row $rows {
+      lassign $row level mode role clock
+      set verdict [expr {[dict exists $failed $level $mode $role $clock] ? "FAIL" : "ok"}]
+      list {*}$row [number [dict get $worst $level $mode $role $clock]] $verdict
+    }]
+    lappend report "Clock tree path tables against the routed layout, from the clock pin without derates, ns" "" \
+      [table {level mode corner clock sinks slew "min table" earliest "max table" latest "early, derated" "late, derated" \
+        "worst margin" verdict} $rows] ""
 
     # The test modes' models must have the functional models' pins
     foreach level $levels {
