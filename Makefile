@@ -142,6 +142,7 @@ signoff:
 	step handoff-check-shift-fault $(MAKE) handoff-check-shift-fault HANDOFF_ECO_DIRS='build/eco $(SIGNOFF_ECO_TILE_DIR)'; \
 	step handoff-check-capture-fault $(MAKE) handoff-check-capture-fault; \
 	step handoff-check-atspeed-fault $(MAKE) handoff-check-atspeed-fault; \
+	step handoff-check-tree-fault $(MAKE) handoff-check-tree-fault; \
 	step metal-density $(MAKE) metal-density; \
 	step regport-mutants $(MAKE) regport-mutants; \
 	step clock-stop $(MAKE) clock-stop; \

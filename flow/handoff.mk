@@ -9,7 +9,7 @@ handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_roles := $(foreach corner,$(handoff_corners),$(firstword $(subst _, ,$(corner))))
 
 .PHONY: handoff handoff-check handoff-check-eco handoff-pins handoff-check-fault handoff-check-shift-fault \
-  handoff-check-eco-fault handoff-check-capture-fault handoff-check-atspeed-fault metal-density
+  handoff-check-eco-fault handoff-check-capture-fault handoff-check-atspeed-fault handoff-check-tree-fault metal-density
 
 handoff: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
 
@@ -310,6 +310,40 @@ handoff-check-atspeed-fault: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/m
 	  | grep -vq '^FAIL mce_tile atspeed fast \|^FAIL mce_top atspeed slow '; then \
 	  echo "$@: FAIL, the check faulted a view that was not changed"; exit 1; fi; \
 	echo "$@: PASS, the check failed both bad at-speed views and no other"
+
+# The views check on a copy of the views in which the max clock tree path
+# table at the clock pin of the top's slow functional view is 0.1 ns short.
+# It passes only where the check fails on that view's table and on nothing
+# else. The top's sessions read the tiles' views from the layout folder, so
+# no other check of the copy reads the changed view.
+handoff_tree_fault_dir := $(HANDOFF_DIR)/tree_fault
+handoff_tree_fault_view := $(handoff_tree_fault_dir)/mce_top/mce_top_slow.lib
+
+handoff-check-tree-fault: $(HANDOFF_DIR)/mce_tile/README.txt $(HANDOFF_DIR)/mce_top/README.txt
+	rm -rf $(handoff_tree_fault_dir)
+	@mkdir -p $(handoff_tree_fault_dir)/mce_tile $(handoff_tree_fault_dir)/mce_top
+	cp $(HANDOFF_DIR)/mce_tile/*.lib $(handoff_tree_fault_dir)/mce_tile
+	cp $(HANDOFF_DIR)/mce_top/*.lib $(HANDOFF_DIR)/mce_top/mce_top.lef $(handoff_tree_fault_dir)/mce_top
+	awk '/^    pin\(/ { clock = $$0 ~ /pin\("clk"\)/ } \
+	  clock && /timing_type : max_clock_tree_path;/ { tables = 2 } \
+	  tables && /values\("/ { split($$0, parts, "\""); count = split(parts[2], values, ","); line = ""; \
+	    for (i = 1; i <= count; i++) line = line (i > 1 ? "," : "") sprintf("%.5f", values[i] - 0.1); \
+	    $$0 = parts[1] "\"" line "\"" parts[3]; tables-- } { print }' \
+	  $(HANDOFF_DIR)/mce_top/mce_top_slow.lib > $(handoff_tree_fault_view)
+	@changed=$$(diff $(HANDOFF_DIR)/mce_top/mce_top_slow.lib $(handoff_tree_fault_view) | grep -c '^>'); \
+	if [ "$$changed" -ne 2 ]; then \
+	  echo "$@: FAIL, $$changed lines of the copy changed, not the two max tables at clk"; exit 1; fi
+	$(call check_sessions,$(handoff_tree_fault_dir)/check,tree_fault_,mce_top mce_tile,$(abspath $(handoff_tree_fault_dir))/$$level,$(abspath $(PNR_DIR))/$$level)
+	@$(call check_tables,$(handoff_tree_fault_dir)/check,mce_top mce_tile,$(handoff_tree_fault_dir)/mce_top/mce_top.lef,a faulted copy of the release) \
+	  > $(handoff_tree_fault_dir)/views_check.txt; status=$$?; \
+	grep '^FAIL' $(handoff_tree_fault_dir)/views_check.txt | head -8; tail -1 $(handoff_tree_fault_dir)/views_check.txt; \
+	if [ $$status -ne 1 ]; then echo "$@: FAIL, the check exited $$status, not 1"; exit 1; fi; \
+	for edge in rise fall; do \
+	  if ! grep -q "^FAIL mce_top slow clk $$edge: the max clock tree path" $(handoff_tree_fault_dir)/views_check.txt; then \
+	    echo "$@: FAIL, the check passed the short $$edge table of mce_top slow"; exit 1; fi; done; \
+	if grep '^FAIL' $(handoff_tree_fault_dir)/views_check.txt | grep -vq '^FAIL mce_top slow clk [a-z]*: the max clock tree path'; then \
+	  echo "$@: FAIL, the check faulted a view or table that was not changed"; exit 1; fi; \
+	echo "$@: PASS, the check failed the short max table of the top's slow view and nothing else"
 
 # Metal density of the top's layout, for the chip owner's fill
 METAL_DENSITY_GDS ?= $(HANDOFF_DIR)/mce_top/mce_top.gds
