@@ -599,15 +599,11 @@ def clock_arrival(build):
 def handoff_insertion(build):
     check = build.views_check(build.folder / "handoff" / "check")
     rows = []
-    views = []
     registers = {}
     for mode, entries in check["insertion"].items():
         for entry in entries:
             level, role, clock, kind = entry["level"], entry["corner"], entry["clock"], entry["sinks"]
             estimate = " (estimate)" if entry.get("note") == "estimate" else ""
-            if kind == "view":
-                views.append((mode, level, role, clock, entry["earliest early"], entry["latest late"]))
-                continue
             if kind == "register":
                 registers[(mode, level, role, clock)] = entry
             rows.append([lit(level), mode, role, lit(clock), SINK_NAMES.get(kind, kind) + estimate, grouped(int(entry["count"])),
@@ -617,16 +613,17 @@ def handoff_insertion(build):
     table = list_table(f"Clock insertion delay measured by ``make handoff-check`` on the hand-off views' "
                        f"parasitics ({build.run})",
                        ["level", "modes", "corner", "clock", "sinks", "count", "min, mean, max (ns)", "spread (ns)"], rows)
-    view_rows = []
-    for mode, level, role, clock, early, late in views:
-        entry = registers.get((mode, level, role, clock))
-        entry = need(entry, f"the register row of {level} {mode} {role} {clock} in the hand-off check")
-        view_rows.append([lit(level), mode, role, lit(clock), f"{early}, {late}",
-                          f"{entry['earliest early']}, {entry['latest late']}"])
-    view_rows = merge_modes(view_rows, 1)
-    table += "\n" + list_table(f"Clock tree path tables of the timing models against the routed registers ({build.run})",
-                               ["level", "modes", "corner", "clock", "model, min and max table (ns)",
-                                "registers, earliest early and latest late (ns)"], view_rows)
+    tree = [rows for title, _, rows in check["tables"] if title.startswith("Clock tree path tables against the routed layout")]
+    tree_rows = []
+    for entry in need(tree[0] if tree else None, "the clock tree path table of the hand-off check"):
+        tree_rows.append([lit(entry["level"]), entry["mode"], entry["corner"], lit(entry["clock"]), entry["slew"],
+                          f"{entry['min table']}, {entry['earliest']}", f"{entry['max table']}, {entry['latest']}",
+                          f"{entry['early, derated']}, {entry['late, derated']}"])
+    tree_rows = merge_modes(tree_rows, 1)
+    table += "\n" + list_table(f"Clock tree path tables of the timing models against the routed registers, from the "
+                               f"clock pin at the slew of its sign-off driver ({build.run})",
+                               ["level", "modes", "corner", "clock", "pin slew (ns)", "min table, earliest (ns)",
+                                "max table, latest (ns)", "with derates, earliest and latest (ns)"], tree_rows)
     return table, registers
 
 
