@@ -119,7 +119,8 @@ abstracts with release 1.0's. It does the same for the views of both ECO
 builds against their own layouts. The check fails where a model differs from
 its layout by more than 10 ps at a compared port, or has a check at a port
 where the layout has none. The table gives the worst difference of each
-model.
+model. The check also holds every model's clock tree path tables to its
+layout in each mode at all three corners, as described under Clocks.
 
 .. include:: integration_figures.rst
    :start-after: .. begin views-agreement
@@ -220,6 +221,38 @@ constraint copies named by a corner choose their reference pins from these
 figures. The tile's registers are reached either through the tile's timing
 model or through the routed tile alone added to the arrival at its clock pin,
 and both are estimates.
+
+Each timing model gives the chip's clock tree tool its insertion delay as
+min and max clock tree path tables at the clock pins, indexed by the slew at
+the pin. The tables start at the pin itself, so the chip's own driver, for
+which the sign-off puts in a sg13g2_buf_4, is left to the chip's timing. They
+carry no derate. The min table is the earliest delay from the pin to any
+register or bank clock pin that the clock reaches, and the max table the
+latest. At the top, a tile's registers count through the tile's own tables.
+We leave the 5% derate out because the chip's tree tool balances its own
+registers to ours at nominal delay, and the chip's timing then puts its own
+OCV margin on the whole path, our part included. Tables with our derate in
+them would count that margin twice and move the chip's balance point.
+
+For example, the sign-off's driver gives the tile's ``clk`` pin a slew of
+0.147 ns at slow. The tile's max table reads 1.478 ns there, and the latest
+delay from the pin is 1.479 ns. The latest arrival that the sign-off reports
+is 1.647 ns, because it also holds 0.093 ns for the driver and 0.074 ns of
+derate (run 034).
+
+``make handoff-check`` holds the tables to the routed layout in every mode
+at slow, typical and fast. It times each level from its clock pins without
+the driving cells and without derates, sets the slew at the pin to each slew
+index of the tables and to the slew of the sign-off's driver, and fails
+where a min table lies above the earliest delay or a max table below the
+latest. It allows 1 ps at an index and 5 ps at the driver's slew, because a
+table runs straight between its indices while the delay bends. The largest
+such shortfall is 1.9 ps, in the tile's table for the falling edge at
+typical (run 034). ``make handoff-check-tree-fault`` runs the check on a copy
+of the views in which the top's slow functional model has its max tables at
+``clk`` 0.1 ns short, and passes only where the check fails on those tables
+and on nothing else. The second table below gives the tables at the slew of
+the sign-off's driver, with the derated delays from the pin beside them.
 
 .. include:: integration_figures.rst
    :start-after: .. begin clocks-handoff
@@ -1001,10 +1034,6 @@ Timing and layout
   that spans more than 50 um) rather than a ratio, because the router's
   antenna check leaves out the banks' own pin metal that the sign-off counts
   (run 022). The sign-off and the strict deck both pass them.
-* The clock tree path tables (min and max) in the timing models end below the
-  latest clock arrival at the routed registers, as the last table under
-  Clocks shows. The port arcs of the models match the layout, so only a tool
-  that balances its own tree to those tables is affected.
 
 Power figures
 ~~~~~~~~~~~~~
