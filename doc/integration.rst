@@ -236,9 +236,9 @@ them would count that margin twice and move the chip's balance point.
 
 For example, the sign-off's driver gives the tile's ``clk`` pin a slew of
 0.147 ns at slow. The tile's max table reads 1.478 ns there, and the latest
-delay from the pin is 1.479 ns. The latest arrival that the sign-off reports
-is 1.647 ns, because it also holds 0.093 ns for the driver and 0.074 ns of
-derate (run 034).
+delay from the pin is 1.479 ns. Timed with the sign-off's driver and
+derates, the latest arrival is 1.647 ns, of which 0.093 ns is the driver's
+and 0.074 ns the derate's (run 034).
 
 ``make handoff-check`` holds the tables to the routed layout in every mode
 at slow, typical and fast. It times each level from its clock pins without
