@@ -601,15 +601,11 @@ def clock_arrival(build):
 def handoff_insertion(build):
     check = build.views_check(build.folder / "handoff" / "check")
     rows = []
-    views = []
     registers = {}
     for mode, entries in check["insertion"].items():
         for entry in entries:
             level, role, clock, kind = entry["level"], entry["corner"], entry["clock"], entry["sinks"]
             estimate = " (estimate)" if entry.get("note") == "estimate" else ""
-            if kind == "view":
-                views.append((mode, level, role, clock, entry["earliest early"], entry["latest late"]))
-                continue
             if kind == "register":
                 registers[(mode, level, role, clock)] = entry
             rows.append([lit(level), mode, role, lit(clock), SINK_NAMES.get(kind, kind) + estimate, grouped(int(entry["count"])),
@@ -619,16 +615,17 @@ def handoff_insertion(build):
     table = list_table(f"Clock insertion delay measured by ``make handoff-check`` on the hand-off views' "
                        f"parasitics ({build.run})",
                        ["level", "modes", "corner", "clock", "sinks", "count", "min, mean, max (ns)", "spread (ns)"], rows)
-    view_rows = []
-    for mode, level, role, clock, early, late in views:
-        entry = registers.get((mode, level, role, clock))
-        entry = need(entry, f"the register row of {level} {mode} {role} {clock} in the hand-off check")
-        view_rows.append([lit(level), mode, role, lit(clock), f"{early}, {late}",
-                          f"{entry['earliest early']}, {entry['latest late']}"])
-    view_rows = merge_modes(view_rows, 1)
-    table += "\n" + list_table(f"Clock tree path tables of the timing models against the routed registers ({build.run})",
-                               ["level", "modes", "corner", "clock", "model, min and max table (ns)",
-                                "registers, earliest early and latest late (ns)"], view_rows)
+    tree = [rows for title, _, rows in check["tables"] if title.startswith("Clock tree path tables against the routed layout")]
+    tree_rows = []
+    for entry in need(tree[0] if tree else None, "the clock tree path table of the hand-off check"):
+        tree_rows.append([lit(entry["level"]), entry["mode"], entry["corner"], lit(entry["clock"]), entry["slew"],
+                          f"{entry['min table']}, {entry['earliest']}", f"{entry['max table']}, {entry['latest']}",
+                          f"{entry['early, derated']}, {entry['late, derated']}"])
+    tree_rows = merge_modes(tree_rows, 1)
+    table += "\n" + list_table(f"Clock tree path tables of the timing models against the routed registers, from the "
+                               f"clock pin at the slew of its sign-off driver ({build.run})",
+                               ["level", "modes", "corner", "clock", "pin slew (ns)", "min table, earliest (ns)",
+                                "max table, latest (ns)", "with derates, earliest and latest (ns)"], tree_rows)
     return table, registers
 
 
@@ -1125,13 +1122,37 @@ def atspeed_figures(build):
                       ["level", "figure", "value"], rows)
 
 
+def rewrite_section(path, sections, name, run):
+    """One section of a written file replaced from another run, which a note under the first line names"""
+    if name not in sections:
+        sys.exit(f"integration_figures: FAIL, no section {name}")
+    try:
+        text = sections[name]()
+    except (Missing, OSError, ValueError, KeyError, json.JSONDecodeError) as error:
+        sys.exit(f"integration_figures: FAIL, section {name} lacks figures ({error})")
+    old = path.read_text()
+    begin, end = f".. begin {name}\n", f".. end {name}\n"
+    if old.count(begin) != 1 or old.count(end) != 1:
+        sys.exit(f"integration_figures: FAIL, {path} has no single section {name}")
+    head, rest = old.split(begin)
+    _, tail = rest.split(end)
+    lines = head.split("\n")
+    note = f".. Section {name} is rewritten from the reports of {run} (--section {name})."
+    lines = [line for line in lines if not line.startswith(f".. Section {name} ")]
+    lines.insert(1, note)
+    path.write_text("\n".join(lines) + begin + "\n" + text + end + tail)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the integration notes' figures from a make signoff build.")
     parser.add_argument("build", type=Path, help="the build folder of a make signoff run")
     parser.add_argument("run", help="the run's label, as in 'run 031'")
     parser.add_argument("--release", help="the release that the run decides, as in 1.5")
     parser.add_argument("--output", type=Path, help="file to write instead of stdout")
+    parser.add_argument("--section", help="rewrite only this section of the --output file from the build")
     arguments = parser.parse_args()
+    if arguments.section and not (arguments.output and arguments.output.is_file()):
+        sys.exit("integration_figures: FAIL, --section needs an existing --output file")
 
     if not arguments.build.is_dir():
         sys.exit(f"integration_figures: FAIL, no build folder {arguments.build}")
@@ -1169,6 +1190,9 @@ def main():
     for name in names:
         if any(other != name and other.startswith(name) for other in names):
             raise SystemExit(f"integration_figures: marker {name} is the start of another marker")
+    if arguments.section:
+        rewrite_section(arguments.output, dict(sections), arguments.section, arguments.run)
+        return
     missing = []
     parts = [f".. Generated by flow/reports/integration_figures.py from the reports of {arguments.run}; "
              f"do not edit by hand, run the script again.", ""]
