@@ -954,6 +954,83 @@ clocked as the loaded state decides, so a pattern may write them, and their
 contents belong to no pattern. After a pulse on one clock the other
 domain's registers are unchanged and unload as loaded.
 
+The lists are checked in simulation by ``make capture-masks``, which runs
+the procedure above in four states and without delays on the routed netlists
+of both levels. Each random load is shifted in through every chain with
+``scan_en`` and ``test_mode`` high, the inputs take random known values, and
+one of four patterns follows: a capture pulse on ``clk``, a launch and capture
+pair on ``clk``, and the same two on ``clk_reg``. The chains are unloaded
+while the next load shifts in, and each unknown bit is named by its place in
+its chain. Every unknown must be in the list of its pattern in the level's
+``masks.txt``. The check fails on an unknown that no list holds, on a list
+that is missing or malformed, on a load or unload that differs from the flops
+and on a simulation that does not finish.
+
+The banks are modeled with every output unknown at all times
+(``tests/capture_masks/bank_unknown.v``). The kit's behavioural models read
+unknown only from a word that was never written, and once a capture has
+written a word they return known data, which no pattern can rely on. A flop
+off the chains that drives a load, such as the spare flop of the rehearsed
+ECO, has its output forced unknown through the pulses. The tile runs alone,
+with no banks. Over 4,000 loads of the top (1,000 of each pattern) and 400 of
+the tile, run 034 gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - pattern
+     - listed
+     - unknown in any load
+     - most unknown in one load
+     - mean unknown in one load
+   * - top, capture on ``clk``
+     - 512
+     - 512
+     - 480
+     - 257.6
+   * - top, at speed on ``clk``
+     - 1,088
+     - 1,088
+     - 1,072
+     - 621.5
+   * - top, either on ``clk_reg``
+     - 0
+     - 0
+     - 0
+     - 0
+   * - tile, either on ``clk``
+     - 0
+     - 0
+     - 0
+     - 0
+
+Every listed register came out unknown in some load, so the lists hold no
+register that could never need a mask. A single pattern still leaves about
+half of its list known (257.6 of 512 and 621.5 of 1,088 on average), because
+a register behind a gate that the load keeps closed holds its loaded value.
+That half is the coverage that a tester without gate simulation gives up.
+
+The loads opened 1,209 of the 1,211 clock gates, the last of them first in
+load 3,993. ``u_control.u_base_gate`` and ``u_control.u_sweeps_gate`` never
+passed an edge, because each opens only on a write to one register address
+(HOST_BASE or SWEEPS), which a random state sets once in 4,096 pulses
+(``acc_valid`` and ``acc_we`` high and all ten address bits). The registers
+behind them take the register port's write data, which no bank output
+reaches. The check of the top takes about five minutes on one thread and the
+tile's 14 s.
+
+On the rehearsed ECO the check fails with the release's lists, since the
+spare flop in its done path leaves ``u_control.stat_done`` unknown in 516 of
+1,000 capture patterns and 613 of 1,000 at-speed ones on ``clk``. With lists
+traced on the ECO's own layout (513 and 1,089 registers) it passes, as the
+tile's ECO example does with empty lists (run 034). ``make
+capture-masks-fault-left-out`` leaves ``u_feeder.g_spin[7].capture_q[0]``
+out of the at-speed list, and ``make capture-masks-fault-clock`` gives the
+empty at-speed list of ``clk_reg`` for the at-speed pattern on ``clk``. The
+check fails on both, with one unknown outside the lists (unknown in 767 of
+1,000 loads) and with 1,088.
+
 With the gates following their enables, a wrong enable loads or holds the
 registers behind its gate wrongly, which a pattern sees when their data
 differs from their loaded value. The logic that feeds only the enables is
@@ -1044,6 +1121,13 @@ Scan test
   is in no chain, adds that flop's fanout to the registers to mask, so its
   lists must come from the hand-off's trace run on the ECO's layout (*Design
   review*, S22).
+* The hand-off's capture list is traced from the bank outputs alone, so on
+  an ECO that uses a spare flop it would miss the flop's fanout. On the
+  rehearsed ECO that is ``u_control.stat_done``, unknown after a capture
+  pulse on ``clk``, which the at-speed trace's launch edge finds (513
+  registers) and ``make capture-masks`` sees (run 034).
+* ``make capture-masks`` simulates without delays, so it shows what the
+  logic takes at each edge and not a race against one.
 * The mask lists are structural bounds from the netlists. No simulation with
   unknown bank contents has checked them against the unloaded bits, and a
   register behind a gate that a pattern keeps closed is masked all the same.

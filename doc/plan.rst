@@ -803,7 +803,10 @@ tile's ``test_mode`` held low, so ``scan_en`` alone opens the tile's gates,
 and with ``test_mode`` high at the top, as the procedure has it. The
 clock-stop check's fault takes the tile's RTL, finds the instance
 ``u_root_gate`` and ties its ``scan_en`` connection high, and the check must
-fail on that copy.
+fail on that copy. ``make capture-masks`` runs random loads and the four
+patterns in four states on the routed netlists and fails on any register that
+unloads unknown outside its list (*Skowhegan-MCE integration notes*, Masks
+and coverage).
 
 
 Spare cells
