@@ -1017,7 +1017,8 @@ passed an edge, because each opens only on a write to one register address
 (HOST_BASE or SWEEPS), which a random state sets once in 4,096 pulses
 (``acc_valid`` and ``acc_we`` high and all ten address bits). The registers
 behind them take the register port's write data, which no bank output
-reaches. The check of the top takes about five minutes on one thread and the
+reaches. No gate's enable was unknown at any pulse, which agrees with the
+trace's finding that no bank output reaches a gate's enable. The check of the top takes about five minutes on one thread and the
 tile's 14 s.
 
 On the rehearsed ECO the check fails with the release's lists, since the

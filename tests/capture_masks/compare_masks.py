@@ -207,6 +207,11 @@ def main():
     gate_lines = [""]
     gate_lines.append(f"clock gates that passed a clock edge: {opened} of {gate_count}, the last of them first "
                  f"at load {last_load + 1} of {loads}")
+    unknown_enables = [index for index, figures in simulation["gates"].items() if figures[3] or figures[4]]
+    gate_lines.append(f"clock gates with an unknown enable or clock at some pulse: {len(unknown_enables)}")
+    for index in sorted(unknown_enables)[:SHOWN]:
+        _, _, _, unknown, clock_unknown = simulation["gates"][index]
+        gate_lines.append(f"  {gates[index][1]}: enable unknown at {unknown} pulses, clock at {clock_unknown}")
     closed = [index for index, figures in sorted(simulation["gates"].items()) if figures[0] < 0]
     for index in closed:
         _, high, low, unknown, _ = simulation["gates"][index]
