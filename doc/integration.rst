@@ -1011,15 +1011,16 @@ half of its list known (257.6 of 512 and 621.5 of 1,088 on average), because
 a register behind a gate that the load keeps closed holds its loaded value.
 That half is the coverage that a tester without gate simulation gives up.
 
-The loads opened 1,209 of the 1,211 clock gates, the last of them first in
-load 3,993. ``u_control.u_base_gate`` and ``u_control.u_sweeps_gate`` never
-passed an edge, because each opens only on a write to one register address
-(HOST_BASE or SWEEPS), which a random state sets once in 4,096 pulses
+The loads opened 1,209 of the 1,211 clock gates. The last of them,
+``u_control.u_count_gate``, first passed an edge in load 3,993, and
+``u_control.u_base_gate`` and ``u_control.u_sweeps_gate`` never did. Each of
+the three opens only on a write to one register address (HOST_COUNT,
+HOST_BASE or SWEEPS), which a random state sets about once in 4,096 pulses
 (``acc_valid`` and ``acc_we`` high and all ten address bits). The registers
 behind them take the register port's write data, which no bank output
 reaches. No gate's enable was unknown at any pulse, which agrees with the
-trace's finding that no bank output reaches a gate's enable. The check of the top takes about five minutes on one thread and the
-tile's 14 s.
+trace's finding that no bank output reaches a gate's enable. The check of the
+top took 297 s on one thread and the tile's 14 s.
 
 On the rehearsed ECO the check fails with the release's lists, since the
 spare flop in its done path leaves ``u_control.stat_done`` unknown in 516 of
