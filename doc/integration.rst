@@ -969,11 +969,15 @@ and on a simulation that does not finish.
 The banks are modeled with every output unknown at all times
 (``tests/capture_masks/bank_unknown.v``). The kit's behavioural models read
 unknown only from a word that was never written, and once a capture has
-written a word they return known data, which no pattern can rely on. A flop
-off the chains that drives a load, such as the spare flop of the rehearsed
-ECO, has its output forced unknown through the pulses. The tile runs alone,
-with no banks. Over 4,000 loads of the top (1,000 of each pattern) and 400 of
-the tile, run 034 gave:
+written a word they return known data, which no pattern can rely on. With
+those models (``CAPTURE_MASKS_BANK_MODEL=kit``) the same 4,000 loads left
+114.4 registers unknown in a mean capture pattern and 248.3 in a mean
+at-speed one, and the capture figure fell from 179 in the first quarter of
+the run to 58 in the last as the banks filled (run 034). A flop off the
+chains that drives a load, such as the spare flop of the rehearsed ECO, has
+its output forced unknown through the pulses. The tile runs alone, with no
+banks. Over 4,000 loads of the top (1,000 of each pattern) and 400 of the
+tile, run 034 gave:
 
 .. list-table::
    :header-rows: 1
