@@ -1001,13 +1001,94 @@ clocked as the loaded state decides, so a pattern may write them, and their
 contents belong to no pattern. After a pulse on one clock the other
 domain's registers are unchanged and unload as loaded.
 
+The lists are checked in simulation by ``make capture-masks``, which runs
+the procedure above in four states and without delays on the routed netlists
+of both levels. Each random load is shifted in through every chain with
+``scan_en`` and ``test_mode`` high, the inputs take random known values, and
+one of four patterns follows: a capture pulse on ``clk``, a launch and capture
+pair on ``clk``, and the same two on ``clk_reg``. The chains are unloaded
+while the next load shifts in, and each unknown bit is named by its place in
+its chain. Every unknown must be in the list of its pattern in the level's
+``masks.txt``. The check fails on an unknown that no list holds, on a list
+that is missing or malformed, on a load or unload that differs from the flops
+and on a simulation that does not finish.
+
+The banks are modeled with every output unknown at all times
+(``tests/capture_masks/bank_unknown.v``). The kit's behavioural models read
+unknown only from a word that was never written, and once a capture has
+written a word they return known data, which no pattern can rely on. With
+those models (``CAPTURE_MASKS_BANK_MODEL=kit``) the same 4,000 loads left
+114.4 registers unknown in a mean capture pattern and 248.3 in a mean
+at-speed one, and the capture figure fell from 179 in the first quarter of
+the run to 58 in the last as the banks filled (run 034). A flop off the
+chains that drives a load, such as the spare flop of the rehearsed ECO, has
+its output forced unknown through the pulses. The tile runs alone, with no
+banks. Over 4,000 loads of the top (1,000 of each pattern) and 400 of the
+tile, run 034 gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - pattern
+     - listed
+     - unknown in any load
+     - most unknown in one load
+     - mean unknown in one load
+   * - top, capture on ``clk``
+     - 512
+     - 512
+     - 480
+     - 257.6
+   * - top, at speed on ``clk``
+     - 1,088
+     - 1,088
+     - 1,072
+     - 621.5
+   * - top, either on ``clk_reg``
+     - 0
+     - 0
+     - 0
+     - 0
+   * - tile, either on ``clk``
+     - 0
+     - 0
+     - 0
+     - 0
+
+Every listed register came out unknown in some load, so the lists hold no
+register that could never need a mask. A single pattern still leaves about
+half of its list known (257.6 of 512 and 621.5 of 1,088 on average), because
+a register behind a gate that the load keeps closed holds its loaded value.
+That half is the coverage that a tester without gate simulation gives up.
+
+The loads opened 1,209 of the 1,211 clock gates. The last of them,
+``u_control.u_count_gate``, first passed an edge in load 3,993, and
+``u_control.u_base_gate`` and ``u_control.u_sweeps_gate`` never did. Each of
+the three opens only on a write to one register address (HOST_COUNT,
+HOST_BASE or SWEEPS), which a random state sets about once in 4,096 pulses
+(``acc_valid`` and ``acc_we`` high and all ten address bits). The registers
+behind them take the register port's write data, which no bank output
+reaches. No gate's enable was unknown at any pulse, which agrees with the
+trace's finding that no bank output reaches a gate's enable. The check of the
+top took 297 s on one thread and the tile's 14 s.
+
 ``make eco`` traces the lists again on the ECO's routed netlist and writes
 them with its views. A spare flop that the ECO takes is on no chain, so it
-stays an unknown source until a later release stitches it in. In the
-rehearsed top ECO the spare ``spare18_dff_1`` delays ``done`` into
-``stat_done``, so ``u_control.stat_done`` joins both lists on ``clk`` (513
-and 1,089 registers, run 034). The tile's example takes no flop, and its lists stay
-empty.
+stays an unknown source until a later release stitches it in, and the check
+holds its output unknown through the pulses. In the rehearsed top ECO the
+spare ``spare18_dff_1`` delays ``done`` into ``stat_done``. With the
+release's lists the check fails there, since ``u_control.stat_done`` comes
+out unknown in 516 of 1,000 capture patterns and 613 of 1,000 at-speed ones
+on ``clk``. The ECO's own lists hold it (513 and 1,089 registers), and the
+check passes on them, as it does on the tile's example, which takes no flop
+and keeps empty lists (run 034).
+
+``make capture-masks-fault-left-out`` leaves ``u_feeder.g_spin[7].capture_q[0]``
+out of the at-speed list, and ``make capture-masks-fault-clock`` gives the
+empty at-speed list of ``clk_reg`` for the at-speed pattern on ``clk``. The
+check fails on both, with one unknown outside the lists (unknown in 767 of
+1,000 loads) and with 1,088.
 
 With the gates following their enables, a wrong enable loads or holds the
 registers behind its gate wrongly, which a pattern sees when their data
@@ -1091,9 +1172,11 @@ Scan test
 * The block has no clock controller. The node chip's must give the launch
   and capture pulses at the functional period and choose the pattern type
   and clock (see Test), and no test of ours covers it.
-* The mask lists are structural bounds from the netlists. No simulation with
-  unknown bank contents has checked them against the unloaded bits, and a
+* ``make capture-masks`` simulates without delays, so it shows what the
+  logic takes at each edge and not a race against one.
+* The mask lists are traced from the netlists and bound every pattern, so a
   register behind a gate that a pattern keeps closed is masked all the same.
+  About half of each list stays known in a single pattern (see Test).
 * A capture pulse and a launch and capture pair have no dynamic drop
   analysis. Their energy is measured and their static drop is scaled from the
   full-load run (see Test).
