@@ -99,7 +99,8 @@ ci:
 # build/signoff; the run ends with one line of counts, and a failure does not
 # stop the checks after it. Each step's wall time goes to steps.txt. The
 # power checks of the routed netlists, idle ratio and capture energy, run
-# beside the sign-off steps as well, on three cores.
+# beside the sign-off steps as well, on three cores, and so does the
+# four-state check of the release's mask lists, on one.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LAYOUTS ?= tile-routed top-backend top-handoff handoff
@@ -118,6 +119,10 @@ signoff:
 	step layouts $(MAKE) $(SIGNOFF_LAYOUTS); \
 	echo "== antenna, antenna-fault: beside the steps below"; \
 	( run_step antenna $(MAKE) antenna; run_step antenna-fault $(MAKE) antenna-fault ) & antenna_job=$$!; \
+	echo "== capture-masks and its faults: beside the steps below"; \
+	( run_step capture-masks $(MAKE) capture-masks; \
+	  run_step capture-masks-fault-left-out $(MAKE) capture-masks-fault-left-out; \
+	  run_step capture-masks-fault-clock $(MAKE) capture-masks-fault-clock ) & masks_job=$$!; \
 	echo "== idle-power, capture-power and its faults: beside the steps below"; \
 	( run_step idle-power $(MAKE) idle-power IDLE_POWER_VIEWS=routed; \
 	  run_step capture-power $(MAKE) capture-power; \
@@ -129,6 +134,7 @@ signoff:
 	step mce_top_eco signoff run signoff/mce_top_eco.toml -j $(SIGNOFF_THREADS) --record; \
 	step eco-tile $(MAKE) eco ECO_LEVEL=mce_tile ECO_DIR=$(SIGNOFF_ECO_TILE_DIR); \
 	step mce_tile_eco signoff run signoff/mce_tile_eco.toml -j $(SIGNOFF_THREADS) --record; \
+	step capture-masks-eco $(MAKE) capture-masks-eco; \
 	step floorplan-check $(MAKE) floorplan-check; \
 	step floorplan-check-fault $(MAKE) floorplan-check-fault; \
 	step scan-shift $(MAKE) scan_shift SCAN_TILE_NETLIST=$(PNR_DIR)/mce_tile/final.v SCAN_TOP_NETLIST=$(PNR_DIR)/mce_top/final.v; \
@@ -150,8 +156,9 @@ signoff:
 	step clock-stop $(MAKE) clock-stop; \
 	step clock-stop-gate-fault $(MAKE) clock-stop-gate-fault; \
 	step bench-revision-fault $(MAKE) bench-revision-fault; \
-	wait $$antenna_job $$power_job; \
-	for name in idle-power capture-power capture-power-fault capture-power-gate-fault antenna antenna-fault; do \
+	wait $$antenna_job $$power_job $$masks_job; \
+	for name in capture-masks capture-masks-fault-left-out capture-masks-fault-clock \
+	  idle-power capture-power capture-power-fault capture-power-gate-fault antenna antenna-fault; do \
 	  [ -f $(SIGNOFF_DIR)/$$name.verdict ] || echo "FAIL  $$name  no verdict" > $(SIGNOFF_DIR)/$$name.verdict; \
 	  count $$name; done; \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_DIR)/steps.txt; test $$failed -eq 0

@@ -105,8 +105,11 @@ puts $report "clock gates ($gate_cell): [llength $gates], test enable (SCE) from
 if {$level eq "mce_tile" && $mode eq "atspeed"} {
   puts $report "registers to mask after an at-speed pattern: in mce_top.atspeed.txt, for each tile instance"
 }
+# The tester's lists also count the flops off the chains, which an ECO may
+# wire in, so they are written by atspeed_masks.tcl alone
 if {[info exists mask_list]} {
-  puts $report "\nregisters to mask after a capture pulse on clk:"
+  puts $report "registers to mask: in $level.masks.txt, by pattern and clock, with the flops off the chains as sources too"
+  puts $report "\nregisters that capture a bank output:"
   puts $report [join $mask_list "\n"]
 }
 close $report

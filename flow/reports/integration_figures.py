@@ -1070,12 +1070,12 @@ def capture_figures(build):
             banks = search(r"^banks: (\d+)", text, f"the banks in {level}.capture.txt").group(1)
             count = search(r"^registers that capture a bank output: (\d+)", text,
                            f"the registers behind the banks in {level}.capture.txt").group(1)
-            listed = text.split("registers to mask after a capture pulse on clk:", 1)
+            listed = text.split("registers that capture a bank output:\n", 1)
             names = [line for line in listed[1].splitlines() if line.strip()] if len(listed) == 2 else []
             if len(names) != int(count):
-                raise Missing(f"{count} registers in the mask list of {level}.capture.txt, found {len(names)}")
-            rows.append([lit(level), "registers that capture an output of a bank, to mask after a pulse on "
-                         + lit("clk"), f"{grouped(int(count))}, behind {banks} banks"])
+                raise Missing(f"{count} registers in the bank list of {level}.capture.txt, found {len(names)}")
+            rows.append([lit(level), "registers that capture an output of a bank at a pulse on " + lit("clk"),
+                         f"{grouped(int(count))}, behind {banks} banks"])
         arrivals = re.findall(r"^scan_en to (\S+): (\d+) pins, latest arrival ([\d.]+) ns at (\S+)", text, re.M)
         need(arrivals, f"the scan_en arrivals in {level}.capture.txt")
         for kind, pins, latest, pin in arrivals:
