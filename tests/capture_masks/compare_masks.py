@@ -28,8 +28,8 @@ class CheckError(Exception):
     pass
 
 
-def read_masks(path):
-    """The four lists of a masks file, every pattern line required once."""
+def read_masks(path, clocks):
+    """The lists of a masks file, a pattern line required once for each of the level's clocks."""
     counts = {}
     lists = {(kind, clock): [] for kind in KINDS for clock in CLOCKS}
     try:
@@ -53,6 +53,8 @@ def read_masks(path):
             continue
         raise CheckError(f"{path}:{number}: unparsed line: {line}")
     for key in lists:
+        if key not in counts and key[1] not in clocks and not lists[key]:
+            continue
         if key not in counts:
             raise CheckError(f"{path}: no pattern line for {' '.join(key)}")
         if counts[key] != len(lists[key]):
@@ -125,7 +127,7 @@ def main():
     failures = []
     lines = []
     try:
-        lists = read_masks(args.masks)
+        lists = read_masks(args.masks, args.clocks.split(","))
         flops, gates = read_names(args.names)
         simulation = read_simulation(args.simulation)
     except (CheckError, OSError, IndexError, ValueError) as error:
@@ -231,7 +233,7 @@ def main():
         output.write("\n".join(lines) + "\n")
     print("\n".join(shown))
     figures = ", ".join(f"{kind} {clock} {len(lists[(kind, clock)])} listed"
-                        for kind in KINDS for clock in CLOCKS)
+                        for kind in KINDS for clock in CLOCKS if clock in clocks)
     if failures:
         for failure in failures:
             print(f"capture masks {args.level}: {failure}")

@@ -18,7 +18,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        lists = read_masks(args.masks)
+        lists = read_masks(args.masks, CLOCKS)
     except CheckError as error:
         raise SystemExit(f"fault_masks: {error}")
 
