@@ -337,10 +337,12 @@ carries and the test or run that covers it. Bench runs are named by their
      - minor
      - The at-speed trace counts every flop outside the chains as an
        unknown source, and its first edge gives the capture list. The
-       release has no such flop with a load. ``make eco`` does not write the
-       lists again, which stays open: the rehearsed top ECO, whose new flop
-       is a spare, has no lists of its own.
-     - the at-speed lists of the release (run 033); none for the ECOs
+       release has no such flop with a load. Since release 1.7 ``make eco``
+       traces the lists again on the ECO's netlist and writes them with its
+       views, so the rehearsed top ECO lists ``u_control.stat_done`` behind
+       its spare flop (513 and 1,089 registers).
+     - ``make capture-masks-eco``, four-state patterns on both ECO builds
+       against their own lists (run 035)
    * - S23
      - The plan did not record release 1.6 as a change of all layers. It
        adds about 3,100 placed buffers, far more than the spare clusters
@@ -405,6 +407,51 @@ carries and the test or run that covers it. Bench runs are named by their
      - The mapping takes the net with the fewest gates behind it, and a
        port's own net last.
      - ``mce_tile_eco`` sign-off at +0.079 ns and ``mce_top_eco`` (run 033)
+   * - S30
+     - Release 1.7 views. The hand-off's capture list was traced from the
+       bank outputs alone. On the rehearsed ECO, with its spare flop in the
+       ``done`` path, a four-state capture left ``u_control.stat_done``
+       unknown in 516 of 1,000 patterns, and that list would not have held
+       it.
+     - minor
+     - One trace writes every list (``LEVEL.masks.txt``): the capture list
+       is its first edge, which counts the flops off the chains as sources
+       as well as the banks. The capture report keeps its bank list under
+       that name.
+     - ``make capture-masks`` and ``capture-masks-eco`` (run 035)
+   * - S31
+     - The kit's bank models return known data once a capture has written
+       a word, so a four-state check on them would pass lists that are
+       short. With them, a mean capture pattern left 114 registers unknown
+       against 258 with unknown banks.
+     - minor
+     - The check drives every bank output unknown at all times, as no
+       pattern sets what a bank holds.
+     - ``make capture-masks`` (runs 034 and 035)
+   * - S32
+     - The views check compared the models' clock tree path tables with
+       arrivals that hold the sign-off's driving cell and the 5% derate, so
+       every max table read 0.06 to 0.22 ns short of the layout.
+     - minor
+     - The tables start at the clock pin and carry no derate, which is what
+       the chip's tree tool balances to. The check times each level from
+       its pins without them, at every slew index of the tables, and fails
+       where a table misses the layout by more than 1 ps.
+     - ``make handoff-check`` and ``handoff-check-tree-fault`` (run 035)
+   * - S33
+     - The notes bounded an at-speed pair's static drop by the full-load
+       figures, which holds only over both pulses together. One pulse can
+       cost 1.27 full-load cycles, and 1.53 with every gate open.
+     - minor
+     - The notes give the per-pulse bound and the bound with every gate
+       open, scaled from the full-load drop.
+     - ``make capture-power`` (run 035)
+   * - S34
+     - Two streams of one tile layout differed in bytes, because the tile's
+       GDS carried time stamps, so equal masks could only be shown by XOR.
+     - minor
+     - Both levels stream without time stamps.
+     - ``make gds-repeat`` and its fault (run 035)
 
 Three pieces of logic of the top, and one of the tile, survive every bench
 run as mutants, so no port shows them in those runs. Each is a finding of its
