@@ -146,7 +146,11 @@ full_mw=$(awk '$1 == "RESULT" && $2 == "cells_mw" { print $3 }' "$full_log")
 [[ $full_mw =~ ^[0-9.]+$ ]] || fail "no full-load power in $full_log"
 grep -q 'final_typ.spef' "$full_log" || fail "the full-load window in $FULL_LOAD_DIR was priced without the routed parasitics"
 
+full_levels=$(awk '$1 == "LEVELS" { $1 = ""; print }' "$full_log")
+[ -n "$full_levels" ] || fail "no full-load power by level in $full_log"
+
 python3 $here/summary.py --windows "$work/windows.txt" --power "$work/power.log" --full-load-mw "$full_mw" \
-  --full-load-source "$full_log" --report "$work/report.txt" || fail "windows not summed (see $work/power.log)"
+  --full-load-source "$full_log" --full-load-levels "$full_levels" --report "$work/report.txt" \
+  || fail "windows not summed (see $work/power.log)"
 cat "$work/report.txt"
 echo "capture power: PASS, every load and pulse as expected, $((SECONDS - started)) s in all"

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--power", required=True)
     parser.add_argument("--full-load-mw", type=float, required=True)
     parser.add_argument("--full-load-source", required=True)
+    parser.add_argument("--full-load-levels", required=True,
+                        help="each level's full-load standard-cell power, as 'top MW u_tile0 MW ...'")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -95,6 +97,11 @@ def main():
             print(f"capture power: {problem}")
         return 1
 
+    words = args.full_load_levels.split()
+    if words[::2] != LEVELS:
+        print(f"capture power: unparsed full-load levels: {args.full_load_levels}")
+        return 1
+    level_full_nj = [float(value) * FUNCTIONAL_PERIOD_NS / 1000 for value in words[1::2]]
     full_nj = args.full_load_mw * FUNCTIONAL_PERIOD_NS / 1000
     lines = ["window kind     pattern  open gates  clocked flops  length ns  cells mW  cells nJ  banks nJ"]
     for row in rows:
@@ -122,6 +129,18 @@ def main():
             worst = max(row["cells_nj"] for row in pairs)
             summary.append(f"launch-and-capture pair against two full-load cycles: mean {mean / (2 * full_nj):.2f}, "
                            f"worst {worst / (2 * full_nj):.2f}")
+        # A level's static drop follows its own current, so each level's worst
+        # window is also held against that level's own full-load cycle
+        for kind, chosen, cycles in (("capture pulse", captures, 1), ("launch-and-capture pair", pairs, 2)):
+            if not chosen:
+                continue
+            ratios = {"top": 0.0, "tile": 0.0}
+            for row in chosen:
+                for level, energy, full in zip(LEVELS, row["levels_nj"], level_full_nj):
+                    group = "top" if level == "top" else "tile"
+                    ratios[group] = max(ratios[group], energy / (cycles * full))
+            summary.append(f"{kind}, worst by level against that level's full-load {'cycle' if cycles == 1 else 'cycles'}: "
+                           f"top's own cells {ratios['top']:.2f}, a tile {ratios['tile']:.2f}")
         summary.append("basis: typical corner, routed netlists and parasitics of both levels, zero-delay activity "
                        "without glitches, energy = window's standard-cell power x window's length")
         report.write("\n".join(summary) + "\n")
