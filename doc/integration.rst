@@ -1105,9 +1105,22 @@ and 1.356 nJ at worst over 40 random loads, against 1.068 nJ for a full-load
 cycle, and a launch and capture pair 1.584 nJ on average and 2.129 nJ at
 worst, against 2.136 nJ for two full-load cycles (typical, ``make
 capture-power``, run 033). With release 1.5's open gates a capture pulse
-took 1.600 nJ. An at-speed pair draws no more than full load, so its static
-drop is at most the full-load figures under Power (scaled, not analyzed).
-No dynamic drop analysis was run for a capture or launch edge.
+took 1.600 nJ.
+
+An at-speed pair costs no more than two full-load cycles, but its pulses
+are 8.5 ns apart, so the static drop follows the costlier pulse alone. A
+level's drop follows its own current, so each level's worst window is held
+against that level's own full-load cycle. A capture pulse costs at most 1.25
+full-load cycles of a tile and 1.80 of the top's own cells (run 035). With
+every gate open, as in release 1.5, the figures were 1.42 and 2.36. Scaled
+by these from the full-load drops under IR drop, a pulse would drop the
+supply by at most 0.070% in a tile and 0.49% at the top, and 0.079% and
+0.64% with every gate open, against 1.5% each. These are scaled figures,
+not analyzed, and they leave out the banks, whose energy in a pulse
+(0.79 nJ on average, up to 1.59 nJ) is higher than in a full-load cycle
+(0.40 nJ by the same pricing, see Bank power), because a loaded state can
+enable every port. No dynamic drop analysis was run for a capture or launch
+edge.
 
 The timing of the test modes at the block's pins is under Scan shift and
 capture timing.
@@ -1179,7 +1192,8 @@ Scan test
   About half of each list stays known in a single pattern (see Test).
 * A capture pulse and a launch and capture pair have no dynamic drop
   analysis. Their energy is measured and their static drop is scaled from the
-  full-load run (see Test).
+  full-load run by each level's worst pulse, without the banks, whose
+  current in a pulse can be four times their full-load current (see Test).
 * The views check cannot tell a capture model from an at-speed model,
   because both modes hold the same pins and a Liberty arc has no period. Only
   the library name in each file tells them apart, so the at-speed fault is a

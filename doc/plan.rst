@@ -791,9 +791,14 @@ since a loaded state that opens most gates clocks nearly every flop. The 40
 random loads opened at most 1,107 of the 1,211 gates, so a pattern that
 opens them all can cost somewhat more. An
 at-speed pair costs at most what two full-load cycles do (1.00 times at
-worst, 0.74 on average), so the static drop that the sign-off would see at
-its power is at most the full-load figures (0.056% in the tile and 0.286% at
-the top, scaled from the full-load runs, not analyzed). The 1.5 column is the
+worst, 0.74 on average), but its pulses are a functional period apart, so
+its static drop follows the costlier pulse. Held against each level's own
+full-load cycle, a pulse costs up to 1.25 times in a tile and 1.80 times in
+the top's own cells, and 1.42 and 2.36 times with every gate open. Scaled
+from the full-load drops (0.056% in the tile and 0.271% at the top, run 033),
+a pulse drops at most 0.070% and 0.49%, and 0.079% and 0.64% with every gate
+open, against the 1.5% of each level. These figures are scaled, not
+analyzed, and leave out the banks. The 1.5 column is the
 same test run on release 1.5's routed netlists with the gates taken as open;
 its pair is what an at-speed pattern would have cost there. No dynamic drop analysis
 was run for a capture or launch edge.
