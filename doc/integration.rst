@@ -1117,9 +1117,9 @@ by these from the full-load drops under IR drop, a pulse would drop the
 supply by at most 0.070% in a tile and 0.49% at the top, and 0.079% and
 0.64% with every gate open, against 1.5% each. These are scaled figures,
 not analyzed, and they leave out the banks, whose energy in a pulse
-(0.79 nJ on average, up to 1.59 nJ) is higher than in a full-load cycle
-(0.40 nJ by the same pricing, see Bank power), because a loaded state can
-enable every port. No dynamic drop analysis was run for a capture or launch
+(0.79 nJ on average, up to 1.59 nJ, run 033) is higher than in a
+full-load cycle (0.23 nJ, priced by the same timer from the idle check's
+full-load window), because a loaded state can enable every port. No dynamic drop analysis was run for a capture or launch
 edge.
 
 The timing of the test modes at the block's pins is under Scan shift and
@@ -1193,7 +1193,7 @@ Scan test
 * A capture pulse and a launch and capture pair have no dynamic drop
   analysis. Their energy is measured and their static drop is scaled from the
   full-load run by each level's worst pulse, without the banks, whose
-  current in a pulse can be four times their full-load current (see Test).
+  energy in a pulse can be seven times that of a full-load cycle (see Test).
 * The views check cannot tell a capture model from an at-speed model,
   because both modes hold the same pins and a Liberty arc has no period. Only
   the library name in each file tells them apart, so the at-speed fault is a
