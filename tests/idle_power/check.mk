@@ -53,12 +53,14 @@ idle_fault_gates := tile '$(IDLE_POWER_FAULT_TILE_GATES)', top '$(IDLE_POWER_FAU
 
 idle-power-fault: $(IDLE_POWER_DIR)/fault/obj/Vmce_tb
 	@$(idle_inputs) tests/idle_power/measure.sh $(IDLE_POWER_DIR)/fault; status=$$?; \
-	if [ $$status -eq 1 ]; then echo "idle power fault: PASS, the check fails without the clock gates ($(idle_fault_gates))"; \
-	else echo "idle power fault: FAIL, exit $$status without the clock gates ($(idle_fault_gates))"; exit 1; fi
+	if [ $$status -eq 1 ]; then echo "idle power fault: PASS, the check fails without the clock gates ($(idle_fault_gates), $(IDLE_POWER_VIEWS) netlists)"; \
+	else echo "idle power fault: FAIL, exit $$status without the clock gates ($(idle_fault_gates), $(IDLE_POWER_VIEWS) netlists)"; exit 1; fi
 
 # Cell models from the functions in the Liberty. The clock gate has none, so
 # the testbench's own model stands in for it.
-$(IDLE_POWER_DIR)/cells.v: $(idle_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+idle_liberty := $(idle_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+$(IDLE_POWER_DIR)/cells.v: $(idle_liberty)
 	@mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $<; opt_clean -purge; write_verilog -noattr $@"
 
@@ -71,12 +73,14 @@ $(IDLE_POWER_DIR)/design/top.v: $(IDLE_POWER_TOP_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-idle_ungate = $(if $(1),tclsh tests/idle_power/ungate.tcl '$(1)' $< $@,cp $< $@)
+idle_ungate = $(if $(1),tclsh tests/idle_power/ungate.tcl $(idle_liberty) '$(1)' $< $@,cp $< $@)
 
-# Only a change of the patterns remakes the fault's netlists
+# Only a change of the patterns or of the views remakes the fault's netlists
+idle_fault_inputs := $(idle_fault_gates), $(IDLE_POWER_TILE_NETLIST) and $(IDLE_POWER_TOP_NETLIST)
+
 $(IDLE_POWER_DIR)/fault/gates.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(idle_fault_gates)" | cmp -s - $@ || echo "$(idle_fault_gates)" > $@
+	@echo "$(idle_fault_inputs)" | cmp -s - $@ || echo "$(idle_fault_inputs)" > $@
 
 $(IDLE_POWER_DIR)/fault/tile.v: $(IDLE_POWER_TILE_NETLIST) tests/idle_power/ungate.tcl $(IDLE_POWER_DIR)/fault/gates.txt
 	@mkdir -p $(@D)
