@@ -98,8 +98,8 @@ ci:
 # and its verdicts join the others at the end. Each result is kept under
 # build/signoff; the run ends with one line of counts, and a failure does not
 # stop the checks after it. Each step's wall time goes to steps.txt. The
-# power checks of the routed netlists, idle ratio and capture energy, run
-# beside the sign-off steps as well, on three cores.
+# power checks of the routed netlists, idle ratio and capture energy with
+# their faults, run beside the sign-off steps as well, on three cores.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LAYOUTS ?= tile-routed top-backend top-handoff handoff
@@ -118,8 +118,9 @@ signoff:
 	step layouts $(MAKE) $(SIGNOFF_LAYOUTS); \
 	echo "== antenna, antenna-fault: beside the steps below"; \
 	( run_step antenna $(MAKE) antenna; run_step antenna-fault $(MAKE) antenna-fault ) & antenna_job=$$!; \
-	echo "== idle-power, capture-power and its faults: beside the steps below"; \
+	echo "== idle-power, capture-power and their faults: beside the steps below"; \
 	( run_step idle-power $(MAKE) idle-power IDLE_POWER_VIEWS=routed; \
+	  run_step idle-power-fault $(MAKE) idle-power-fault IDLE_POWER_VIEWS=routed; \
 	  run_step capture-power $(MAKE) capture-power; \
 	  run_step capture-power-fault $(MAKE) capture-power-fault; \
 	  run_step capture-power-gate-fault $(MAKE) capture-power-gate-fault ) & power_job=$$!; \
@@ -148,7 +149,7 @@ signoff:
 	step clock-stop-gate-fault $(MAKE) clock-stop-gate-fault; \
 	step bench-revision-fault $(MAKE) bench-revision-fault; \
 	wait $$antenna_job $$power_job; \
-	for name in idle-power capture-power capture-power-fault capture-power-gate-fault antenna antenna-fault; do \
+	for name in idle-power idle-power-fault capture-power capture-power-fault capture-power-gate-fault antenna antenna-fault; do \
 	  [ -f $(SIGNOFF_DIR)/$$name.verdict ] || echo "FAIL  $$name  no verdict" > $(SIGNOFF_DIR)/$$name.verdict; \
 	  count $$name; done; \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_DIR)/steps.txt; test $$failed -eq 0
