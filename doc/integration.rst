@@ -1071,10 +1071,12 @@ Testbench and checks
   XFER's single cycle in a transfer of no beats, BUSY's rise and
   SWEEP_COUNT's steps are not timed by a read, because the specification
   does not give the cycle in which a write takes effect (run 023).
-* The idle-power check has a fault test that holds every clock gate open and
-  must see the check fail. It runs on the synthesized netlists only, because
-  on the routed netlists its gate-opening script takes the output of a clock
-  buffer for a load below the gate.
+* The idle-power check has a fault test that holds every clock gate open,
+  gives each gate's flops its enable through an added multiplexer and must
+  see the check fail. On the routed netlists, as ``make signoff`` runs it,
+  the ratio reads 45.4% (71.47 of 157.50 mW, run 034). The added cells and
+  their nets have no wires in the extraction, and the flops' former data
+  nets still carry their D pins' wire there, so that figure is an estimate.
 * ``make antenna-fault`` runs the strict deck twice on the top, about 17
   minutes each on one core (34 min in all in run 031), because the input
   that it faults is chosen by the deck's own ratios on a copy without any
