@@ -98,9 +98,9 @@ ci:
 # and its verdicts join the others at the end. Each result is kept under
 # build/signoff; the run ends with one line of counts, and a failure does not
 # stop the checks after it. Each step's wall time goes to steps.txt. The
-# power checks of the routed netlists, idle ratio and capture energy, run
-# beside the sign-off steps as well, on three cores, and so does the
-# four-state check of the release's mask lists, on one.
+# power checks of the routed netlists, idle ratio and capture energy with
+# their faults, run beside the sign-off steps as well, on three cores, and so
+# does the four-state check of the release's mask lists, on one.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LAYOUTS ?= tile-routed top-backend top-handoff handoff
@@ -123,8 +123,9 @@ signoff:
 	( run_step capture-masks $(MAKE) capture-masks; \
 	  run_step capture-masks-fault-left-out $(MAKE) capture-masks-fault-left-out; \
 	  run_step capture-masks-fault-clock $(MAKE) capture-masks-fault-clock ) & masks_job=$$!; \
-	echo "== idle-power, capture-power and its faults: beside the steps below"; \
+	echo "== idle-power, capture-power and their faults: beside the steps below"; \
 	( run_step idle-power $(MAKE) idle-power IDLE_POWER_VIEWS=routed; \
+	  run_step idle-power-fault $(MAKE) idle-power-fault IDLE_POWER_VIEWS=routed; \
 	  run_step capture-power $(MAKE) capture-power; \
 	  run_step capture-power-fault $(MAKE) capture-power-fault; \
 	  run_step capture-power-gate-fault $(MAKE) capture-power-gate-fault ) & power_job=$$!; \
@@ -158,7 +159,7 @@ signoff:
 	step bench-revision-fault $(MAKE) bench-revision-fault; \
 	wait $$antenna_job $$power_job $$masks_job; \
 	for name in capture-masks capture-masks-fault-left-out capture-masks-fault-clock \
-	  idle-power capture-power capture-power-fault capture-power-gate-fault antenna antenna-fault; do \
+	  idle-power idle-power-fault capture-power capture-power-fault capture-power-gate-fault antenna antenna-fault; do \
 	  [ -f $(SIGNOFF_DIR)/$$name.verdict ] || echo "FAIL  $$name  no verdict" > $(SIGNOFF_DIR)/$$name.verdict; \
 	  count $$name; done; \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_DIR)/steps.txt; test $$failed -eq 0
