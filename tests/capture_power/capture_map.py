@@ -166,6 +166,22 @@ def main():
         flop["register_clock"] = root[1][0] == "clk_reg"
         flop["gates"] = [gates[place] for place in passed]
 
+    # clock of each gate, with the gate just above it if any
+    gate_clocks = {}
+    for place in gates:
+        cell = design.cell(place)
+        try:
+            root, inverted, passed = design.walk(place[:-1], cell["connections"]["CLK"][0], clock_stop,
+                                                 f"clock of {'/'.join(place)}")
+        except MapError as error:
+            problems.append(str(error))
+            continue
+        if root[0] != "port" or root[1][0] not in ("clk", "clk_reg") or inverted:
+            problems.append(f"gate {'/'.join(place)} is clocked from {root}{' inverted' if inverted else ''}")
+            continue
+        gate_clocks[place] = {"register_clock": root[1][0] == "clk_reg",
+                              "upper": gates[passed[0]] if passed else -1}
+
     if problems:
         for problem in problems[:20]:
             print(f"capture_map: {problem}")
@@ -177,7 +193,8 @@ def main():
     with open(args.header, "w") as header:
         header.write(f"localparam int FLOPS = {len(flops)};\n")
         header.write(f"localparam int GATES = {len(gates)};\n\n")
-        header.write("bit flop_q [FLOPS];\nbit flop_d [FLOPS];\nbit gate_enable [GATES];\nbit gate_test [GATES];\n\n")
+        header.write("bit flop_q [FLOPS];\nbit flop_d [FLOPS];\nbit gate_enable [GATES];\nbit gate_test [GATES];\n"
+                     "bit gate_output [GATES];\nint gate_upper [GATES];\nbit gate_register_clock [GATES];\n\n")
         header.write("task automatic sample_q();\n")
         for index, flop in enumerate(flops):
             header.write(f"  flop_q[{index}] = {reference(flop['place'], 'Q')};\n")
@@ -188,6 +205,14 @@ def main():
         for place, index in gates.items():
             header.write(f"  gate_enable[{index}] = {reference(place, 'GATE')};\n")
             header.write(f"  gate_test[{index}] = {reference(place, 'SCE')};\n")
+        header.write("endtask\n\ntask automatic sample_gate_outputs();\n")
+        for place, index in gates.items():
+            header.write(f"  gate_output[{index}] = {reference(place, 'GCLK')};\n")
+        header.write("endtask\n\n// gate above each gate (-1 for none) and the root clock of each\n")
+        header.write("task automatic map_gates();\n")
+        for place, index in gates.items():
+            header.write(f"  gate_upper[{index}] = {gate_clocks[place]['upper']};\n")
+            header.write(f"  gate_register_clock[{index}] = {int(gate_clocks[place]['register_clock'])};\n")
         header.write("endtask\n")
 
     # one word a flop: gate indices (16 bits each, 0xffff for none), count,
@@ -215,8 +240,10 @@ def main():
         depth[len(flop["gates"])] = depth.get(len(flop["gates"]), 0) + 1
     below = ", ".join(f"{count} below {level} gate{'s' if level != 1 else ''}" for level, count in sorted(depth.items()))
     register = sum(flop["register_clock"] for flop in flops)
+    lower = sum(clock["upper"] >= 0 for clock in gate_clocks.values())
+    register_gates = sum(clock["register_clock"] for clock in gate_clocks.values())
     print(f"MAP PASS {len(flops)} flops on {len(chains)} chains ({register} on clk_reg), "
-          f"{len(gates)} clock gates, flops {below}")
+          f"{len(gates)} clock gates ({lower} below another, {register_gates} on clk_reg), flops {below}")
     return 0
 
 

@@ -201,55 +201,107 @@ module capture_power_tb (
     load_errors += wrong;
   endtask
 
-  // What each flop should hold after a pulse on clk. A flop on clk_reg keeps
-  // its value. With gates_follow every gate must have its test enable low
-  // and pass the clock only when its enable is high, otherwise a gate opened
-  // by its test enable passes it as well.
+  // Before a pulse on clk every gate output is low and each gate's enable
+  // is taken as the latch will hold it. With gates_follow every gate must
+  // have its test enable low, otherwise a gate opened by its test enable
+  // passes the clock as well.
+  bit gate_low [GATES];
+  bit gate_pulsed [GATES];
+  bit gate_opened_in_load [GATES];
+  bit gate_opened_ever [GATES];
   int flops_clocked;
   int gates_open;
+  int gate_mismatches;
+  int gate_reported;
+
+  // Strings come from if and else, since a conditional of two literals
+  // pads the shorter one with spaces.
+  function automatic string level_name(bit high);
+    if (high) return "high";
+    return "low";
+  endfunction
+
+  function automatic string output_name(int gate);
+    if (gate_pulsed[gate]) return "pulsed";
+    if (gate_low[gate]) return "stayed low";
+    return "was high before the pulse";
+  endfunction
 
   task automatic expect_pulse(int pattern);
     int wrong_gates;
     sample_q();
     sample_d();
     sample_gates();
+    sample_gate_outputs();
     wrong_gates = 0;
-    gates_open = 0;
     for (int gate = 0; gate < GATES; gate++) begin
       if (gate_test[gate] != !gates_follow) begin
         wrong_gates++;
       end
-      if (gates_follow ? gate_enable[gate] : gate_enable[gate] | gate_test[gate]) begin
-        gates_open++;
-      end
+      gate_low[gate] = !gate_output[gate];
     end
     if (wrong_gates != 0) begin
       $display("pattern %0d: %0d gates have their test enable %s in capture", pattern, wrong_gates,
-               gates_follow ? "high" : "low");
+               level_name(gates_follow));
     end
     gate_errors += wrong_gates;
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      held_q[flop] = flop_q[flop];
+    end
+  endtask
+
+  // Sampled while clk is high. A gate has pulsed when its output went from
+  // low to high.
+  task automatic observe_pulse();
+    sample_gate_outputs();
+    for (int gate = 0; gate < GATES; gate++) begin
+      gate_pulsed[gate] = gate_low[gate] && gate_output[gate];
+    end
+  endtask
+
+  // A gate must pulse exactly when the clock reached it and its latched
+  // enable lets it through. The clock reaches a gate when the gate above it
+  // pulsed, or for a top gate when it hangs on clk. A flop on clk_reg keeps
+  // its value, and any other flop loads D only if every gate above it pulsed.
+  task automatic check_pulse(int pattern, string pulse);
+    int wrong;
+    int held_wrong;
+    int mismatched;
+    wrong = 0;
+    held_wrong = 0;
+    mismatched = 0;
+    gates_open = 0;
+    for (int gate = 0; gate < GATES; gate++) begin
+      bit reached;
+      bit expected;
+      reached = gate_upper[gate] < 0 ? !gate_register_clock[gate] : gate_pulsed[gate_upper[gate]];
+      expected = reached && (gates_follow ? gate_enable[gate] : gate_enable[gate] | gate_test[gate]);
+      if (gate_pulsed[gate] != expected) begin
+        mismatched++;
+        if (gate_reported < 5) begin
+          gate_reported++;
+          $display("pattern %0d %s: gate %0d %s, enable %0b, test enable %0b, clock at its input %0b", pattern,
+                   pulse, gate, output_name(gate), gate_enable[gate], gate_test[gate], reached);
+        end
+      end
+      gates_open += gate_pulsed[gate];
+      gate_opened_in_load[gate] |= gate_pulsed[gate];
+    end
+    if (mismatched != 0) begin
+      $display("pattern %0d %s: %0d gates against their latched enables", pattern, pulse, mismatched);
+    end
+    gate_mismatches += mismatched;
+
     flops_clocked = 0;
+    sample_q();
     for (int flop = 0; flop < FLOPS; flop++) begin
       bit clocked;
       clocked = !flop_register_clock(flop);
       for (int level = 0; level < flop_gate_count(flop); level++) begin
-        int gate;
-        gate = flop_gate(flop, level);
-        clocked &= gates_follow ? gate_enable[gate] : gate_enable[gate] | gate_test[gate];
+        clocked &= gate_pulsed[flop_gate(flop, level)];
       end
-      held_q[flop] = flop_q[flop];
-      expected_q[flop] = clocked ? flop_d[flop] : flop_q[flop];
+      expected_q[flop] = clocked ? flop_d[flop] : held_q[flop];
       flops_clocked += clocked;
-    end
-  endtask
-
-  task automatic check_pulse(int pattern, string pulse);
-    int wrong;
-    int held_wrong;
-    wrong = 0;
-    held_wrong = 0;
-    sample_q();
-    for (int flop = 0; flop < FLOPS; flop++) begin
       if (flop_q[flop] != expected_q[flop]) begin
         wrong++;
         held_wrong += expected_q[flop] == held_q[flop] && flop_d[flop] != held_q[flop];
@@ -267,6 +319,37 @@ module capture_power_tb (
     pulse_errors += wrong;
   endtask
 
+  // Gate figures over the loads
+  int most_open_capture;
+  int most_open_atspeed;
+  int loads_every_gate;
+  int load_all_gates_seen = -1;
+
+  task automatic count_open(bit atspeed);
+    if (atspeed) begin
+      most_open_atspeed = gates_open > most_open_atspeed ? gates_open : most_open_atspeed;
+    end else begin
+      most_open_capture = gates_open > most_open_capture ? gates_open : most_open_capture;
+    end
+  endtask
+
+  task automatic close_load(int pattern);
+    bit every_gate;
+    bit every_gate_ever;
+    every_gate = 1'b1;
+    every_gate_ever = 1'b1;
+    for (int gate = 0; gate < GATES; gate++) begin
+      every_gate &= gate_opened_in_load[gate];
+      gate_opened_ever[gate] |= gate_opened_in_load[gate];
+      every_gate_ever &= gate_opened_ever[gate];
+      gate_opened_in_load[gate] = 1'b0;
+    end
+    loads_every_gate += every_gate;
+    if (every_gate_ever && load_all_gates_seen < 0) begin
+      load_all_gates_seen = pattern;
+    end
+  endtask
+
   task automatic open_window();
     window_index++;
     window_open = 1'b1;
@@ -275,23 +358,22 @@ module capture_power_tb (
   // One capture pulse on clk, clk_reg held low
   task automatic capture(int pattern);
     real begin_ns;
-    int clocked;
-    int open;
     expect_pulse(pattern);
-    clocked = flops_clocked;
-    open = gates_open;
     #(PERIOD - WINDOW_LEAD);
     begin_ns = $realtime;
     open_window();
     #(WINDOW_LEAD);
     clk = 1'b1;
-    #(PERIOD / 2);
+    #(PERIOD / 4);
+    observe_pulse();
+    #(PERIOD / 4);
     clk = 1'b0;
     #(WINDOW_TAIL);
     window_open = 1'b0;
-    $display("WINDOW %0d capture %0d %.3f %.3f gates_open %0d flops_clocked %0d", window_index, pattern,
-             begin_ns, $realtime, open, clocked);
     check_pulse(pattern, "capture");
+    count_open(1'b0);
+    $display("WINDOW %0d capture %0d %.3f %.3f gates_open %0d flops_clocked %0d", window_index, pattern,
+             begin_ns, $realtime, gates_open, flops_clocked);
     #(PERIOD / 2 - WINDOW_TAIL);
   endtask
 
@@ -301,34 +383,41 @@ module capture_power_tb (
     int clocked;
     int open;
     expect_pulse(pattern);
-    clocked = flops_clocked;
-    open = gates_open;
     #(PERIOD - WINDOW_LEAD);
     begin_ns = $realtime;
     open_window();
     #(WINDOW_LEAD);
     clk = 1'b1;
-    #(FUNCTIONAL_PERIOD / 2);
+    #(FUNCTIONAL_PERIOD / 4);
+    observe_pulse();
+    #(FUNCTIONAL_PERIOD / 4);
     clk = 1'b0;
     #(FUNCTIONAL_PERIOD / 4);
     check_pulse(pattern, "launch");
+    count_open(1'b1);
+    clocked = flops_clocked;
+    open = gates_open;
     expect_pulse(pattern);
-    clocked += flops_clocked;
-    open += gates_open;
     #(FUNCTIONAL_PERIOD / 4);
     clk = 1'b1;
-    #(FUNCTIONAL_PERIOD / 2);
+    #(FUNCTIONAL_PERIOD / 4);
+    observe_pulse();
+    #(FUNCTIONAL_PERIOD / 4);
     clk = 1'b0;
     #(WINDOW_TAIL);
     window_open = 1'b0;
+    check_pulse(pattern, "at-speed capture");
+    count_open(1'b1);
+    clocked += flops_clocked;
+    open += gates_open;
     $display("WINDOW %0d atspeed %0d %.3f %.3f gates_open %0d flops_clocked %0d", window_index, pattern,
              begin_ns, $realtime, open, clocked);
-    check_pulse(pattern, "at-speed capture");
     #(PERIOD);
   endtask
 
   initial begin
     string gate_rule;
+    map_gates();
     #(PERIOD);
     for (int pattern = 0; pattern < patterns + atspeed_patterns; pattern++) begin
       load(pattern);
@@ -337,9 +426,13 @@ module capture_power_tb (
       end else begin
         launch_capture(pattern);
       end
+      close_load(pattern);
     end
 
-    gate_rule = gates_follow ? "follow their enables" : "open";
+    gate_rule = "open";
+    if (gates_follow) begin
+      gate_rule = "follow their enables";
+    end
     $display("patterns %0d capture, %0d at-speed, %0d flops, %0d gates, gates %s", patterns, atspeed_patterns,
              FLOPS, GATES, gate_rule);
     if (load_errors == 0) begin
@@ -347,11 +440,31 @@ module capture_power_tb (
     end else begin
       $display("LOAD FAIL %0d flop loads wrong", load_errors);
     end
-    if (pulse_errors == 0 && gate_errors == 0) begin
-      $display("PULSE PASS every flop held its expected value after every pulse");
+    begin
+      int opened;
+      opened = 0;
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (gate_opened_ever[gate]) begin
+          opened++;
+        end else if (gate - opened < 10) begin
+          $display("never opened: gate %0d", gate);
+        end
+      end
+      $display("gates most open in one pulse %0d capture, %0d at-speed; %0d of %0d opened in some load;",
+               most_open_capture, most_open_atspeed, opened, GATES);
+      if (load_all_gates_seen < 0) begin
+        $display("gates every one opened in %0d of %0d loads; not every gate opened by the last load",
+                 loads_every_gate, patterns + atspeed_patterns);
+      end else begin
+        $display("gates every one opened in %0d of %0d loads; every gate had opened by load %0d",
+                 loads_every_gate, patterns + atspeed_patterns, load_all_gates_seen);
+      end
+    end
+    if (pulse_errors == 0 && gate_errors == 0 && gate_mismatches == 0) begin
+      $display("PULSE PASS every gate pulsed as its latched enable says and every flop held its expected value");
     end else begin
-      $display("PULSE FAIL %0d flop values wrong after the pulses, %0d gate test enables wrong", pulse_errors,
-               gate_errors);
+      $display("PULSE FAIL %0d flop values wrong after the pulses, %0d gate pulses against their enables, %0d %s",
+               pulse_errors, gate_mismatches, gate_errors, "gate test enables wrong");
     end
     $finish;
   end

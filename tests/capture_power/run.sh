@@ -95,12 +95,12 @@ timeout "$time_limit" "$model" +table="$work/flops.mem" +patterns="$PATTERNS" \
   +atspeed_patterns="$ATSPEED_PATTERNS" +seed="$SEED" $gate_option +window_dir="$work/windows" \
   +verilator+rand+reset+2 +verilator+seed+"$SEED" > "$work/sim.log" 2>&1 \
   || fail "simulation exited with $? (see $work/sim.log)"
-# wrong flops by name
+# wrong flops and gates by name
 awk 'FILENAME == ARGV[1] { name[$1 " " $2] = $3; next }
-     /^(load|pattern) / { if (match($0, /flop [0-9]+/)) { key = substr($0, RSTART, RLENGTH)
+     /^(load|pattern|never) / { if (match($0, /(flop|gate) [0-9]+/)) { key = substr($0, RSTART, RLENGTH)
                           $0 = substr($0, 1, RSTART + RLENGTH - 1) " (" name[key] ")" substr($0, RSTART + RLENGTH) }
                           print }' "$work/names.txt" "$work/sim.log"
-grep -E '^patterns ' "$work/sim.log"
+grep -E '^(patterns|gates) ' "$work/sim.log"
 load=$(grep -E '^LOAD (PASS|FAIL)' "$work/sim.log") || fail "simulation ended without a load result (see $work/sim.log)"
 pulse=$(grep -E '^PULSE (PASS|FAIL)' "$work/sim.log") || fail "simulation ended without a pulse result (see $work/sim.log)"
 echo "$load"
