@@ -31,7 +31,7 @@ capture_power_inputs = TILE_NETLIST=$(CAPTURE_POWER_TILE_NETLIST) TOP_NETLIST=$(
 	THREADS=$(CAPTURE_POWER_THREADS) TIMEOUT=$(CAPTURE_POWER_TIMEOUT) SEED=$(CAPTURE_POWER_SEED) \
 	FULL_LOAD_DIR=$(CAPTURE_POWER_FULL_LOAD_DIR) TIMER="$(PNR) $(PNR_FLAGS)"
 
-.PHONY: capture-power capture-power-fault capture-power-gate-fault
+.PHONY: capture-power capture-power-fault capture-power-gate-fault capture-power-tree-fault
 
 capture-power:
 	@$(capture_power_inputs) PATTERNS=$(CAPTURE_POWER_PATTERNS) ATSPEED_PATTERNS=$(CAPTURE_POWER_ATSPEED_PATTERNS) \
@@ -68,3 +68,27 @@ capture-power-gate-fault:
 	if [ $$status -eq 1 ] && grep -q '^PULSE FAIL' $(CAPTURE_POWER_DIR)/gate_fault.log; then \
 	  echo "capture power gate fault: PASS, the pulse check fails with gates taken as $(capture_power_other_gates)"; \
 	else echo "capture power gate fault: FAIL, exit $$status and no failed pulse with gates taken as $(capture_power_other_gates)"; exit 1; fi
+
+# A copy of the top's netlist in which the bond capture gates take their
+# clock from the sweep count's gate must fail the gate rule. The map is that
+# of the intact netlist, so a capture gate whose enable is high must pulse,
+# and it stays low while the sweep count's gate is closed. The flops below
+# follow their gates, so the flop check alone would not see it.
+CAPTURE_POWER_MOVED_GATES ?= u_feeder.g_bond*.u_capture_gate.u_cell
+CAPTURE_POWER_MOVED_UNDER ?= u_control.u_sweeps_gate.u_cell
+
+capture-power-tree-fault:
+	@test -s $(CAPTURE_POWER_DIR)/design/in/top.v \
+	  || { echo "capture power tree fault: FAIL, no run of make capture-power in $(CAPTURE_POWER_DIR)/design"; exit 1; }
+	@mkdir -p $(CAPTURE_POWER_DIR)/tree_fault
+	python3 tests/capture_power/move_gates.py --netlist $(CAPTURE_POWER_DIR)/design/in/top.v \
+	  --gates '$(CAPTURE_POWER_MOVED_GATES)' --under '$(CAPTURE_POWER_MOVED_UNDER)' --out $(CAPTURE_POWER_DIR)/tree_fault/top_moved.v
+	@$(capture_power_inputs) PATTERNS=4 ATSPEED_PATTERNS=0 GATES=$(CAPTURE_POWER_GATES) SKIP_POWER=1 \
+	  TOP_NETLIST=$(CAPTURE_POWER_DIR)/tree_fault/top_moved.v MAP_TOP_NETLIST=$(CAPTURE_POWER_DIR)/design/in/top.v \
+	  tests/capture_power/run.sh $(CAPTURE_POWER_DIR)/tree_fault > $(CAPTURE_POWER_DIR)/tree_fault.log 2>&1; status=$$?; \
+	cat $(CAPTURE_POWER_DIR)/tree_fault.log; \
+	if [ $$status -eq 1 ] && grep -q '^LOAD PASS' $(CAPTURE_POWER_DIR)/tree_fault.log \
+	  && grep -q '^PULSE FAIL 0 flop values wrong after the pulses, [1-9]' $(CAPTURE_POWER_DIR)/tree_fault.log \
+	  && grep -q 'u_capture_gate.u_cell) stayed low' $(CAPTURE_POWER_DIR)/tree_fault.log; then \
+	  echo "capture power tree fault: PASS, the gate rule fails on the moved gates and the flops follow them"; \
+	else echo "capture power tree fault: FAIL, exit $$status and no capture gate seen low against its enable"; exit 1; fi
