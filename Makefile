@@ -123,7 +123,8 @@ signoff:
 	  run_step idle-power-fault $(MAKE) idle-power-fault IDLE_POWER_VIEWS=routed; \
 	  run_step capture-power $(MAKE) capture-power; \
 	  run_step capture-power-fault $(MAKE) capture-power-fault; \
-	  run_step capture-power-gate-fault $(MAKE) capture-power-gate-fault ) & power_job=$$!; \
+	  run_step capture-power-gate-fault $(MAKE) capture-power-gate-fault; \
+	  run_step capture-power-tree-fault $(MAKE) capture-power-tree-fault ) & power_job=$$!; \
 	step mce_tile signoff run signoff/mce_tile.toml -j $(SIGNOFF_THREADS) --record; \
 	step mce_top signoff run signoff/mce_top.toml -j $(SIGNOFF_THREADS) --record; \
 	step eco $(MAKE) eco; \
@@ -149,7 +150,8 @@ signoff:
 	step clock-stop-gate-fault $(MAKE) clock-stop-gate-fault; \
 	step bench-revision-fault $(MAKE) bench-revision-fault; \
 	wait $$antenna_job $$power_job; \
-	for name in idle-power idle-power-fault capture-power capture-power-fault capture-power-gate-fault antenna antenna-fault; do \
+	for name in idle-power idle-power-fault capture-power capture-power-fault capture-power-gate-fault \
+	    capture-power-tree-fault antenna antenna-fault; do \
 	  [ -f $(SIGNOFF_DIR)/$$name.verdict ] || echo "FAIL  $$name  no verdict" > $(SIGNOFF_DIR)/$$name.verdict; \
 	  count $$name; done; \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_DIR)/steps.txt; test $$failed -eq 0
