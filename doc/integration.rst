@@ -968,9 +968,13 @@ A capture pulse on ``clk`` takes 0.798 nJ of standard-cell energy on average
 and 1.356 nJ at worst over 40 random loads, against 1.068 nJ for a full-load
 cycle, and a launch and capture pair 1.584 nJ on average and 2.129 nJ at
 worst, against 2.136 nJ for two full-load cycles (typical, ``make
-capture-power``, run 033). With release 1.5's open gates a capture pulse
-took 1.600 nJ. An at-speed pair draws no more than full load, so its static
-drop is at most the full-load figures under Power (scaled, not analyzed).
+capture-power``, runs 033 and 034). That check counts a gate as open in a
+pulse only where its output rose, and fails wherever this differs from what
+the gate's latched enable and the gate above it allow. At most 1,107 of the
+1,211 gates pulsed in one capture pulse (run 034). With release 1.5's open
+gates a capture pulse took 1.600 nJ. An at-speed pair draws no more than
+full load, so its static drop is at most the full-load figures under Power
+(scaled, not analyzed).
 No dynamic drop analysis was run for a capture or launch edge.
 
 The timing of the test modes at the block's pins is under Scan shift and
@@ -1047,6 +1051,12 @@ Scan test
 * The mask lists are structural bounds from the netlists. No simulation with
   unknown bank contents has checked them against the unloaded bits, and a
   register behind a gate that a pattern keeps closed is masked all the same.
+* No load of the capture check opened every clock gate, and 32 of the 1,211
+  gates never pulsed in its 50 random loads, among them gates that only a
+  register or configuration write opens (``u_control.u_sweeps_gate`` and
+  the tiles' ``u_thresholds.g_replica[r].g_count[c]`` gates). A check that
+  needs every gate opened in some load needs patterns made for it (run
+  034).
 * A capture pulse and a launch and capture pair have no dynamic drop
   analysis. Their energy is measured and their static drop is scaled from the
   full-load run (see Test).

@@ -758,9 +758,23 @@ What the patterns still do not observe:
 **Capture power.** ``make capture-power`` measures it on the routed
 netlists: it loads random states through all 20 chains, gives one pulse on
 ``clk`` (40 patterns) or a launch and capture pair 8.5 ns apart (10
-patterns), checks every flop after each pulse, and prices each pulse's window
-at typical with the routed parasitics, as the idle-power check prices its
-windows. The activity is zero-delay without glitches, so the figures are
+patterns), checks every gate and every flop after each pulse, and prices
+each pulse's window at typical with the routed parasitics, as the
+idle-power check prices its windows.
+
+A gate counts as open in a pulse only if its output rose in that pulse.
+Before the pulse the bench takes each gate's enable as the latch will hold
+it, and the gate must pulse exactly when that enable is high and the clock
+reaches it, which is when the gate above it pulsed or, for a gate with none
+above it, when it hangs on ``clk``. The bench fails on every gate that
+pulsed with its enable low or stayed low with it high, and names the first
+five. Each flop must then hold its D if every gate above it pulsed and its
+loaded value otherwise. ``make capture-power-tree-fault`` hangs the 24 bond
+capture gates below the sweep count's gate in a copy of the top's netlist
+and must fail on the gate rule alone, since the flops below follow their
+gates.
+
+The activity is zero-delay without glitches, so the figures are
 estimates. Standard cells only, with the banks apart (0.789 nJ a capture
 pulse on average in release 1.6):
 
@@ -770,7 +784,7 @@ pulse on average in release 1.6):
 
    * - energy a pulse, typical
      - release 1.5 netlists (run 031)
-     - release 1.6 (run 033)
+     - release 1.6 (runs 033 and 034)
      - full load
    * - capture pulse on ``clk``, mean / worst (nJ)
      - 1.600 / 1.637
@@ -787,14 +801,18 @@ pulse on average in release 1.6):
 
 With the gates open, a capture pulse cost 1.50 full-load cycles. With the
 gates following their enables it costs 0.75 on average and 1.27 at worst,
-since a loaded state that opens most gates clocks nearly every flop. The 40
-random loads opened at most 1,107 of the 1,211 gates, so a pattern that
-opens them all can cost somewhat more. An
-at-speed pair costs at most what two full-load cycles do (1.00 times at
-worst, 0.74 on average), so the static drop that the sign-off would see at
-its power is at most the full-load figures (0.056% in the tile and 0.286% at
-the top, scaled from the full-load runs, not analyzed). The 1.5 column is the
-same test run on release 1.5's routed netlists with the gates taken as open;
+since a loaded state that opens most gates clocks nearly every flop. At most
+1,107 of the 1,211 gates pulsed in one capture pulse and 1,038 in one pulse
+of an at-speed pair (run 034). A capture pulse opened 517 gates on average,
+where run 033 counted 572 with their enables high, because a closed gate
+stops the clock of the gates below it. No load opened every gate, and 32
+gates never pulsed in any of the 50 loads, so a pattern that opens them all
+can cost somewhat more. An at-speed pair costs at most what two full-load
+cycles do (1.00 times at worst, 0.74 on average), so the static drop that
+the sign-off would see at its power is at most the full-load figures (0.056%
+in the tile and 0.286% at the top, scaled from the full-load runs, not
+analyzed). The 1.5 column is the same test run on release 1.5's routed
+netlists with the gates taken as open;
 its pair is what an at-speed pattern would have cost there. No dynamic drop analysis
 was run for a capture or launch edge.
 
