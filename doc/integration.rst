@@ -1104,8 +1104,11 @@ A capture pulse on ``clk`` takes 0.798 nJ of standard-cell energy on average
 and 1.356 nJ at worst over 40 random loads, against 1.068 nJ for a full-load
 cycle, and a launch and capture pair 1.584 nJ on average and 2.129 nJ at
 worst, against 2.136 nJ for two full-load cycles (typical, ``make
-capture-power``, run 033). With release 1.5's open gates a capture pulse
-took 1.600 nJ.
+capture-power``, runs 033 and 034). That check counts a gate as open in a
+pulse only where its output rose, and fails wherever this differs from what
+the gate's latched enable and the gate above it allow. At most 1,107 of the
+1,211 gates pulsed in one capture pulse (run 034). With release 1.5's open
+gates a capture pulse took 1.600 nJ.
 
 An at-speed pair costs no more than two full-load cycles, but its pulses
 are 8.5 ns apart, so the static drop follows the costlier pulse alone. A
@@ -1116,11 +1119,11 @@ every gate open, as in release 1.5, the figures were 1.42 and 2.36. Scaled
 by these from the full-load drops under IR drop, a pulse would drop the
 supply by at most 0.070% in a tile and 0.49% at the top, and 0.079% and
 0.64% with every gate open, against 1.5% each. These are scaled figures,
-not analyzed, and they leave out the banks, whose energy in a pulse
-(0.79 nJ on average, up to 1.59 nJ, run 033) is higher than in a
-full-load cycle (0.23 nJ, priced by the same timer from the idle check's
-full-load window), because a loaded state can enable every port. No dynamic drop analysis was run for a capture or launch
-edge.
+not analyzed, and they leave out the banks, whose energy in a pulse (0.79 nJ
+on average, up to 1.59 nJ, run 033) is higher than in a full-load cycle
+(0.23 nJ, priced by the same timer from the idle check's full-load window),
+because a loaded state can enable every port. No dynamic drop analysis was
+run for a capture or launch edge.
 
 The timing of the test modes at the block's pins is under Scan shift and
 capture timing.
@@ -1190,6 +1193,12 @@ Scan test
 * The mask lists are traced from the netlists and bound every pattern, so a
   register behind a gate that a pattern keeps closed is masked all the same.
   About half of each list stays known in a single pattern (see Test).
+* No load of the capture power check opened every clock gate, and 32 of the
+  1,211 gates never pulsed in its 50 random loads, among them gates that
+  only a register or configuration write opens (``u_control.u_sweeps_gate``
+  and the tiles' ``u_thresholds.g_replica[r].g_count[c]`` gates), so a
+  pattern can cost somewhat more than its worst figure (run 034). The mask
+  check's 4,000 loads opened all but two (see Test).
 * A capture pulse and a launch and capture pair have no dynamic drop
   analysis. Their energy is measured and their static drop is scaled from the
   full-load run by each level's worst pulse, without the banks, whose
