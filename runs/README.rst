@@ -13,14 +13,16 @@ sign-off runs, which later runs are compared with. Runs 005 (own checks),
 to 028 (the three attempts at release 1.4's power, whose last layouts are
 those of run 029), 030 (the capture mode, timed on those layouts) and 032
 (the gates on ``scan_en`` and the at-speed mode, whose last layouts are
-those of run 033) have no row of their own.
-Runs 013, 014, 017, 018, 022, 025, 029, 031 and 033 are each one ``make signoff`` from
+those of run 033) and 034 (mask lists in four states, ECO lists, clock tree
+tables and GDS streams, on run 033's layouts) have no row of their own.
+Runs 013, 014, 017, 018, 022, 025, 029, 031, 033 and 035 are each one ``make signoff`` from
 a clean checkout. Release 1.0 rests on run 014, release 1.1 on run 018, in
 which the rehearsed ECO of run 016 was signed off too, release 1.2 on run
 022, in which the tile's ECO example was signed off as well, release 1.3 on
 run 025, whose layouts are those of run 022, release 1.4 on run 029, and
-release 1.5 on run 031, whose layouts are those of run 029, and release
-1.6 on run 033. The top's area counts the
+release 1.5 on run 031, whose layouts are those of run 029, release
+1.6 on run 033, and release 1.7 on run 035, whose layouts are those of run
+033. The top's area counts the
 spare cells from run 015 on. Each release's commit and what it changed are in
 the `release history <releases.rst>`_.
 
@@ -419,6 +421,16 @@ the `release history <releases.rst>`_.
      - 331,542
    * - `033 <033_make_signoff_release_1_6.rst>`_
      - ebbd2c1
+     - top
+     - make signoff, PASS
+     - +1.099
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 393,734
+   * - `035 <035_make_signoff_release_1_7.rst>`_
+     - fdc4384
      - top
      - make signoff, PASS
      - +1.099

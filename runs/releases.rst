@@ -90,6 +90,18 @@ run record gives the steps, their verdicts and the figures.
      - "Release 1.6"
      - ebbd2c1
      - run 033
+   * - 1.7
+     - the layouts and masks of 1.6 (REVISION 0x15), with GDS streamed
+       without time stamps; one mask list file a level, traced with the
+       flops off the chains as sources, checked by four-state patterns on the
+       routed netlists, and written again by ``make eco`` (design review S22,
+       S30, S31); the clock tree path tables held to the layout at every
+       corner and mode (S32); the static drop of a pulse bounded per level
+       (S33); the idle check's fault on the routed netlists and a stricter
+       gate rule in the capture energy check (runs 034, 035)
+     - "Release 1.7"
+     - fdc4384
+     - run 035
 
 Each release was built in full by the ``make signoff`` run in its row, in a
 clean checkout of the commit that it was built from and with the tools
