@@ -9,20 +9,21 @@ north edge and wires the host stream, register port, status, resets and scan
 to the same edge. What the ports do is in *Skowhegan-MCE interface*, and the
 floorplan and clocking are in *Skowhegan-MCE plan*.
 
-These notes cover release 1.6, which rests on run 033, a whole ``make
-signoff`` from a clean checkout. Release 1.6 keeps the ports, registers,
-function, outline and pins of release 1.5. Its clock gates take their test
-enable from ``scan_en`` instead of ``test_mode``, so in a capture cycle each
-gate follows its functional enable, and it adds a fourth mode, ``atspeed``,
-for launch and capture at the functional periods. The sign-off times it at
-every corner at both levels and in both ECOs, the flat timing covers it, and
-the hand-off carries its timing models, constraints and masks. The masks are
-new (REVISION 0x15).
+These notes cover release 1.7, which rests on run 035, a whole ``make
+signoff`` from a clean checkout. Release 1.7 keeps the layouts and masks of
+release 1.6 (REVISION 0x15), whose clock gates take their test enable from
+``scan_en``, so that in a capture cycle each gate follows its functional
+enable, and which added the mode ``atspeed`` for launch and capture at the
+functional periods. Release 1.7 changes what the hand-off gives: one file of
+registers to mask a level, checked by four-state patterns on the routed
+netlists and written again by an ECO, clock tree tables held to the layout,
+and GDS streamed without time stamps.
 
-Every measured figure in these notes comes from run 033 unless it names
-another run. The tables are
+Every measured figure in these notes comes from run 035 unless it names
+another run. Run 035's layouts are byte for byte those of run 033, so
+figures that name run 033 hold for this release as well. The tables are
 written from the run's reports by ``flow/reports/integration_figures.py``,
-and each names the run it comes from. Releases 1.1 to 1.6 keep release 1.0's
+and each names the run it comes from. Releases 1.1 to 1.7 keep release 1.0's
 outline and pins shape for shape, which the hand-off check compares on every
 release run (see Views). The first table follows the main figures from
 release to release.
@@ -75,6 +76,10 @@ What each release changed for the chip:
        change in a cycle without a pulse (see Test). The at-speed mode is
        signed off, and its timing models, constraints and masks are handed
        off. ``test_mode`` only bypasses the reset synchronizers. New masks.
+   * - 1.7
+     - Same masks as release 1.6. Each level's hand-off has a file of
+       registers to mask (``LEVEL.masks.txt``), which an ECO writes again,
+       and the GDS of both levels carry no time stamps.
 
 The ports, their budgets and the register map are those of release 1.3.
 
@@ -613,10 +618,11 @@ Spare inputs are tied low, outputs are open, and spare flops are held in reset
 with their clocks tied and are in no scan chain.
 
 CONFIG bits 23:16 read REVISION, the major release in the high nibble and the
-minor in the low one: 0x15 in release 1.6, 0x14 in releases 1.4 and 1.5,
-which share their masks, 0x12 in releases 1.2 and 1.3, which share theirs, 0x11 in release
-1.1, and 0 in release 1.0, which had no such field. The table of the release
-run above gives the value that the testbench read. Every bit is wired to one of its own pair of tie cells
+minor in the low one: 0x15 in releases 1.6 and 1.7, which share their masks,
+0x14 in releases 1.4 and 1.5, which share their masks, 0x12 in releases 1.2
+and 1.3, which share theirs, 0x11 in release 1.1, and 0 in release 1.0, which
+had no such field. The table of the release run above gives the value that the
+testbench read. Every bit is wired to one of its own pair of tie cells
 (``u_revision.u_high_N`` and ``u_revision.u_low_N``), placed side by side, so
 an ECO sets a new code by moving short wires.
 
@@ -1131,7 +1137,7 @@ capture timing.
 Known weaknesses
 ----------------
 
-The points below are known limits of release 1.6. None of them is a missed
+The points below are known limits of release 1.7. None of them is a missed
 target. Each names the runs that its figures come from.
 
 Timing and layout

@@ -250,8 +250,8 @@ Revision code
 
 CONFIG bits 23:16 carry the revision of the design (``REVISION`` in
 ``mce_pkg``): 0x14 in releases 1.4 and 1.5, which share their masks, and
-0x15 in release 1.6, whose clock gates take their test enable from
-``scan_en``. The interface document gives the field. Each
+0x15 in releases 1.6 and 1.7, which share their masks and whose clock gates
+take their test enable from ``scan_en``. The interface document gives the field. Each
 bit comes from ``mce_revision``, which holds a tie-high cell (sg13g2_tiehi,
 ``u_high_0`` to ``u_high_7``) and a tie-low cell (sg13g2_tielo, ``u_low_0``
 to ``u_low_7``) for every bit. The bit is joined to one cell of its pair and
