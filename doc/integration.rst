@@ -796,8 +796,8 @@ through.
 No pattern sets what a bank drives at the capture edge, so every register
 whose data input a bank output reaches captures an unknown value after a
 capture pulse on ``clk``. The hand-off lists those registers in
-``mce_top.capture.txt``, and the tester must mask them in the unload that
-follows. Each level's ``capture.txt`` also gives how late a change of
+``mce_top.masks.txt`` (see Masks and coverage), and the tester must mask them
+in the unload that follows. Each level's ``capture.txt`` also gives how late a change of
 ``scan_en`` at the block's pin reaches the pins it drives at slow, which the
 tester must allow between moving ``scan_en`` and the next clock edge.
 

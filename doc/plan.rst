@@ -548,7 +548,9 @@ bond capture slices and 128 spin capture registers) may hold whatever the
 bank drove, which no pattern sets. Whether they capture depends on their
 gates, so a pattern generator that simulates the gates can unmask those whose
 gate the pattern keeps closed, and a tester without that masks all 512.
-``make handoff`` lists them in ``mce_top.capture.txt``. The banks are clocked
+``make handoff`` lists them in ``mce_top.masks.txt``, the file of every
+mask list, which counts the flops off the chains as unknown sources as well,
+and ``make eco`` writes it again for the level it changes. The banks are clocked
 and enabled as the loaded state decides, so a capture may write them, and
 their contents belong to no pattern. A pulse on ``clk_reg`` clocks the 127
 registers of chain 19 only, and needs no mask.
@@ -653,7 +655,7 @@ haul registers behind them (384 bond haul slices and 128 spin haul
 registers) and the 64 bits of the host read data register
 (``u_feeder.hr_data``). No tile register needs a mask, because an unknown
 needs more than two edges to reach a tile's pin. ``make handoff`` lists them
-in ``mce_top.atspeed.txt``. A pattern on ``clk_reg`` reaches no bank and
+in ``mce_top.masks.txt`` and by group in ``mce_top.atspeed.txt``. A pattern on ``clk_reg`` reaches no bank and
 needs no mask. The same trace over the launch edge alone gives exactly the
 512 registers of the capture list, so no gate's enable is reached from a
 bank output and the capture masks need nothing more.
