@@ -8,7 +8,8 @@ one command. Beside the steps of release 1.6 it ran the new checks of run
 both ECO builds, the second GDS streams and their fault, the clock tree
 table fault of the views check, the idle check's fault on the routed
 netlists and the capture power check's tree fault. It took 86 min 44 s, and
-40 of 40 steps passed.
+40 of 40 steps passed. CI (``.ci/run`` with an empty HOME) ran on 46e49eb,
+which differs from fdc4384 in one run record: 15 passed, 17 min 13 s.
 
 ==============================  =======  =======
 step                            verdict  seconds
