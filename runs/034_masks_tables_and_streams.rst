@@ -65,7 +65,12 @@ patterns), as it must, and passes with its own lists. Both faults fail the
 check: one register left out (one unknown outside the lists) and the
 ``clk_reg`` list for the ``clk`` pattern (1,088). The first masks file of
 the tile had no ``clk_reg`` lines, which the check then required, so the
-check now asks for the lists of the level's own clocks.
+check now asks for the lists of the level's own clocks. The hand-off's own
+test of the file, in ``flow/handoff/readme.py``, fails on a copy of the
+tile's file without its at-speed pattern line (run by hand on run 035's
+views)::
+
+    hand-off mce_tile: mce_tile.masks.txt does not state its atspeed list on clk once, with as many registers as it lists
 
 The kit's bank models return known data once a capture has written a word.
 With them the mean capture pattern left 114.4 registers unknown against
