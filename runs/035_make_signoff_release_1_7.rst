@@ -9,7 +9,8 @@ both ECO builds, the second GDS streams and their fault, the clock tree
 table fault of the views check, the idle check's fault on the routed
 netlists and the capture power check's tree fault. It took 86 min 44 s, and
 40 of 40 steps passed. CI (``.ci/run`` with an empty HOME) ran on 46e49eb,
-which differs from fdc4384 in one run record: 15 passed, 17 min 13 s.
+which differs from fdc4384 in one run record: 15 passed, 17 min 13 s, and
+on the "Release 1.7" commit (70848fa): 15 passed, 14 min 36 s.
 
 ==============================  =======  =======
 step                            verdict  seconds
