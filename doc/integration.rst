@@ -1227,9 +1227,9 @@ Testbench and checks
   run 025.
 * The testbench accepts a register read's value from either cycle of the
   specified window, but a zero-delay simulation only ever shows the first.
-  XFER's single cycle in a transfer of no beats, BUSY's rise and
-  SWEEP_COUNT's steps are not timed by a read, because the specification
-  does not give the cycle in which a write takes effect (run 023).
+  It does not time by a read the two cycles of XFER in a transfer of no
+  beats, the rise of BUSY or the steps of SWEEP_COUNT, so the cycle in
+  which a write acts is given by the interface but not checked by a test.
 * The idle-power check has a fault test that holds every clock gate open,
   gives each gate's flops its enable through an added multiplexer and must
   see the check fail. On the routed netlists, as ``make signoff`` runs it,

@@ -141,6 +141,11 @@ changes at C4 or later is read with its old value. For example, with the
 ``clk`` edge at 44.25 ns is C0, and the value is that of the cycle from C2
 (61.25 ns) or from C3 (69.75 ns).
 
+A write acts in that same cycle. It is refused or taken on BUSY and XFER as
+a read in that cycle would see them, and the register holds the new value
+from the next edge. For example, a START whose cycle is the first with BUSY
+low is taken, and one a cycle earlier is refused with ERR_START.
+
 One access takes about six ``clk_reg`` cycles (120 ns) from the rise of
 ``reg_req`` to the rise of ``reg_ack``: the port registers, the request's
 two-flop synchronizer into ``clk``, the access itself, and the acknowledge's
@@ -163,7 +168,12 @@ writes. Fields not listed read 0, and so do the write-only registers.
    * - 0x000
      - CTRL
      - W, R
-     - bit 0 START, bit 1 STOP (write 1 to act). Reads give bit 1 = stop pending.
+     - bit 0 START, bit 1 STOP (write 1 to act). Reads give bit 1 = stop
+       pending. It reads 1 from the second cycle after a STOP that acts
+       while the run's updates are still being issued, also when START and
+       STOP come in one write, and 0 again from the cycle after the run's
+       last update is issued, which is 10 cycles before BUSY falls. A STOP
+       while stopped or during the final drain leaves it 0.
    * - 0x001
      - SWEEPS
      - RW
@@ -207,13 +217,15 @@ writes. Fields not listed read 0, and so do the write-only registers.
      - word j (0 to 60) of the generator state of tile t (0 to 3)
 
 REVISION gives the release of the design, with the major number in bits
-23:20 and the minor number in bits 19:16. This release reads 0x14
-(releases 1.4 and 1.5, which share their masks), releases 1.2 and 1.3, which
-share theirs, read 0x12, and release 1.1 reads 0x11. Release 1.0 has no such field and reads 0
+23:20 and the minor number in bits 19:16. Releases 1.6 and 1.7, which share
+their masks, read 0x15, releases 1.4 and 1.5 read 0x14, releases 1.2 and
+1.3, which share theirs, read 0x12, and release 1.1 reads 0x11. Release 1.0 has no such field and reads 0
 in bits 23:16, so software can tell the releases apart by that byte. Bits 31:24 of CONFIG read 0.
 
 STATUS bits BUSY and XFER follow the hardware. DONE is set at the ``clk``
-edge after the one at which BUSY falls, and cleared by START. A read whose
+edge after the one at which BUSY falls, and cleared by START. A START that
+acts in the cycle between those two edges wins, and DONE does not rise for
+the run that ended. A read whose
 value is taken in the cycle between those edges sees neither bit, so
 software that waits for the end of a run should poll DONE. ``stat_busy``,
 ``stat_done`` and ``stat_error`` show BUSY, DONE and the OR of the error
@@ -329,7 +341,10 @@ Resets
 Both resets are asserted asynchronously at the pins and are sampled by a
 two-flop synchronizer in their own domain, so each takes effect at the second
 or third rising edge of its clock after the fall and is released in the same
-way. Both clocks must run during a reset. Under ``test_mode`` the synchronizers
+way. Both clocks must run during a reset. Outside a reset, ``clk_reg`` may
+stop while no access is in progress, and ``clk`` while no run or transfer is
+active. A request made while ``clk`` is stopped completes once ``clk`` runs
+again. Under ``test_mode`` the synchronizers
 are bypassed and the pins reset the flops directly.
 
 .. list-table::
@@ -394,7 +409,10 @@ Collisions
    * - START while BUSY or XFER
      - ignored, ERR_START set
    * - STOP while BUSY
-     - the current sweep completes, then the engine stops and DONE is set
+     - the current sweep completes, then the engine stops and DONE is set.
+       The engine stops after sweep n + 1, where n is SWEEP_COUNT in the
+       cycle after the STOP acts, or at the end of a counted run if that
+       comes first.
    * - STOP while stopped
      - no effect
    * - START and STOP in one write while stopped
@@ -420,6 +438,6 @@ Collisions
    * - THRESHOLD or SEED write during a host transfer
      - performed, since the engine is stopped
    * - HOST_CMD with HOST_COUNT = 0
-     - XFER is high for one cycle and no beat moves
+     - XFER is high for two cycles and no beat moves
    * - START and STOP in one write while BUSY or XFER
      - START is refused with ERR_START; STOP acts if BUSY
