@@ -20,7 +20,8 @@ set_timing_derate -late -net_delay 1.05
 # Scan enable has fallen before the launch pulse, so every flop takes its
 # data and every clock gate follows its enable
 set_case_analysis 0 [get_ports scan_en]
-# Test mode stays high through the pattern, as in capture
+# Test mode stays high through the pattern, as in capture. The tile's pin
+# has no load.
 set_case_analysis 1 [get_ports test_mode]
 # The reset is held released from the first load to the last unload, so the
 # clear pins never switch

@@ -16,9 +16,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Scan enable is low in functional operation, so every flop takes its data
+# and every clock gate follows its enable
 set_case_analysis 0 [get_ports scan_en]
-# Test mode is low in functional operation, so the clock gates follow their
-# enables
+# Test mode is low in functional operation. The tile's pin has no load.
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads

@@ -16,13 +16,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Scan enable is high while the chains shift, so every flop takes its scan
-# input
+# input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# Test mode is high in shift, so every clock gate is open
+# Test mode is high in shift, as at the top. The tile's pin has no load.
 set_case_analysis 1 [get_ports test_mode]
 
-# The tester keeps the reset released while the chains shift. Under
-# test_mode it would reach the clear pins directly and empty the chains.
+# The tester keeps the reset released while the chains shift. The tile's
+# reset reaches its clear pins directly and would empty the chains.
 set_case_analysis 1 [get_ports rst_n]
 
 # Drivers and loads

@@ -18,10 +18,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Scan enable is low in the capture cycle, so every flop takes its data
+# Scan enable is low in the capture cycle, so every flop takes its data and
+# every clock gate follows its enable. A register behind a closed gate holds.
 set_case_analysis 0 [get_ports scan_en]
-# Test mode stays high, so every clock gate is open and every register
-# captures, and the reset synchronizers are bypassed
+# Test mode stays high, so the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds rst_n released through load, capture and unload, as in
 # shift, so the clear pins never switch

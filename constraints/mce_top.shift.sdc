@@ -17,10 +17,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Scan enable is high while the chains shift, so every flop takes its scan
-# input
+# input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# Test mode is high in shift, so every clock gate is open and the reset
-# synchronizers are bypassed
+# Test mode is high in shift, so the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]
 # The tester keeps rst_n released while the chains shift. Under test_mode
 # it would reach the clear pins directly and empty the chains.
