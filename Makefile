@@ -145,6 +145,7 @@ signoff:
 	step gds-repeat $(MAKE) gds-repeat; \
 	step gds-repeat-fault $(MAKE) gds-repeat-fault; \
 	step flat-timing $(MAKE) flat-timing; \
+	step flat-timing-clear-fault $(MAKE) flat-timing-clear-fault; \
 	step scan-enable $(MAKE) scan-enable; \
 	step scan-enable-fault $(MAKE) scan-enable-fault; \
 	step handoff-check $(MAKE) handoff-check HANDOFF_ECO_DIRS='build/eco $(SIGNOFF_ECO_TILE_DIR)'; \

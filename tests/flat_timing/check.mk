@@ -41,7 +41,7 @@ flat_inputs = STAGE=$(FLAT_TIMING_STAGE) CLOCK_TREES=$(FLAT_TIMING_CLOCK_TREES) 
 	TOP_SPEF_SLOW=$(FLAT_TIMING_TOP_SPEF_SLOW) TOP_SPEF_FAST=$(FLAT_TIMING_TOP_SPEF_FAST) \
 	TIMER="$(PNR) $(PNR_FLAGS)" THREADS=$(FLAT_TIMING_THREADS)
 
-.PHONY: flat-timing flat-timing-fault
+.PHONY: flat-timing flat-timing-fault flat-timing-clear-fault
 
 flat-timing: $(FLAT_TIMING_TILE_NETLIST) $(FLAT_TIMING_TOP_NETLIST)
 	@$(flat_inputs) SDC_FUNC=constraints/mce_top.func.sdc SDC_SHIFT=constraints/mce_top.shift.sdc \
@@ -65,6 +65,28 @@ flat-timing-fault: $(FLAT_TIMING_TILE_NETLIST) $(FLAT_TIMING_TOP_NETLIST)
 	  && grep -q '^atspeed  *slow  *-' $(FLAT_TIMING_DIR)/fault/result.txt; then \
 	  echo "flat timing fault: PASS, setup fails in func and atspeed at slow with clk at $(FLAT_TIMING_FAULT_PERIOD) ns"; \
 	else echo "flat timing fault: FAIL, no setup failure in both func and atspeed with clk at $(FLAT_TIMING_FAULT_PERIOD) ns (exit $$status)"; exit 1; fi
+
+# The functional constraints with one flop's clear arc a period long, in
+# tile 0's configuration valid bit, which enables the tile's root gate and
+# its generator's gates. The paths through that clear pin must fail in
+# functional mode at the slow corner, and the ordinary timing must not.
+flat-timing-clear-fault: $(FLAT_TIMING_TILE_NETLIST) $(FLAT_TIMING_TOP_NETLIST)
+	@mkdir -p $(FLAT_TIMING_DIR)/clear_fault
+	@{ cat constraints/mce_top.func.sdc; \
+	  echo 'set late_clear [get_cells {u_tile0/config_valid*}]'; \
+	  echo 'if {[llength $$late_clear] != 1} { error "clear fault: [llength $$late_clear] flops match" }'; \
+	  echo 'set_assigned_delay -cell -from [get_pins -of_objects $$late_clear -filter "name == RESET_B"]' \
+	    '-to [get_pins -of_objects $$late_clear -filter "name == Q"] 8.5'; \
+	} > $(FLAT_TIMING_DIR)/clear_fault/mce_top.func.sdc
+	@$(flat_inputs) SDC_FUNC=$(FLAT_TIMING_DIR)/clear_fault/mce_top.func.sdc SDC_SHIFT=constraints/mce_top.shift.sdc \
+	  SDC_CAPTURE=constraints/mce_top.capture.sdc SDC_ATSPEED=constraints/mce_top.atspeed.sdc \
+	  tests/flat_timing/run.sh $(FLAT_TIMING_DIR)/clear_fault/run | tee $(FLAT_TIMING_DIR)/clear_fault/result.txt; \
+	status=$${PIPESTATUS[0]}; result=$(FLAT_TIMING_DIR)/clear_fault/result.txt; \
+	if [ $$status -eq 1 ] && grep -q '^flat timing: FAIL, a path through a clear pin misses' $$result \
+	  && awk '$$1 == "func" && $$2 == "slow" && NF == 5 && $$3 < 0 { found = 1 } END { exit !found }' $$result \
+	  && awk '$$1 == "func" && $$2 == "slow" && NF == 4 && $$3 >= 0 { found = 1 } END { exit !found }' $$result; then \
+	  echo "flat timing clear fault: PASS, the late clear fails the clear paths in func at slow, and ordinary setup passes"; \
+	else echo "flat timing clear fault: FAIL, the late clear was not found by the clear paths alone (exit $$status)"; exit 1; fi
 
 # Netlist and wires of each placed level. The open timer estimates them from
 # the DEF, since the router's own estimate leaves the nets of its repair

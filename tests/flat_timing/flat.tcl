@@ -99,3 +99,85 @@ close $ports_report
 with_output_to_variable setup {report_worst_slack -max -digits 3}
 with_output_to_variable hold {report_worst_slack -min -digits 3}
 puts "RESULT setup [lindex $setup end] hold [lindex $hold end] unannotated $unannotated"
+
+# Resets through the clear pins. The compute reset falls just after an edge,
+# and the flops that it clears change their outputs before the next one. The
+# timer leaves the arcs from a clear pin to the flop's output off, so the
+# paths on from there to a clock gate's enable or a bank pin are timed here
+# with them on, from each reset synchronizer and from both reset ports.
+set synchronizers {u_rst_sync u_regport.u_reg_rst u_regport.u_core_rst_in_reg u_regport.u_reg_rst_in_core}
+set sources {}
+foreach name $synchronizers {
+  set flop [get_cells -quiet "$name.second*"]
+  if {[llength $flop] != 1} {
+    error "clear paths: [llength $flop] output flops found for $name"
+  }
+  lappend sources [get_full_name $flop] $flop
+}
+lappend sources rst_n [get_ports rst_n] rst_reg_n [get_ports rst_reg_n]
+
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set banks [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set enables [get_pins -of_objects $gates -filter "name == GATE"]
+set bank_pins {}
+foreach pin [get_pins -of_objects $banks -filter "direction == input"] {
+  if {![string match *_CLK [get_name $pin]]} {
+    lappend bank_pins $pin
+  }
+}
+set clears [get_pins -hierarchical -filter "name == RESET_B"]
+if {[llength $enables] == 0 || [llength $banks] != 14 || [llength $clears] == 0} {
+  error "clear paths: [llength $enables] gate enables, [llength $banks] banks, [llength $clears] clear pins"
+}
+set endpoints [concat $enables $bank_pins]
+
+set sta_preset_clear_arcs_enabled 1
+set clear_report [open $::env(REPORT).clear w]
+puts $clear_report "clear paths from each source through [llength $clears] clear pins to\
+  [llength $enables] gate enables and [llength $bank_pins] bank inputs"
+puts $clear_report [format "%-40s %9s %9s %9s %9s" source endpoints setup_ns failing hold_ns]
+set worst_setup "-"
+set worst_hold "-"
+set reached 0
+foreach {name source} $sources {
+  set worst [dict create max "-" min "-"]
+  set failing 0
+  set count 0
+  foreach side {max min} {
+    set paths [find_timing_paths -from $source -through $clears -to $endpoints -path_delay $side \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {$side eq "max"} {
+      set count [llength $paths]
+    }
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {[dict get $worst $side] eq "-" || $slack < [dict get $worst $side]} {
+        dict set worst $side $slack
+      }
+      if {$slack < 0} {
+        incr failing
+      }
+    }
+  }
+  foreach side {max min} {
+    if {[dict get $worst $side] ne "-"} {
+      dict set worst $side [format %.3f [dict get $worst $side]]
+    }
+  }
+  puts $clear_report [format "%-40s %9d %9s %9d %9s" $name $count [dict get $worst max] $failing [dict get $worst min]]
+  incr reached $count
+  if {[dict get $worst max] ne "-" && ($worst_setup eq "-" || [dict get $worst max] < $worst_setup)} {
+    set worst_setup [dict get $worst max]
+  }
+  if {[dict get $worst min] ne "-" && ($worst_hold eq "-" || [dict get $worst min] < $worst_hold)} {
+    set worst_hold [dict get $worst min]
+  }
+}
+puts $clear_report ""
+close $clear_report
+set source_cells [lmap {name source} $sources {set source}]
+report_checks -from $source_cells -through $clears -to $endpoints -path_delay max \
+  -group_path_count 3 -digits 3 >> $::env(REPORT).clear
+report_checks -from $source_cells -through $clears -to $endpoints -path_delay min \
+  -group_path_count 3 -digits 3 >> $::env(REPORT).clear
+puts "CLEAR setup $worst_setup hold $worst_hold endpoints $reached"

@@ -19,6 +19,8 @@ printf '%-7s %-6s %10s %10s\n' mode corner setup_ns hold_ns
 worst_setup=
 worst_hold=
 failed=0
+clear_lines=
+clear_failed=0
 modes="func shift capture atspeed"
 for mode in $modes; do
   case $mode in
@@ -55,6 +57,23 @@ for mode in $modes; do
       exit 2
     fi
     printf '%-7s %-6s %10s %10s\n' $mode $corner "$setup" "$hold"
+
+    # Paths through the clear pins: none where the mode holds the resets
+    # released, at least one from the compute reset in functional mode
+    read -r _ _ clear_setup _ clear_hold _ clear_count <<< "$(grep '^CLEAR ' "$log")"
+    if [[ ! $clear_count =~ ^[0-9]+$ ]] || [[ ! $clear_setup =~ ^(-|-?[0-9.]+)$ ]] || [[ ! $clear_hold =~ ^(-|-?[0-9.]+)$ ]] \
+       || [ ! -s "$folder/${mode}_$corner.rpt.clear" ]; then
+      echo "flat timing: FAIL, no clear path result for $mode at $corner (see $log)"
+      exit 2
+    fi
+    if [ $mode = func ] && [ "$clear_count" -eq 0 ]; then
+      echo "flat timing: FAIL, no path from the compute reset through a clear pin in $mode at $corner (see $log)"
+      exit 2
+    fi
+    clear_lines+=$(printf '%-7s %-6s %10s %10s %9s' $mode $corner "$clear_setup" "$clear_hold" "$clear_count")$'\n'
+    for slack in $clear_setup $clear_hold; do
+      [ "$slack" != - ] && awk "BEGIN { exit !($slack < 0) }" && clear_failed=1
+    done
     if [ -z "$worst_setup" ] || awk "BEGIN { exit !($setup < $worst_setup) }"; then
       worst_setup=$setup; setup_at="$mode $corner"
     fi
@@ -78,7 +97,18 @@ for group in $(awk '{print $1}' "$folder/func_slow.rpt.ports"); do
 done
 echo
 
+# Resets through the clear pins to the clock gates' enables and the bank
+# pins, worst of every synchronizer and reset port
+echo "through the clear pins to gate enables and bank pins ('-': the mode holds the resets released)"
+printf '%-7s %-6s %10s %10s %9s\n' mode corner setup_ns hold_ns endpoints
+printf '%s' "$clear_lines"
+echo
+
 figures="worst setup $worst_setup ns ($setup_at), worst hold $worst_hold ns ($hold_at), $STAGE, $((SECONDS - start)) s"
+if [ $clear_failed -ne 0 ]; then
+  echo "flat timing: FAIL, a path through a clear pin misses, $figures"
+  exit 1
+fi
 if [ $failed -eq 0 ]; then
   echo "flat timing: PASS, $figures"
 else
