@@ -50,12 +50,17 @@ set_output_delay {*}$outside -min 0.0 $results
 # Configuration writes come from the control in the north strip and run
 # from the sequencer, so they cross most of the die. They get 5.5 ns
 # outside, which leaves 2.74 ns for the configuration registers and for the
-# root gate enable, whose clock pin is reached ahead of the registers. The
-# compute reset comes from the top's synchronizer and its buffer tree over
-# the same distance and gets the same budget.
-set configuration [get_ports {cfg_wake cfg_valid cfg_addr* cfg_data* run rst_n}]
+# root gate enable, whose clock pin is reached ahead of the registers.
+set configuration [get_ports {cfg_wake cfg_valid cfg_addr* cfg_data* run}]
 set_input_delay {*}$outside -max 5.5 $configuration
 set_input_delay {*}$outside -min 0.0 $configuration
+
+# The compute reset comes from the top's synchronizer and its buffer tree.
+# The flops that it clears enable the generator's clock gates, so the tile
+# needs the cleared enables settled before the next edge. The top gets 3.0 ns
+# and the tile 5.24 ns, of which the gates' enable tree takes most.
+set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan chains, idle in this mode
 set scan_budget [expr {$period / 4}]

@@ -2,7 +2,7 @@
 
 TILE_SHIFT_SDC ?= constraints/mce_tile.shift.sdc
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-tile_scenes := flow/common/setup.tcl flow/common/kit_views.tcl flow/common/tile_scenes.tcl $(wildcard tools/hooks/*.tcl)
+tile_scenes := flow/common/clear_paths.tcl flow/common/setup.tcl flow/common/kit_views.tcl flow/common/tile_scenes.tcl $(wildcard tools/hooks/*.tcl)
 
 # $(call tile_stage,SCRIPT) runs flow/mce_tile/SCRIPT.tcl with both modes' constraints
 define tile_stage

@@ -27,7 +27,7 @@ top-final: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds
 top-backend: top-gds top-picture
 
-top_common := flow/common/setup.tcl flow/common/kit_views.tcl flow/common/top_corners.tcl flow/common/top_reports.tcl $(wildcard tools/hooks/*.tcl)
+top_common := flow/common/clear_paths.tcl flow/common/setup.tcl flow/common/kit_views.tcl flow/common/top_corners.tcl flow/common/top_reports.tcl $(wildcard tools/hooks/*.tcl)
 
 $(eval $(call stamp_rule,mce_top-7_cts,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) flow/mce_top/cts.tcl $(top_common)))
 $(TOP_DIR)/7_cts.odb : $(TOP_DIR)/5_dplace.odb $(TILE_VIEWS) $(STAMP_DIR)/mce_top-7_cts.sha

@@ -1,6 +1,7 @@
 # Tile stages from the clock tree on: both modes at the slow and fast corners
 
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/clear_paths.tcl
 
 set library_folder $kit/sg13g2_stdcell/lib
 set corner_libraries [dict create \

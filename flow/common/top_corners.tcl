@@ -1,6 +1,8 @@
 # Timing scenes of mce_top from the clock tree on: both modes at the slow and
 # the fast corner, each with its own libraries
 
+source $::env(FLOW_DIR)/common/clear_paths.tcl
+
 set cell_libs [dict create \
   slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]

@@ -400,6 +400,11 @@ switch $step {
     # Routed level, the top with the tiles as their views
     source $::env(FLOW_DIR)/handoff/read_level.tcl
     read_port_constraints $::env(CONSTRAINTS)/$level.$mode.sdc
+
+    # The tile's views are written with the arcs from the clear pins on
+    if {$level eq "mce_tile"} {
+      set ::sta_preset_clear_arcs_enabled 1
+    }
     write_port_checks $check_dir/${prefix}_routed_$role.tsv
   }
 

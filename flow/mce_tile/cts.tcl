@@ -21,6 +21,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
+
+# The run pin's buffer keeps its size. It drives the root gate's enable, and
+# an ECO that changes that enable hangs a spare cell on its net, which a
+# metal-only change cannot resize.
+set run_loads [get_pins -of_objects [get_nets -of_objects [get_ports run]] -filter "direction == input"]
+set_dont_touch [get_cells -of_objects $run_loads]
+puts "run pin buffer kept: [get_full_name [get_cells -of_objects $run_loads]]"
+
 detailed_placement
 estimate_parasitics -placement
 report_scenes placed
@@ -35,9 +43,12 @@ clock_tree_synthesis -sink_clustering_size 8 -max_slew 0.14 -max_skew 0.15 -appl
 set_propagated_clock [all_clocks]
 report_clock_skew -digits 3
 
-# The port budgets count from the mean arrival of the built tree.
+# The port budgets count from the mean arrival of the built tree. The
+# paths through the clear pins count from here on, not while the tree is
+# built, because the tree builder would spend skew on them.
 set ::clock_tree_built 1
 read_constraints
+time_clear_paths func
 estimate_parasitics -placement
 report_scenes tree
 

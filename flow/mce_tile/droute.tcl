@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/tile_scenes.tcl
 set ::clock_tree_built 1
 load_scenes 7_groute
+time_clear_paths func
 
 # Plain fillers only: the kit's decap cells break Metal1 spacing (M1.b) next
 # to some cells. They go in before the route, which then sees them.

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/tile_scenes.tcl
 set ::clock_tree_built 1
 load_scenes 8_droute
+time_clear_paths func
 
 # checks of the routed layout
 check_placement -verbose

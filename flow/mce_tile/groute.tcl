@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/tile_scenes.tcl
 set ::clock_tree_built 1
 load_scenes 6_cts
+time_clear_paths func
 
 # The top reads this tile by its abstract, which carries no antenna values,
 # so the top's wires into our inputs escape its antenna check. Each input

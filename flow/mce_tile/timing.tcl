@@ -16,4 +16,9 @@ report_design_area >> $timing
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
+# With the arcs from the clear pins on, the view's reset pin carries the
+# paths through the flops that it clears, and the top's reset tree is built
+# for them. A view takes no exception, so the paths from the reset pin
+# through a cleared flop to an output count as well.
+set sta_preset_clear_arcs_enabled 1
 write_timing_model -library_name mce_tile_placed_slow $flow_results/mce_tile_placed_slow.lib

@@ -28,5 +28,11 @@ set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal4 Metal5}
 estimate_parasitics -placement
 
+# With the arcs from the clear pins on, the view's reset pin carries the
+# paths through the flops that it clears, and the top's reset tree is built
+# for them. A view takes no exception, so the paths from the reset pin
+# through a cleared flop to an output count as well.
+set sta_preset_clear_arcs_enabled 1
+
 set role [lindex [split $corner _] 0]
 write_timing_model -library_name mce_tile_placed_$role $::env(RESULTS)/mce_tile_placed_$role.lib

@@ -28,6 +28,12 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 read_spef $tile_folder/final_$role.spef
 
+# With the arcs from the clear pins on, the view's reset pin carries the
+# paths through the flops that it clears, and the top's reset tree is built
+# for them. A view takes no exception, so the paths from the reset pin
+# through a cleared flop to an output count as well.
+set sta_preset_clear_arcs_enabled 1
+
 write_timing_model -library_name mce_tile_$role $tile_folder/mce_tile_$role.lib
 
 # Clock slew, in ns: the register clock pins, which the sign-off holds to its

@@ -28,6 +28,7 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 flat_reference_margin
+time_clear_paths func
 estimate_parasitics -placement
 report_scenes tree
 

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/top_corners.tcl
 set ::clock_tree_built 1
 load_scenes 8_global_route
+time_clear_paths func
 flat_reference_margin
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source $::env(FLOW_DIR)/mce_top/routing.tcl

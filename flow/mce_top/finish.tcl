@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/top_corners.tcl
 source $::env(FLOW_DIR)/common/top_reports.tcl
 set ::clock_tree_built 1
 load_scenes 9_detail_route
+time_clear_paths func
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Plain fill cells only: the kit's decap cells break M1.b

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/top_corners.tcl
 source $::env(FLOW_DIR)/common/top_reports.tcl
 set ::clock_tree_built 1
 load_scenes 7_cts
+time_clear_paths func
 flat_reference_margin
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_*_16}
