@@ -64,8 +64,9 @@ eq-tile-placed: $(PNR_DIR)/mce_tile/4_gplace.odb
 # to GDS and hand-off views with the equivalence check of its placed netlist,
 # the top's placement and global route, the floorplan, scan shift,
 # four-state and TopMetal2 checks, the register port's proofs, the tiles'
-# clock stop in idle, and the early sign-off runs of both levels on their
-# placed layouts. Ends with one line of counts.
+# clock stop in idle, the control and datapath unit tests, and the early
+# sign-off runs of both levels on their placed layouts. Ends with one line
+# of counts.
 CI_DIR := build/ci
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -85,6 +86,8 @@ ci:
 	step topmetal2-spacing $(MAKE) tm2_spacing; \
 	step regport-mutants $(MAKE) regport-mutants; \
 	step clock-stop $(MAKE) clock-stop; \
+	step control-unit env CONTROL_TEST_DIR=$(CI_DIR)/control sh tests/control/run.sh; \
+	step datapath-unit sh tests/datapath/run.sh; \
 	step tile-early signoff run signoff/mce_tile.toml --early $(PNR_DIR)/mce_tile/4_gplace.def --out $(CI_DIR)/tile_early; \
 	step top-early signoff run signoff/mce_top.toml --early $(PNR_DIR)/mce_top/4_gplace.def --out $(CI_DIR)/top_early; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,8 +1,8 @@
-Rehearsal ECO of mce_top: CONFIG reports revision 8'h16, and stat_done is a
+Rehearsal ECO of mce_top: CONFIG reports revision 8'h19, and stat_done is a
 one-cycle pulse in the cycle after STATUS.DONE rises. The bench's part checks
 the pulse in every run and leaves stat_done out of the match of each STATUS
 read with the status outputs, and design.json gives every run
-+expected_revision=16.
++expected_revision=19.
 Apply with patch -p1 from the project root.
 
 --- a/rtl/mce_pkg.sv
@@ -11,8 +11,8 @@ Apply with patch -p1 from the project root.
    localparam logic [9:0] REG_SEED = 10'h100;
  
    // CONFIG revision, major release in the high nibble and minor in the low
--  localparam logic [7:0] REVISION = 8'h15;
-+  localparam logic [7:0] REVISION = 8'h16;
+-  localparam logic [7:0] REVISION = 8'h18;
++  localparam logic [7:0] REVISION = 8'h19;
  
  endpackage
 --- a/rtl/mce_control.sv
@@ -93,30 +93,30 @@ Apply with patch -p1 from the project root.
      "seconds": 12,
      "timescale": "1ns/1ps",
      "plusargs": [
--      "+test=workload +seed=1 +expected_revision=15",
--      "+test=idle +seed=2 +expected_revision=15",
--      "+test=reset_core +seed=3 +expected_revision=15",
--      "+test=reset_reg +seed=4 +expected_revision=15",
--      "+test=reset_both +seed=5 +expected_revision=15",
--      "+test=cfg_busy +seed=6 +expected_revision=15",
--      "+test=collide +seed=7 +expected_revision=15",
--      "+test=backpressure +seed=8 +expected_revision=15",
--      "+test=sweeps +seed=9 +expected_revision=15",
--      "+test=reset_transfer +seed=11 +expected_revision=15",
--      "+test=reset_both +seed=15 +expected_revision=15",
--      "+test=thresholds +seed=10 +expected_revision=15"
-+      "+test=workload +seed=1 +expected_revision=16",
-+      "+test=idle +seed=2 +expected_revision=16",
-+      "+test=reset_core +seed=3 +expected_revision=16",
-+      "+test=reset_reg +seed=4 +expected_revision=16",
-+      "+test=reset_both +seed=5 +expected_revision=16",
-+      "+test=cfg_busy +seed=6 +expected_revision=16",
-+      "+test=collide +seed=7 +expected_revision=16",
-+      "+test=backpressure +seed=8 +expected_revision=16",
-+      "+test=sweeps +seed=9 +expected_revision=16",
-+      "+test=reset_transfer +seed=11 +expected_revision=16",
-+      "+test=reset_both +seed=15 +expected_revision=16",
-+      "+test=thresholds +seed=10 +expected_revision=16"
+-      "+test=workload +seed=1 +expected_revision=18",
+-      "+test=idle +seed=2 +expected_revision=18",
+-      "+test=reset_core +seed=3 +expected_revision=18",
+-      "+test=reset_reg +seed=4 +expected_revision=18",
+-      "+test=reset_both +seed=5 +expected_revision=18",
+-      "+test=cfg_busy +seed=6 +expected_revision=18",
+-      "+test=collide +seed=7 +expected_revision=18",
+-      "+test=backpressure +seed=8 +expected_revision=18",
+-      "+test=sweeps +seed=9 +expected_revision=18",
+-      "+test=reset_transfer +seed=11 +expected_revision=18",
+-      "+test=reset_both +seed=15 +expected_revision=18",
+-      "+test=thresholds +seed=10 +expected_revision=18"
++      "+test=workload +seed=1 +expected_revision=19",
++      "+test=idle +seed=2 +expected_revision=19",
++      "+test=reset_core +seed=3 +expected_revision=19",
++      "+test=reset_reg +seed=4 +expected_revision=19",
++      "+test=reset_both +seed=5 +expected_revision=19",
++      "+test=cfg_busy +seed=6 +expected_revision=19",
++      "+test=collide +seed=7 +expected_revision=19",
++      "+test=backpressure +seed=8 +expected_revision=19",
++      "+test=sweeps +seed=9 +expected_revision=19",
++      "+test=reset_transfer +seed=11 +expected_revision=19",
++      "+test=reset_both +seed=15 +expected_revision=19",
++      "+test=thresholds +seed=10 +expected_revision=19"
      ]
    },
    "spec": "doc/plan.rst",

@@ -37,6 +37,6 @@ package mce_pkg;
   localparam logic [9:0] REG_SEED = 10'h100;
 
   // CONFIG revision, major release in the high nibble and minor in the low
-  localparam logic [7:0] REVISION = 8'h15;
+  localparam logic [7:0] REVISION = 8'h18;
 
 endpackage

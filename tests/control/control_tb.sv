@@ -7,8 +7,8 @@ module control_tb;
 
   localparam int SWEEP_CYCLES = 200;
 
-  // revision 1.2 in bits 23:16, written out so that a wrong package value fails
-  localparam logic [31:0] CONFIG_WORD = {8'd0, 8'h14, 8'(TILES), 8'(LANES)};
+  // revision 1.8 in bits 23:16, written out so that a wrong package value fails
+  localparam logic [31:0] CONFIG_WORD = {8'd0, 8'h18, 8'(TILES), 8'(LANES)};
 
   // clocks, with the register clock started at a chosen phase
   logic clk = 1'b0;
@@ -31,6 +31,7 @@ module control_tb;
   logic        rst_n = 1'b1;
   logic        rst_reg_n = 1'b1;
   logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic        rst_core_n;
   logic        reg_req = 1'b0;
   logic        reg_we = 1'b0;
@@ -131,7 +132,7 @@ module control_tb;
   mce_control u_control (
     .clk              (clk),
     .rst_n            (rst_core_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .acc_valid        (acc_valid),
     .acc_we           (acc_we),
     .acc_addr         (acc_addr),
@@ -162,7 +163,7 @@ module control_tb;
   mce_host u_host (
     .clk            (clk),
     .rst_n          (rst_core_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .host_in_valid  (host_in_valid),
     .host_in_data   (host_in_data),
     .host_in_ready  (host_in_ready),

@@ -4,7 +4,7 @@ module mce_control
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        acc_valid,
   input  logic        acc_we,

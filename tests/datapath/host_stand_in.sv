@@ -4,7 +4,7 @@ module mce_host
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        host_in_valid,
   input  logic [63:0] host_in_data,
