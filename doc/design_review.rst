@@ -452,6 +452,37 @@ carries and the test or run that covers it. Bench runs are named by their
      - minor
      - Both levels stream without time stamps.
      - ``make gds-repeat`` and its fault (run 035)
+   * - S35
+     - The compute reset's path through the flops that it clears was never
+       timed past their clear pins, though the interface promises that no
+       gate sees its enable change near an edge. On release 1.7's layouts
+       982 of the 1,261 gate enables and bank pins that it reaches so missed
+       the next edge at slow, by up to 4.556 ns (a 17-buffer reset chain at
+       the top, then the tile's generator enables).
+     - serious
+     - The flow times these paths from the clock tree on, the tile's reset
+       budget is 3.0 ns, the tile's views carry the paths at the reset pin,
+       and both levels are laid out again (release 1.8).
+     - ``make flat-timing``, every mode at slow and fast, and
+       ``flat-timing-clear-fault`` (runs 036 and 037)
+   * - S36
+     - The capture and shift constraints said that ``test_mode`` opens every
+       clock gate, and the functional ones that a low ``test_mode`` lets the
+       gates follow their enables. Since release 1.6 ``scan_en`` does both,
+       and the hand-off passes these files on as they are.
+     - minor
+     - The comments of all eight constraint files now give the gates to
+       ``scan_en`` and the reset bypass to ``test_mode``. The case analysis
+       was right and is unchanged.
+     - the eight files read against the RTL's gate and synchronizer
+       connections (run 036)
+   * - S37
+     - The control and datapath unit tests had not built since release 1.6,
+       because nothing ran them.
+     - minor
+     - Their connections follow the units' ports again, and ``make ci`` runs
+       both.
+     - ``make ci``, steps ``control-unit`` and ``datapath-unit`` (run 037)
 
 Three pieces of logic of the top, and one of the tile, survive every bench
 run as mutants, so no port shows them in those runs. Each is a finding of its

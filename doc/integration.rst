@@ -318,6 +318,18 @@ In shift and capture both resets must be held high, because under
 ``test_mode`` the synchronizers are bypassed and the pins reach the flops'
 clear pins directly.
 
+The compute reset's synchronizer output falls just after an edge, and the
+flops that it clears change their outputs within that cycle. The paths from
+there to every clock gate's enable and bank pin are timed, so that no gate
+sees its enable change at the next edge. The sign-off's timer leaves the
+arcs from a clear pin to the flop's output off, so ``make flat-timing`` turns
+them on and times these paths from all four synchronizers in every mode at
+slow and fast (the third table under Port timing). In the test modes the
+resets are held and no such path exists. The flow repairs the same paths at
+both levels, and the tile's timing views carry them at ``rst_n``, whose
+budget is 3.0 ns. Nothing of this reaches the chip, since ``rst_n`` only
+feeds the synchronizer inside the block.
+
 Port timing
 -----------
 
@@ -395,8 +407,9 @@ plain constraints over every register. Because the clock reaches the tiles'
 registers before the top's, the reference moves earlier and the inputs on
 ``clk`` lose hold. The top was closed with 0.15 ns of extra hold margin at the
 registers behind those inputs to cover this. ``make flat-timing`` times the
-routed levels flat in every mode at slow and fast, and the second table gives
-the worst slack of each port group.
+routed levels flat in every mode at slow and fast, the second table gives
+the worst slack of each port group, and the third the compute reset's paths
+through the flops that it clears (see Resets).
 
 .. include:: integration_figures.rst
    :start-after: .. begin flat

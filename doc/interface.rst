@@ -217,9 +217,9 @@ writes. Fields not listed read 0, and so do the write-only registers.
      - word j (0 to 60) of the generator state of tile t (0 to 3)
 
 REVISION gives the release of the design, with the major number in bits
-23:20 and the minor number in bits 19:16. Releases 1.6 and 1.7, which share
-their masks, read 0x15, releases 1.4 and 1.5 read 0x14, releases 1.2 and
-1.3, which share theirs, read 0x12, and release 1.1 reads 0x11. Release 1.0 has no such field and reads 0
+23:20 and the minor number in bits 19:16. Release 1.8 reads 0x18.
+Releases 1.6 and 1.7, which share their masks, read 0x15, releases 1.4 and
+1.5 read 0x14, releases 1.2 and 1.3, which share theirs, read 0x12, and release 1.1 reads 0x11. Release 1.0 has no such field and reads 0
 in bits 23:16, so software can tell the releases apart by that byte. Bits 31:24 of CONFIG read 0.
 
 STATUS bits BUSY and XFER follow the hardware. DONE is set at the ``clk``
@@ -377,7 +377,8 @@ are 136 ns, more than the 60 ns that three ``clk_reg`` cycles need.
 The compute reset is asserted synchronously. The synchronizer output falls
 just after a clock edge and clears the pipeline valid bits, the bank enables
 and the other compute flops through their clear pins well before the next
-edge, and recovery and removal on that net are timed like any other path. No
+edge. Recovery and removal on that net, and the paths on from each cleared
+flop to a clock gate's enable or a bank pin, are timed like any other path. No
 clock gate can see its enable change near a clock edge, and no bank can see a
 half-changed address, which an asynchronous assertion would allow.
 

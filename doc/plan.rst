@@ -249,9 +249,11 @@ Revision code
 -------------
 
 CONFIG bits 23:16 carry the revision of the design (``REVISION`` in
-``mce_pkg``): 0x14 in releases 1.4 and 1.5, which share their masks, and
-0x15 in releases 1.6 and 1.7, which share their masks and whose clock gates
-take their test enable from ``scan_en``. The interface document gives the field. Each
+``mce_pkg``): 0x14 in releases 1.4 and 1.5, which share their masks, 0x15
+in releases 1.6 and 1.7, which share their masks and whose clock gates take
+their test enable from ``scan_en``, and 0x18 in release 1.8, whose layouts
+time the compute reset through the clear pins. The interface document gives
+the field. Each
 bit comes from ``mce_revision``, which holds a tie-high cell (sg13g2_tiehi,
 ``u_high_0`` to ``u_high_7``) and a tie-low cell (sg13g2_tielo, ``u_low_0``
 to ``u_low_7``) for every bit. The bit is joined to one cell of its pair and
@@ -260,9 +262,8 @@ the nets from them, so the value never enters the read logic as a constant and
 each bit stays a single wire from its tie cell to a gate of the CONFIG read.
 The layout places the two cells of a pair side by side.
 
-A new revision is then a change of metal and vias alone. For 0x16, bit 0
-moves from ``u_high_0`` to ``u_low_0`` and bit 1 from ``u_low_1`` to
-``u_high_1``. Only the wires from those tie cells
+A new revision is then a change of metal and vias alone. For 0x19, bit 0
+moves from ``u_low_0`` to ``u_high_0``. Only the wires from those tie cells
 to their read gates are routed again, and no cell moves. ``REVISION``
 changes with them, so the changed netlist still checks equal to the RTL, and
 so does the expected revision that ``design.json`` gives every testbench run
@@ -322,6 +323,30 @@ bank clock pins. The tree of run 013 clocks each bank 0.90 to 1.10 ns
 ahead of its capture registers at slow (late arrivals on the flow's
 extraction), with slews of 0.10 to 0.20 ns at the bank clock pins, for which
 the input hold is about 0.82 to 1.0 ns, and no delay cells are needed.
+
+Reset timing
+~~~~~~~~~~~~
+
+The compute reset leaves its synchronizer just after an edge of ``clk`` and
+clears the valid bits and enables through the flops' clear pins. Where a
+cleared flop enables a clock gate or drives a bank pin, its output must
+settle before the next edge, or a gate could see its enable change at that
+edge. The timer leaves the arcs from a clear pin to the flop's output off,
+so the flow turns them on from the clock tree on and repairs these paths
+like any other (``flow/common/clear_paths.tcl``). Only the paths that leave
+at an output port are cut. From a tile they end in the network band, whose
+valid bits the same reset clears, and the top's outputs are qualified by
+valid and acknowledge signals that the reset holds low.
+
+The period leaves 8.24 ns after the setup uncertainty. The tile's ``rst_n``
+gets 3.0 ns of it, counted like every tile budget from the mean clock
+arrival at the tile's registers, for the top's synchronizer and tree. The
+tile keeps 5.24 ns to clear ``operand_valid`` and ``config_valid`` and
+settle the enables of its 244 generator gates, its longest clear paths. The
+tile's timing views are written with the arcs on, so their reset pin carries
+these paths and the top's tree is built for them. The tile's ``run`` input
+buffer keeps its size (sg13g2_buf_4), because an ECO that changes the root
+gate's enable hangs a spare cell on that net (run 036).
 
 Clock trees
 ~~~~~~~~~~~
@@ -935,9 +960,12 @@ outlines and pins of release 1.0. Release 1.6 changes the RTL again, for the
 reason of design review S16 and the at-speed mode: every clock gate's test
 enable moves from ``test_mode`` to ``scan_en``. It is a release of all layers
 (new synthesis, placement and the planned ``scan_en`` tree, about 3,100
-buffers), not a metal ECO, with ``REVISION`` 0x15. The rehearsed metal-only
-ECO that follows it (revision 0x16) stays a patch in ``eco/``, applied to a
-copy, so the frozen sources are unchanged.
+buffers), not a metal ECO, with ``REVISION`` 0x15. Release 1.8 keeps the
+RTL but for ``REVISION`` 0x18 and lays out both levels again, so that the
+compute reset's paths through the flops that it clears meet (see Reset
+timing, design review S35). The rehearsed metal-only ECO that follows it
+(revision 0x19) stays a patch in ``eco/``, applied to a copy, so the frozen
+sources are unchanged.
 
 Size
 ----

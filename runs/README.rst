@@ -13,8 +13,10 @@ sign-off runs, which later runs are compared with. Runs 005 (own checks),
 to 028 (the three attempts at release 1.4's power, whose last layouts are
 those of run 029), 030 (the capture mode, timed on those layouts) and 032
 (the gates on ``scan_en`` and the at-speed mode, whose last layouts are
-those of run 033) and 034 (mask lists in four states, ECO lists, clock tree
-tables and GDS streams, on run 033's layouts) have no row of their own.
+those of run 033), 034 (mask lists in four states, ECO lists, clock tree
+tables and GDS streams, on run 033's layouts) and 036 (the compute reset
+through the clear pins, whose last layouts are those of run 037) have no row
+of their own.
 Runs 013, 014, 017, 018, 022, 025, 029, 031, 033 and 035 are each one ``make signoff`` from
 a clean checkout. Release 1.0 rests on run 014, release 1.1 on run 018, in
 which the rehearsed ECO of run 016 was signed off too, release 1.2 on run

@@ -29,6 +29,8 @@ HISTORY = [
                                 "0.269% / 0.283%", "0.063% / 0.049%", "2.76% (3.46 of 125.31 mW)"]),
     ("release 1.6", "run 033", ["+1.099 / +0.078", "+0.556 / +0.075", "+0.375 / +0.055", "174.1",
                                 "0.254% / 0.271%", "0.056% / 0.052%", "2.92% (3.67 of 125.66 mW)"]),
+    ("release 1.7", "run 035", ["+1.099 / +0.078", "+0.556 / +0.075", "+0.375 / +0.055", "174.1",
+                                "0.254% / 0.271%", "0.056% / 0.052%", "2.92% (3.67 of 125.66 mW)"]),
 ]
 
 SINK_NAMES = {
@@ -676,9 +678,15 @@ def flat_timing(build):
             raise Missing(f"{len(columns)} slacks on the port group line '{line.strip()}' of flat-timing.log")
         groups.append(fields)
     need(groups, "port group rows in flat-timing.log")
+    clear_heading = search(r"^through the clear pins to gate enables and bank pins.*$", text,
+                           "the clear path heading in flat-timing.log")
+    clear = re.findall(r"^(\w+)\s+(slow|fast)\s+(-|-?[\d.]+)\s+(-|-?[\d.]+)\s+(\d+)\s*$",
+                       text[clear_heading.end():], re.M)
+    if len(clear) != len(scenes):
+        raise Missing(f"{len(clear)} clear path rows against {len(scenes)} modes and corners in flat-timing.log")
     return {"verdict": final.group(1), "worst_setup": float(final.group(2)), "setup_at": final.group(3),
             "worst_hold": float(final.group(4)), "hold_at": final.group(5), "scenes": scenes,
-            "columns": columns, "groups": groups}
+            "columns": columns, "groups": groups, "clear": clear}
 
 
 def flat_tables(build):
@@ -694,6 +702,15 @@ def flat_tables(build):
     rows = [[lit(fields[0])] + [pair(cell) for cell in fields[1:]] for fields in flat["groups"]]
     table += "\n" + list_table(f"Flat timing by port group, worst setup / hold slack in ns ({build.run})",
                                ["ports"] + [column.replace("/", " at ") for column in flat["columns"]], rows)
+
+    def slack(value):
+        return "\u2014" if value == "-" else signed(float(value))
+
+    rows = [[mode, role, slack(setup), slack(hold), grouped(int(count))]
+            for mode, role, setup, hold, count in flat["clear"]]
+    table += "\n" + list_table(f"Resets through the clear pins to the gate enables and bank pins, worst slack "
+                               f"in ns ({build.run}; \u2014: the mode holds the resets released)",
+                               ["mode", "corner", "setup", "hold", "ends reached"], rows)
     return table
 
 
