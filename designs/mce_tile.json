@@ -45,18 +45,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload +seed=1 +expected_revision=15",
-      "+test=idle +seed=2 +expected_revision=15",
-      "+test=reset_core +seed=3 +expected_revision=15",
-      "+test=reset_reg +seed=4 +expected_revision=15",
-      "+test=reset_both +seed=5 +expected_revision=15",
-      "+test=cfg_busy +seed=6 +expected_revision=15",
-      "+test=collide +seed=7 +expected_revision=15",
-      "+test=backpressure +seed=8 +expected_revision=15",
-      "+test=sweeps +seed=9 +expected_revision=15",
-      "+test=reset_transfer +seed=11 +expected_revision=15",
-      "+test=reset_both +seed=15 +expected_revision=15",
-      "+test=thresholds +seed=10 +expected_revision=15"
+      "+test=workload +seed=1 +expected_revision=18",
+      "+test=idle +seed=2 +expected_revision=18",
+      "+test=reset_core +seed=3 +expected_revision=18",
+      "+test=reset_reg +seed=4 +expected_revision=18",
+      "+test=reset_both +seed=5 +expected_revision=18",
+      "+test=cfg_busy +seed=6 +expected_revision=18",
+      "+test=collide +seed=7 +expected_revision=18",
+      "+test=backpressure +seed=8 +expected_revision=18",
+      "+test=sweeps +seed=9 +expected_revision=18",
+      "+test=reset_transfer +seed=11 +expected_revision=18",
+      "+test=reset_both +seed=15 +expected_revision=18",
+      "+test=thresholds +seed=10 +expected_revision=18"
     ],
     "seconds": 12
   },
