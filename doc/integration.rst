@@ -9,21 +9,24 @@ north edge and wires the host stream, register port, status, resets and scan
 to the same edge. What the ports do is in *Skowhegan-MCE interface*, and the
 floorplan and clocking are in *Skowhegan-MCE plan*.
 
-These notes cover release 1.7, which rests on run 035, a whole ``make
-signoff`` from a clean checkout. Release 1.7 keeps the layouts and masks of
-release 1.6 (REVISION 0x15), whose clock gates take their test enable from
-``scan_en``, so that in a capture cycle each gate follows its functional
-enable, and which added the mode ``atspeed`` for launch and capture at the
-functional periods. Release 1.7 changes what the hand-off gives: one file of
-registers to mask a level, checked by four-state patterns on the routed
-netlists and written again by an ECO, clock tree tables held to the layout,
-and GDS streamed without time stamps.
+These notes cover release 1.8, which rests on run 037, a whole ``make
+signoff`` from a clean checkout. Release 1.8 lays out both levels again so
+that the compute reset, which falls just after an edge, settles every clock
+gate's enable and bank pin through the flops that it clears before the next
+edge. The flow and the flat timing time those paths, and the tile's reset
+budget is 3.0 ns (REVISION 0x18). The RTL is release 1.6's but for the
+REVISION. Its clock gates take their test enable from ``scan_en``, so they
+follow their functional enables in a capture cycle, and the mode ``atspeed``
+of that release gives launch and capture at the functional periods. The
+hand-off is release 1.7's: one file of registers to mask a level, checked by
+four-state patterns on the routed netlists and written again by an ECO,
+clock tree tables held to the layout, and GDS streamed without time stamps.
 
-Every measured figure in these notes comes from run 035 unless it names
-another run. Run 035's layouts are byte for byte those of run 033, so
-figures that name run 033 hold for this release as well. The tables are
+Every measured figure in these notes comes from run 037 unless it names
+another run. A figure that names an earlier run was measured on that run's
+layouts and is kept where the check behind it did not run again. The tables are
 written from the run's reports by ``flow/reports/integration_figures.py``,
-and each names the run it comes from. Releases 1.1 to 1.7 keep release 1.0's
+and each names the run it comes from. Releases 1.1 to 1.8 keep release 1.0's
 outline and pins shape for shape, which the hand-off check compares on every
 release run (see Views). The first table follows the main figures from
 release to release.
@@ -80,6 +83,11 @@ What each release changed for the chip:
      - Same masks as release 1.6. Each level's hand-off has a file of
        registers to mask (``LEVEL.masks.txt``), which an ECO writes again,
        and the GDS of both levels carry no time stamps.
+   * - 1.8
+     - The compute reset's paths through the flops that it clears settle
+       every clock gate's enable and bank pin before the next edge. Both
+       levels are laid out again, and the tile's views carry these paths at
+       ``rst_n``. REVISION 0x18. New masks.
 
 The ports, their budgets and the register map are those of release 1.3.
 
@@ -257,8 +265,8 @@ index of the tables and to the slew of the sign-off's driver, and fails
 where a min table lies above the earliest delay or a max table below the
 latest. It allows 1 ps at an index and 5 ps at the driver's slew, because a
 table runs straight between its indices while the delay bends. The largest
-such shortfall is 1.9 ps, in the tile's table for the falling edge at
-typical (run 034). ``make handoff-check-tree-fault`` runs the check on a copy
+such shortfall is about 2 ps, in the tile's tables at typical (run 037, and
+1.9 ps in run 034). ``make handoff-check-tree-fault`` runs the check on a copy
 of the views in which the top's slow functional model has its max tables at
 ``clk`` 0.1 ns short, and passes only where the check fails on those tables
 and on nothing else. The second table below gives the tables at the slew of
@@ -631,10 +639,10 @@ Spare inputs are tied low, outputs are open, and spare flops are held in reset
 with their clocks tied and are in no scan chain.
 
 CONFIG bits 23:16 read REVISION, the major release in the high nibble and the
-minor in the low one: 0x15 in releases 1.6 and 1.7, which share their masks,
-0x14 in releases 1.4 and 1.5, which share their masks, 0x12 in releases 1.2
-and 1.3, which share theirs, 0x11 in release 1.1, and 0 in release 1.0, which
-had no such field. The table of the release run above gives the value that the
+minor in the low one: 0x18 in release 1.8, 0x15 in releases 1.6 and 1.7,
+which share their masks, 0x14 in releases 1.4 and 1.5, which share theirs,
+0x12 in releases 1.2 and 1.3, which share theirs too, 0x11 in release 1.1,
+and 0 in release 1.0, which had no such field. The table of the release run above gives the value that the
 testbench read. Every bit is wired to one of its own pair of tie cells
 (``u_revision.u_high_N`` and ``u_revision.u_low_N``), placed side by side, so
 an ECO sets a new code by moving short wires.
@@ -925,10 +933,10 @@ The procedure of one pattern:
 ``scan_en`` races a clock edge if it changes on one, so it changes only in
 a cycle without a pulse. ``make scan-enable`` holds every scan enable, gate
 test enable and bank enable of the flat routed design to that rule at slow
-and fast. Its latest arrival at slow is 6.54 ns (at a tile's flop, through
-both levels' trees) and its earliest at fast 0.96 ns, which leaves +34.17 ns
-of setup and +19.66 ns of hold (run 033). Changed on the edge itself it
-misses hold by up to 0.343 ns, which ``make scan-enable-fault`` shows.
+and fast. Its latest arrival at slow is 6.34 ns (at a tile's gate, through
+both levels' trees) and its earliest at fast 0.91 ns, which leaves +34.24 ns
+of setup and +19.74 ns of hold (run 037). Changed on the edge itself it
+misses hold by up to 0.256 ns, which ``make scan-enable-fault`` shows.
 Each level's ``capture.txt`` and ``atspeed.txt`` in the hand-off give the
 arrivals at that level alone.
 
@@ -1043,7 +1051,7 @@ the run to 58 in the last as the banks filled (run 034). A flop off the
 chains that drives a load, such as the spare flop of the rehearsed ECO, has
 its output forced unknown through the pulses. The tile runs alone, with no
 banks. Over 4,000 loads of the top (1,000 of each pattern) and 400 of the
-tile, run 034 gave:
+tile, run 037 gave:
 
 .. list-table::
    :header-rows: 1
@@ -1057,13 +1065,13 @@ tile, run 034 gave:
    * - top, capture on ``clk``
      - 512
      - 512
-     - 480
-     - 257.6
+     - 496
+     - 254.8
    * - top, at speed on ``clk``
      - 1,088
      - 1,088
-     - 1,072
-     - 621.5
+     - 1,024
+     - 625.8
    * - top, either on ``clk_reg``
      - 0
      - 0
@@ -1077,20 +1085,21 @@ tile, run 034 gave:
 
 Every listed register came out unknown in some load, so the lists hold no
 register that could never need a mask. A single pattern still leaves about
-half of its list known (257.6 of 512 and 621.5 of 1,088 on average), because
+half of its list known (254.8 of 512 and 625.8 of 1,088 on average), because
 a register behind a gate that the load keeps closed holds its loaded value.
 That half is the coverage that a tester without gate simulation gives up.
 
-The loads opened 1,209 of the 1,211 clock gates. The last of them,
-``u_control.u_count_gate``, first passed an edge in load 3,993, and
-``u_control.u_base_gate`` and ``u_control.u_sweeps_gate`` never did. Each of
-the three opens only on a write to one register address (HOST_COUNT,
-HOST_BASE or SWEEPS), which a random state sets about once in 4,096 pulses
-(``acc_valid`` and ``acc_we`` high and all ten address bits). The registers
-behind them take the register port's write data, which no bank output
-reaches. No gate's enable was unknown at any pulse, which agrees with the
-trace's finding that no bank output reaches a gate's enable. The check of the
-top took 297 s on one thread and the tile's 14 s.
+The loads opened 1,210 of the 1,211 clock gates, the last of them first in
+load 1,901. ``u_control.u_count_gate`` never did. Like ``u_base_gate`` and
+``u_sweeps_gate`` beside it, it opens only on a write to one register
+address (HOST_COUNT, HOST_BASE or SWEEPS), which a random state sets about
+once in 4,096 pulses (``acc_valid`` and ``acc_we`` high and all ten address
+bits). In run 034, on release 1.7's chains, 4,000 loads left the other
+two closed and opened this one. The registers behind them take the
+register port's write data, which no bank output reaches. No gate's enable
+was unknown at any pulse, which agrees with the trace's finding that no bank
+output reaches a gate's enable. The check of the top took 282 s on one
+thread and the tile's 14 s.
 
 ``make eco`` traces the lists again on the ECO's routed netlist and writes
 them with its views. A spare flop that the ECO takes is on no chain, so it
@@ -1103,11 +1112,12 @@ on ``clk``. The ECO's own lists hold it (513 and 1,089 registers), and the
 check passes on them, as it does on the tile's example, which takes no flop
 and keeps empty lists (run 034).
 
-``make capture-masks-fault-left-out`` leaves ``u_feeder.g_spin[7].capture_q[0]``
-out of the at-speed list, and ``make capture-masks-fault-clock`` gives the
-empty at-speed list of ``clk_reg`` for the at-speed pattern on ``clk``. The
-check fails on both, with one unknown outside the lists (unknown in 767 of
-1,000 loads) and with 1,088.
+``make capture-masks-fault-left-out`` leaves the register that unloads
+unknown most often out of the at-speed list (in run 037
+``u_feeder.g_spin[5].capture_q[0]``, unknown in 766 of 1,000 loads), and
+``make capture-masks-fault-clock`` gives the empty at-speed list of
+``clk_reg`` for the at-speed pattern on ``clk``. The check fails on both,
+with one unknown outside the lists and with 1,088.
 
 With the gates following their enables, a wrong enable loads or holds the
 registers behind its gate wrongly, which a pattern sees when their data
@@ -1119,30 +1129,30 @@ with its buffers and the bypass multiplexers' select legs, since both stay
 fixed through the test. A chip that counts coverage over the block should
 count those as untestable.
 
-A capture pulse on ``clk`` takes 0.798 nJ of standard-cell energy on average
-and 1.356 nJ at worst over 40 random loads, against 1.068 nJ for a full-load
-cycle, and a launch and capture pair 1.584 nJ on average and 2.129 nJ at
-worst, against 2.136 nJ for two full-load cycles (typical, ``make
-capture-power``, runs 033 and 034). That check counts a gate as open in a
-pulse only where its output rose, and fails wherever this differs from what
-the gate's latched enable and the gate above it allow. At most 1,107 of the
-1,211 gates pulsed in one capture pulse (run 034). With release 1.5's open
-gates a capture pulse took 1.600 nJ.
+A capture pulse on ``clk`` takes 0.787 nJ of standard-cell energy on average
+and 1.234 nJ at worst over 40 random loads, against 1.072 nJ for a full-load
+cycle, and a launch and capture pair 1.485 nJ on average and 1.980 nJ at
+worst, against 2.144 nJ for two full-load cycles (typical, ``make
+capture-power``, run 037). That check counts a gate as open in a pulse only
+where its output rose, and fails wherever this differs from what the gate's
+latched enable and the gate above it allow. At most 1,084 of the 1,211 gates
+pulsed in one capture pulse. With release 1.5's open gates a capture pulse
+took 1.600 nJ (run 033).
 
 An at-speed pair costs no more than two full-load cycles, but its pulses
 are 8.5 ns apart, so the static drop follows the costlier pulse alone. A
 level's drop follows its own current, so each level's worst window is held
-against that level's own full-load cycle. A capture pulse costs at most 1.25
-full-load cycles of a tile and 1.80 of the top's own cells (run 035). With
-every gate open, as in release 1.5, the figures were 1.42 and 2.36. Scaled
-by these from the full-load drops under IR drop, a pulse would drop the
-supply by at most 0.070% in a tile and 0.49% at the top, and 0.079% and
-0.64% with every gate open, against 1.5% each. These are scaled figures,
-not analyzed, and they leave out the banks, whose energy in a pulse (0.79 nJ
-on average, up to 1.59 nJ, run 033) is higher than in a full-load cycle
-(0.23 nJ, priced by the same timer from the idle check's full-load window),
-because a loaded state can enable every port. No dynamic drop analysis was
-run for a capture or launch edge.
+against that level's own full-load cycle. A capture pulse costs at most 1.22
+full-load cycles of a tile and 1.64 of the top's own cells (run 037). With
+every gate open, as in release 1.5, the figures were 1.42 and 2.36 (run
+035). Scaled by these from the full-load drops under IR drop, a pulse would
+drop the supply by at most 0.075% in a tile and 0.43% at the top, and
+0.087% and 0.62% with every gate open, against 1.5% each. These are scaled
+figures, not analyzed, and they leave out the banks, whose energy in a pulse
+(0.79 nJ on average, up to 1.78 nJ, run 037) is higher than in a full-load
+cycle (0.23 nJ, priced by the same timer from the idle check's full-load
+window), because a loaded state can enable every port. No dynamic drop
+analysis was run for a capture or launch edge.
 
 The timing of the test modes at the block's pins is under Scan shift and
 capture timing.
@@ -1150,24 +1160,35 @@ capture timing.
 Known weaknesses
 ----------------
 
-The points below are known limits of release 1.7. None of them is a missed
+The points below are known limits of release 1.8. None of them is a missed
 target. Each names the runs that its figures come from.
 
 Timing and layout
 ~~~~~~~~~~~~~~~~~
 
-* The top's worst setup path at slow runs from a bond capture register
-  through the host read multiplexer to ``u_feeder.hr_data`` (+1.099 ns, run
+* The top's worst setup path at slow runs from the host stream's read
+  pointer to ``host_out_data`` (+1.060 ns, run 037), and in release 1.7 it
+  ran from a bond capture register to ``u_feeder.hr_data`` (+1.099 ns, run
   033). The paths across the center column follow placement: the first
   layout of release 1.6 read +0.353 ns on the path from the host stream's
   valid register to bond bank 5's data pin gate, which +0.844 ns had been in
   run 031, until repair at global route kept 0.4 ns in hand (run 032). In
   release 1.2 a path of that kind read +0.597 ns in the release build and
   +0.728 and +1.265 ns in two builds that moved only the placement (run 021).
-* The tile's utilization (58.2% with spares, against release 1.0's 58.5%)
+* The tile's utilization (58.4% with spares, against release 1.0's 58.5%)
   rests on its smaller clock tree, whose 244 byte gates take nearly the area
   that its buffers gave up (runs 026 and 029), and on the smallest buffers
-  at the leaves of its ``scan_en`` tree (run 032).
+  at the leaves of its ``scan_en`` tree (run 032). The repairs of the clear
+  paths and the kept ``run`` buffer added 1,079 um2 (run 036).
+* ``make flat-timing`` holds the compute reset's paths through the clear
+  pins to the clock gates' enables and the bank pins, as the interface
+  promises, and no other end. The flow repairs the paths to every register
+  as well, but no check holds those, since a register that captures a
+  cleared output in that cycle is cleared itself or holds a value that the
+  reset leaves undefined. The check runs on the release's layouts. An ECO
+  build is held to these paths only by its own stages' timing, which makes
+  ``make eco`` fail on a new violation, at its level alone (runs 036 and
+  037).
 * The top's 685 diodes at the banks' inputs follow a rule of thumb (a net
   that spans more than 50 um) rather than a ratio, because the router's
   antenna check leaves out the banks' own pin metal that the sign-off counts
@@ -1179,14 +1200,14 @@ Power figures
 * The sign-off's timer prices the clock pin of a scan flop at about twice
   the rate of the idle-power check (run 011), which accounts for the gap
   between the two standard-cell figures under Power. The idle ratio comes
-  from the check alone: 2.9% (3.67 of 125.66 mW, run 033).
+  from the check alone: 2.9% (3.65 of 126.10 mW, run 037).
 * The sign-off prices the banks at 27.25 mW, because it takes each port's
   tied enables as unrelated signals. Counted as the one net that they are,
   the kit's typical Liberty gives 46.70 mW, so the whole design draws about
   193.9 mW at full load (estimate, runs 027 and 031). Bank power gives the
   planning figure of 47.2 mW and the datasheet's 59.38 mW beside it.
-* The whole design's 174.14 mW (run 033) is 0.21 mW above release 1.5's
-  173.93 mW and 1.86 mW under release 1.4's power goal of 176 mW. The top's
+* The whole design's 174.64 mW (run 037) is 0.50 mW above release 1.7's
+  174.14 mW and 1.36 mW under release 1.4's power goal of 176 mW. The top's
   tree alone moved by up to 0.9 mW with the tile's outline and pins (run
   028).
 * The tile's lanes still load their bonds at every update, although a row's
@@ -1212,16 +1233,16 @@ Scan test
 * The mask lists are traced from the netlists and bound every pattern, so a
   register behind a gate that a pattern keeps closed is masked all the same.
   About half of each list stays known in a single pattern (see Test).
-* No load of the capture power check opened every clock gate, and 32 of the
-  1,211 gates never pulsed in its 50 random loads, among them gates that
-  only a register or configuration write opens (``u_control.u_sweeps_gate``
-  and the tiles' ``u_thresholds.g_replica[r].g_count[c]`` gates), so a
-  pattern can cost somewhat more than its worst figure (run 034). The mask
-  check's 4,000 loads opened all but two (see Test).
+* No load of the capture power check opened every clock gate, and 25 of the
+  1,211 gates never pulsed in its 50 random loads (32 in run 034), among
+  them gates that only a register or configuration write opens, so a
+  pattern can cost somewhat more than its worst figure (run 037). The mask
+  check's 4,000 loads opened all but one (see Test).
 * A capture pulse and a launch and capture pair have no dynamic drop
   analysis. Their energy is measured and their static drop is scaled from the
   full-load run by each level's worst pulse, without the banks, whose
-  energy in a pulse can be seven times that of a full-load cycle (see Test).
+  energy in a pulse can be about eight times that of a full-load cycle (see
+  Test).
 * The views check cannot tell a capture model from an at-speed model,
   because both modes hold the same pins and a Liberty arc has no period. Only
   the library name in each file tells them apart, so the at-speed fault is a
@@ -1246,7 +1267,7 @@ Testbench and checks
 * The idle-power check has a fault test that holds every clock gate open,
   gives each gate's flops its enable through an added multiplexer and must
   see the check fail. On the routed netlists, as ``make signoff`` runs it,
-  the ratio reads 45.4% (71.47 of 157.50 mW, run 034). The added cells and
+  the ratio reads 45.7% (72.50 of 158.69 mW, run 037). The added cells and
   their nets have no wires in the extraction, and the flops' former data
   nets still carry their D pins' wire there, so that figure is an estimate.
 * ``make antenna-fault`` runs the strict deck twice on the top, about 17
@@ -1270,16 +1291,16 @@ ECO stage
 * The ECO finds changed logic by random signatures, which stand for
   equality without proving it. The sign-off's equivalence and rtl checks on
   the result are the proof (runs 016 and 029).
-* The tile's ECO example signs off at +0.079 ns setup at slow, against the
-  tile's own +0.556 ns (+0.104 ns in run 031, +0.296 ns in run 025). Its
-  worst path runs from the ``run`` pin to the root gate's enable through the
-  spare multiplexer that the ECO wires in. The tile's layout sized the
-  ``run`` input buffer for a small load (``sg13g2_buf_1``), and in the ECO it
-  drives 106 fF of new wire to the spare cluster, which takes 0.56 ns (runs
-  032 and 033). The root gate's clock pin sits at the root, 1.5 ns
-  ahead of the registers' mean arrival that the port budget counts from, so
-  this enable is already the tile's tightest path. A metal-only ECO cannot
-  resize the buffer. An ECO that touches a gate's enable should therefore
-  expect to lose 0.3 to 0.5 ns on it, take its spare from the cluster
-  nearest the gate, and check the slack at the ECO's routing before anything
-  else.
+* The tile's ECO example wires a spare multiplexer into the root gate's
+  enable, on the net of the ``run`` pin's input buffer, and signs off at
+  +0.429 ns setup at slow against the tile's own +0.425 ns (run 037). In
+  release 1.7 it kept only +0.079 ns, because the repairs had sized that
+  buffer ``sg13g2_buf_1`` for its small load, and in the ECO it drove
+  106 fF of new wire to the spare cluster in 0.56 ns (runs 032 and 033). The
+  ``run`` buffer now keeps its ``sg13g2_buf_4`` (run 036). The tile's other
+  input buffers are still sized by the repairs, and the root gate's clock
+  pin sits at the root, 1.5 ns ahead of the registers' mean arrival that
+  the port budgets count from, so an ECO that hangs a spare on another
+  input's net near a gate's enable can lose 0.3 to 0.5 ns there. It should
+  take its spare from the cluster nearest the gate and check the slack at
+  the ECO's routing before anything else.

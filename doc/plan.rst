@@ -342,11 +342,11 @@ The period leaves 8.24 ns after the setup uncertainty. The tile's ``rst_n``
 gets 3.0 ns of it, counted like every tile budget from the mean clock
 arrival at the tile's registers, for the top's synchronizer and tree. The
 tile keeps 5.24 ns to clear ``operand_valid`` and ``config_valid`` and
-settle the enables of its 244 generator gates, its longest clear paths. The
-tile's timing views are written with the arcs on, so their reset pin carries
-these paths and the top's tree is built for them. The tile's ``run`` input
-buffer keeps its size (sg13g2_buf_4), because an ECO that changes the root
-gate's enable hangs a spare cell on that net (run 036).
+settle the enables of its 244 generator gates, its longest clear paths to a
+gate. The tile's timing views are written with the arcs on, so their reset
+pin carries these paths and the top's tree is built for them. The tile's
+``run`` input buffer keeps its size (sg13g2_buf_4), because an ECO that
+changes the root gate's enable hangs a spare cell on that net (run 036).
 
 Clock trees
 ~~~~~~~~~~~

@@ -17,14 +17,14 @@ those of run 033), 034 (mask lists in four states, ECO lists, clock tree
 tables and GDS streams, on run 033's layouts) and 036 (the compute reset
 through the clear pins, whose last layouts are those of run 037) have no row
 of their own.
-Runs 013, 014, 017, 018, 022, 025, 029, 031, 033 and 035 are each one ``make signoff`` from
+Runs 013, 014, 017, 018, 022, 025, 029, 031, 033, 035 and 037 are each one ``make signoff`` from
 a clean checkout. Release 1.0 rests on run 014, release 1.1 on run 018, in
 which the rehearsed ECO of run 016 was signed off too, release 1.2 on run
 022, in which the tile's ECO example was signed off as well, release 1.3 on
 run 025, whose layouts are those of run 022, release 1.4 on run 029, and
 release 1.5 on run 031, whose layouts are those of run 029, release
-1.6 on run 033, and release 1.7 on run 035, whose layouts are those of run
-033. The top's area counts the
+1.6 on run 033, release 1.7 on run 035, whose layouts are those of run
+033, and release 1.8 on run 037. The top's area counts the
 spare cells from run 015 on. Each release's commit and what it changed are in
 the `release history <releases.rst>`_.
 
@@ -441,3 +441,23 @@ the `release history <releases.rst>`_.
      - 0
      - 0
      - 393,734
+   * - `037 <037_make_signoff_release_1_8.rst>`_
+     - ae06eeb
+     - tile
+     - make signoff, PASS
+     - +0.425
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 332,621
+   * - `037 <037_make_signoff_release_1_8.rst>`_
+     - ae06eeb
+     - top
+     - make signoff, PASS
+     - +1.060
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 400,707

@@ -102,6 +102,19 @@ run record gives the steps, their verdicts and the figures.
      - "Release 1.7"
      - fdc4384
      - run 035
+   * - 1.8
+     - the compute reset's paths through the flops that it clears timed to
+       every clock gate's enable and bank pin in flat timing, with a fault
+       (design review S35); the flow repairs them from the clock tree on,
+       the tile's reset budget is 3.0 ns, its views carry the paths, and its
+       ``run`` buffer keeps its size; both levels laid out again, REVISION
+       0x18; constraint comments give the gates to ``scan_en`` (S36); the
+       interface gives the cycle in which a write acts and five more
+       outcomes; the control and datapath unit tests build again and run in
+       CI (S37) (runs 036, 037)
+     - "Release 1.8"
+     - ae06eeb
+     - run 037
 
 Each release was built in full by the ``make signoff`` run in its row, in a
 clean checkout of the commit that it was built from and with the tools
