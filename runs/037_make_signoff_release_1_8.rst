@@ -8,7 +8,8 @@ table of the resets through the clear pins and its fault
 (``flat-timing-clear-fault``). It took 92 min 29 s, and 41 of 41 steps passed.
 CI (``.ci/run`` with an empty HOME) ran on 437c8e3, which differs from
 ae06eeb in the tile ECO's configuration alone: 17 passed, 16 min 17 s, with
-the control and datapath unit tests among them.
+the control and datapath unit tests among them, and on the "Release 1.8"
+commit (9a8b736): 17 passed, 18 min 4 s.
 
 Two earlier attempts failed on a configuration each, and both were read
 before the next:
